@@ -1,0 +1,24 @@
+module reset_synchronizer (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic first;
+  logic second;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // scan takes the reset straight from its pin
+  assign rst_out_n = test_mode ? rst_in_n : second;
+
+endmodule
