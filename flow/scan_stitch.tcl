@@ -1,0 +1,390 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set maximum_length 1500
+
+# chain count from the package
+if {[info exists ::env(SCAN_RTL_DIR)]} {
+  set rtl_dir $::env(SCAN_RTL_DIR)
+} else {
+  set rtl_dir [file normalize [file join [file dirname [info script]] .. rtl]]
+}
+set package_file [file join $rtl_dir channelizer_pkg.sv]
+if {![file exists $package_file]} {
+  error "scan_stitch: $package_file not found"
+}
+set channel [open $package_file]
+set package_text [read $channel]
+close $channel
+if {![regexp {localparam\s+int\s+SCAN_CHAINS\s*=\s*(\d+)\s*;} $package_text -> chain_count]} {
+  error "scan_stitch: SCAN_CHAINS not found in $package_file"
+}
+for {set index 0} {$index < $chain_count} {incr index} {
+  foreach port {scan_in scan_out} {
+    if {[$block findBTerm "$port\[$index\]"] eq "NULL"} {
+      error "scan_stitch: port $port\[$index\] missing for $chain_count chains"
+    }
+  }
+}
+if {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  error "scan_stitch: more scan_in ports than the $chain_count chains of the package"
+}
+
+# bit synchronizer flops from the rtl
+set wrapper_file [file join $rtl_dir bit_synchronizer.sv]
+if {![file exists $wrapper_file]} {
+  error "scan_stitch: $wrapper_file not found"
+}
+set channel [open $wrapper_file]
+set wrapper_text [read $channel]
+close $channel
+set register_names [lsort -unique [regexp -all -inline -- {\m\w+(?=\s*<=)} $wrapper_text]]
+if {[llength $register_names] == 0} {
+  error "scan_stitch: no register found in $wrapper_file"
+}
+set synchronizer_instances {}
+foreach source [glob -nocomplain -directory $rtl_dir *.sv] {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline -- {\mbit_synchronizer\M\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+    lappend synchronizer_instances $name
+  }
+}
+set synchronizer_instances [lsort -unique $synchronizer_instances]
+set register_group "([join $register_names |])"
+
+# clock domain of a net, traced back through buffers, inverters and clock gates
+proc scan_clock_source {net} {
+  global scan_clock_memo
+  set visited {}
+  set inverted 0
+  while {1} {
+    if {[info exists scan_clock_memo($net)]} {
+      lassign $scan_clock_memo($net) port parity
+      set result [list $port [expr {$parity ^ $inverted}]]
+      break
+    }
+    lappend visited $net $inverted
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      }
+    }
+    if {$driver ne ""} {
+      set result [list [$driver getName] $inverted]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan_stitch: clock net [$net getName] has no driver"
+    }
+    set cell [[$driver getInst] getMaster]
+    set cell_name [$cell getName]
+    if {[regexp {^ICG} $cell_name]} {
+      set input_pin CLK
+    } elseif {[regexp {^(BUF|HB|CKBUF)} $cell_name]} {
+      set input_pin A
+    } elseif {[regexp {^(INV|CKINV)} $cell_name]} {
+      set input_pin A
+      set inverted [expr {!$inverted}]
+    } else {
+      error "scan_stitch: clock net [$net getName] is driven by $cell_name [[$driver getInst] getName]"
+    }
+    set net [[[$driver getInst] findITerm $input_pin] getNet]
+    if {$net eq "NULL"} {
+      error "scan_stitch: $cell_name [[$driver getInst] getName] has no clock input"
+    }
+  }
+  lassign $result port parity
+  foreach {seen seen_inverted} $visited {
+    set scan_clock_memo($seen) [list $port [expr {$parity ^ $seen_inverted}]]
+  }
+  return $result
+}
+
+# the net behind a port, past buffers that serve only it
+proc scan_port_net {net} {
+  while {[$net getITermCount] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+      break
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      break
+    }
+    set net $output
+  }
+  return $net
+}
+
+# scan flops by domain
+unset -nocomplain ::scan_clock_memo
+array set domain_flops {}
+set unplaced 0
+set synchronizer_count 0
+array set synchronizer_seen {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x\d_} $master_name -> edge]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    error "scan_stitch: $name has no clock"
+  }
+  lassign [scan_clock_source $clock_net] domain inverted
+  set falling [expr {($edge eq "L") ^ $inverted}]
+  set synchronizer 0
+  foreach instance $synchronizer_instances {
+    if {[regexp "(^|\[./\])$instance\[./\]$register_group\(\[^A-Za-z0-9_\]|$)" $name]} {
+      set synchronizer 1
+      set synchronizer_seen($instance) 1
+      incr synchronizer_count
+      break
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend domain_flops($domain) [list $inst $x $y $synchronizer $falling]
+}
+if {$unplaced > 0} {
+  error "scan_stitch: $unplaced scan flops are not placed; stitch after global placement"
+}
+foreach instance $synchronizer_instances {
+  if {![info exists synchronizer_seen($instance)]} {
+    error "scan_stitch: no scan flop found for bit_synchronizer $instance"
+  }
+}
+set domains [lsort [array names domain_flops]]
+if {[llength $domains] == 0} {
+  error "scan_stitch: no scan flop found"
+}
+
+# chains for each domain
+set needed 0
+array set domain_chains {}
+foreach domain $domains {
+  set domain_chains($domain) [expr {([llength $domain_flops($domain)] + $maximum_length - 1) / $maximum_length}]
+  incr needed $domain_chains($domain)
+}
+foreach domain $domains {
+  puts "scan_stitch: $domain has [llength $domain_flops($domain)] scan flops and needs $domain_chains($domain) chains"
+}
+puts "scan_stitch: $needed chains needed for at most $maximum_length flops each, $chain_count in the package"
+if {$needed > $chain_count} {
+  error "scan_stitch: SCAN_CHAINS = $chain_count is below the $needed chains needed"
+}
+for {set spare [expr {$chain_count - $needed}]} {$spare > 0} {incr spare -1} {
+  set longest ""
+  foreach domain $domains {
+    set length [expr {double([llength $domain_flops($domain)]) / $domain_chains($domain)}]
+    if {$longest eq "" || $length > $longest_length} {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  incr domain_chains($longest)
+}
+
+# order by location
+# each chain takes a vertical stripe of its domain, runs south on the west half of the stripe and
+# north on the east half, so that both ends lie near the scan pins on the north edge.
+set chains {}
+foreach domain $domains {
+  set flops [lsort -integer -index 1 $domain_flops($domain)]
+  set total [llength $flops]
+  set count $domain_chains($domain)
+  for {set stripe 0} {$stripe < $count} {incr stripe} {
+    set first [expr {$stripe * $total / $count}]
+    set last [expr {($stripe + 1) * $total / $count - 1}]
+    set members [lrange $flops $first $last]
+    set half [expr {[llength $members] / 2}]
+    set west [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set east [lsort -integer -index 2 [lrange $members $half end]]
+    set order [concat $west $east]
+
+    # falling-edge flops go first, so that a chain changes edge at most once
+    set order [concat [lsearch -all -inline -index 4 $order 1] [lsearch -all -inline -index 4 $order 0]]
+
+    # never end a chain on a synchronizer stage
+    set tail [lsearch -all -index 3 $order 0]
+    if {[llength $tail] == 0} {
+      error "scan_stitch: a chain of $domain holds only synchronizer flops"
+    }
+    set move [lindex $tail end]
+    set order [concat [lreplace $order $move $move] [list [lindex $order $move]]]
+
+    set center 0
+    foreach flop $members {
+      incr center [lindex $flop 1]
+    }
+    lappend chains [list [expr {$center / max(1, [llength $members])}] $domain $order]
+  }
+}
+
+# ports by location
+set ports {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set x $index
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    set location [$bterm getFirstPinLocation]
+    if {[lindex $location 0]} {
+      set x [lindex $location 1]
+    }
+  }
+  lappend ports [list $index $x]
+}
+set ports [lsort -integer -index 1 $ports]
+set chains [lsort -integer -index 0 $chains]
+
+# scan enable
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+  error "scan_stitch: scan_en port missing or unconnected"
+}
+set enable_net [scan_port_net [$enable_port getNet]]
+
+# stitch
+set tie_cells {}
+set records {}
+set position 0
+foreach chain $chains port $ports {
+  lassign $chain center domain order
+  set index [lindex $port 0]
+  set input_port [$block findBTerm "scan_in\[$index\]"]
+  set previous [$input_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+    $input_port connect $previous
+  }
+  set previous [scan_port_net $previous]
+  set wire 0
+  set last_x ""
+  foreach flop $order {
+    lassign $flop inst x y
+    foreach pin {SE SI} net [list $enable_net $previous] {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+    if {$last_x ne ""} {
+      incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set last_x $x
+    set last_y $y
+  }
+
+  # replace the rtl tie on the scan output
+  set output_port [$block findBTerm "scan_out\[$index\]"]
+  set net [$output_port getNet]
+  if {$net eq "NULL"} {
+    error "scan_stitch: scan_out\[$index\] is unconnected"
+  }
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan_stitch: scan_out\[$index\] has no driver"
+    }
+    set cell [[$driver getInst] getMaster]
+    if {[regexp {^TIE} [$cell getName]]} {
+      lappend tie_cells [$driver getInst]
+      $driver disconnect
+      regexp {_ASAP7_75t_\w+$} [[[lindex $order end 0] getMaster] getName] flavor
+      set buffer_master [$db findMaster BUFx2$flavor]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $net
+      set box [[lindex $order end 0] getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      break
+    }
+    if {![regexp {^BUF} [$cell getName]]} {
+      error "scan_stitch: scan_out\[$index\] is driven by [$cell getName] [[$driver getInst] getName], not by a tie"
+    }
+    set input [[$driver getInst] findITerm A]
+    set input_net [$input getNet]
+    set source [$input_net getFirstOutput]
+    if {$source ne "NULL" && [regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
+      lappend tie_cells [$source getInst]
+      $input disconnect
+      $input connect $previous
+      break
+    }
+    set net $input_net
+  }
+
+  set length [llength $order]
+  lappend records [list $index $domain $length $length $wire $order]
+  puts [format "scan_stitch: chain %2d %-9s %5d flops, %5d inversions, %8.1f um, first %s, last %s" \
+    $index $domain $length $length [expr {$wire / double([$block getDbUnitsPerMicron])}] \
+    [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+}
+
+# ties left without loads
+set tie_net [$block findNet scan_enable_tie]
+if {$tie_net ne "NULL"} {
+  lappend tie_cells [[$tie_net getFirstOutput] getInst]
+}
+foreach inst [lsort -unique $tie_cells] {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      incr loads [expr {[$net getITermCount] + [$net getBTermCount] - 1}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+# chain record for the shift check
+if {[info exists ::env(SCAN_CHAIN_FILE)]} {
+  set record_file $::env(SCAN_CHAIN_FILE)
+} elseif {[info exists ::env(RESULTS_DIR)]} {
+  set record_file [file join $::env(RESULTS_DIR) scan_chains.tsv]
+} else {
+  error "scan_stitch: neither SCAN_CHAIN_FILE nor RESULTS_DIR is set"
+}
+set channel [open $record_file w]
+puts $channel "# chain\tdomain\tflops\tinversions\tscan_in\tscan_out"
+foreach record [lsort -integer -index 0 $records] {
+  lassign $record index domain length inversions wire order
+  puts $channel "chain\t$index\t$domain\t$length\t$inversions\tscan_in\[$index\]\tscan_out\[$index\]"
+}
+puts $channel "# flop\tchain\tposition\tinstance"
+foreach record [lsort -integer -index 0 $records] {
+  lassign $record index domain length inversions wire order
+  set position 0
+  foreach flop $order {
+    puts $channel "flop\t$index\t$position\t[string map {\\ {}} [[lindex $flop 0] getName]]"
+    incr position
+  }
+}
+close $channel
+puts "scan_stitch: $chain_count chains, $synchronizer_count synchronizer flops, record in $record_file"
