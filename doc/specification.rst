@@ -1,0 +1,769 @@
+Channelizer specification
+=========================
+
+The channelizer splits one corner-turned coarse channel into fourteen fine
+sub-bands. It frames the input into segments of 4,096 samples that overlap by
+512, takes a forward 4,096-point FFT, multiplies the central 3,584 bins by a
+loaded correction, and takes fourteen 256-point inverse FFTs. Each inverse
+transform keeps 224 of its 256 samples, so every 3,584 new input samples give
+3,136 output samples. The block is the single level ``channelizer``, hardened
+flat on ASAP7 at 1.45 GHz (690 ps). Its ports, register map and the outcome of
+every collision seen at the ports are given in ``doc/interface.rst``, and the
+notes for the chip integrator in ``doc/integration.rst``.
+
+Data flow
+---------
+
+Samples enter on the west edge. The framer packs two beats into one 128-bit
+word of four samples and writes the segment into buffer A or B, adding the
+overlap from the overlap store. The transform engine then runs ten passes
+between that buffer and the scratch buffer S through the bank crossbar, with
+``BUTTERFLY_UNITS`` radix-4 butterfly units. The last forward pass applies the
+correction and writes the central bins in sub-band order, and the last inverse
+pass leaves the result in the segment's own buffer, from which the output drain
+reads it out on the east edge. The AHB-Lite slave on ``hclk`` reaches the
+control registers and the correction store on ``core_clk`` through the
+register bridge.
+
+.. list-table:: Modules
+   :header-rows: 1
+   :widths: 28 72
+
+   * - module
+     - function
+   * - ``framer``
+     - input register, beat packing, fill-buffer writes, overlap copy and tail
+       save, segment maximum
+   * - ``buffer_control``
+     - buffer roles, transform and drain start, segment tag and exponents
+   * - ``pass_sequencer``
+     - pass schedule, group addresses, bank mapping, shift choice, exponents
+   * - ``bank_crossbar``
+     - the twelve buffer macros, their pin-channel registers, lane select and
+       word permutation
+   * - ``butterfly_unit``
+     - block shift, radix-4 butterfly, four complex multipliers, rounding,
+       saturation and maximum
+   * - ``complex_multiplier``
+     - 16 x 16 complex product in three register stages
+   * - ``twiddle_generator``
+     - coarse and fine table lookup and their product, three for each
+       butterfly unit
+   * - ``twiddle_rom_coarse``, ``twiddle_rom_fine``
+     - generated tables with a registered read
+   * - ``correction_store``
+     - four macros holding the correction, with the engine read port and the
+       register access path
+   * - ``output_drain``
+     - reads the result in output order and drives the output register
+   * - ``ahb_slave``, ``register_bridge``, ``control_registers``
+     - AHB-Lite slave, clock-domain crossing, control, status and counters
+   * - wrappers
+     - ``sram_256x128``, ``sram_64x256``, ``clock_gate``,
+       ``bit_synchronizer``, ``reset_synchronizer``
+
+Samples, words and banks
+------------------------
+
+A sample is 32 bits, with I in bits 15:0 and Q in bits 31:16, both two's
+complement. A word is 128 bits and holds four consecutive samples: sample
+4w + e of a segment is element e (bits 32e+31:32e) of word w.
+
+A buffer holds one segment of 1,024 words in four banks, each a 256x128 macro.
+Word w (10 bits, five base-4 digits) is stored in bank ``digitsum(w) mod 4`` at
+row w[9:2], where ``digitsum`` is the sum of the base-4 digits. The macros have
+no write mask, so every write is a whole word. The four banks of a buffer are
+the four lanes of the crossbar.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 22 18 10 50
+
+   * - group
+     - macro
+     - count
+     - contents
+   * - buffers A, B, S
+     - fakeram_256x128
+     - 12
+     - three segments, instances ``u_buffer_a0`` to ``u_buffer_s3`` by bank
+   * - correction store
+     - fakeram_256x128
+     - 4
+     - 3,584 coefficients, instances ``u_correction0`` to ``u_correction3``
+   * - overlap store
+     - fakeram7_64x256
+     - 1
+     - the previous segment's words 896 to 1,023, instance ``u_overlap``
+
+Coefficient position p (0 to 3,583) is element p[1:0] of correction word
+p[11:2], which is stored in bank ``digitsum(p[11:2]) mod 4`` at row p[11:4]. A
+coefficient holds the real part in bits 15:0 and the imaginary part in bits
+31:16, each in Q2.14 (1.0 is 16,384). Row r of the overlap store holds overlap
+words 2r (bits 127:0) and 2r + 1 (bits 255:128), where overlap word v is
+segment word 896 + v.
+
+Framer
+------
+
+A segment consists of 1,024 words. Words 0 to 127 are the overlap and words 128
+to 1,023 are 3,584 new samples, which arrive as 1,792 beats. Beats 2u and 2u + 1
+of a segment form word 128 + u, the first giving elements 0 and 1 and the second
+elements 2 and 3. In each beat the earlier sample is in bits 31:0.
+
+The overlap of the first segment of a block is zero. Every later segment takes
+the previous segment's words 896 to 1,023 from the overlap store, and writes its
+own words 896 to 1,023 into it (row (w - 896) >> 1) as they arrive. The copy of
+the overlap into words 0 to 127 may be made in any order and at any time before
+the segment is handed over, but every row of the overlap store must be read for
+the copy before the segment's own tail overwrites it. A segment is complete when
+word 1,023 and all 128 overlap words are in the buffer. The framer then hands
+the buffer to the transform and continues the block in the next buffer it is
+given, with the same tag.
+
+A beat with ``in_sob`` starts a block. Its ``in_tag`` becomes the block's tag,
+and the segment being filled restarts at new sample 0 with a zero overlap. If
+the interrupted segment had at least one accepted new beat, it is discarded and
+the DISCARDED counter increments by one. A segment that had no new beat yet, as
+at the first beat after a segment boundary, is not counted.
+
+After a core reset the framer is in the state WAIT_SOB. In this state it accepts
+every beat and drops it until a beat with ``in_sob`` arrives. A dropped beat
+makes no segment and is not counted as discarded, but it counts in INPUT_BEATS.
+This prevents a stream cut by a core reset from joining a zero or stale overlap
+to data from the middle of a block.
+
+With CONTROL.enable at 0 the framer accepts no beats. The framer also holds
+``in_ready`` low when it has no fill buffer or its write port is refused.
+
+The segment maximum for pass 1 is the OR of ``mag`` (see below) over every
+component of the 4,096 samples. It is formed as the OR over the new samples and
+the OR over the overlap, which is the OR over the previous segment's words 896
+to 1,023, or 0 for a zero overlap.
+
+Transform
+---------
+
+The transform is a radix-4 decimation-in-frequency Stockham FFT. It works out of
+place, takes natural order in and gives natural order out, so no reordering pass
+is needed. All values are integers and ``>>>`` is an arithmetic right shift
+(floor). The reference model in ``model/`` computes exactly the arithmetic of
+this section, and the RTL must match it bit for bit.
+
+Schedule
+~~~~~~~~
+
+Forward pass t (t = 0 to 5, pass number t + 1) works on the 4,096 samples of
+the segment, with stride s = 4^t and m = 1,024 / s. Butterfly (p, q), with p
+from 0 to m - 1 and q from 0 to s - 1, reads
+
+    a, b, c, d = X[q + s(p + km)] for k = 0, 1, 2, 3
+
+and writes output k to Y[q + s(4p + k)].
+
+Inverse pass t (t = 0 to 3, pass number t + 7) works on each sub-band j
+separately, on its 256 samples at positions 256j to 256j + 255, with s = 4^t
+and m = 64 / s, and the same formulas inside the sub-band.
+
+A group is four butterflies whose inputs are the four elements of the same
+words. It reads four words, one from each bank, and writes four words, one to
+each bank.
+
+.. list-table:: Passes
+   :header-rows: 1
+   :widths: 10 14 13 13 10 26 14
+
+   * - pass
+     - transform
+     - reads, writes
+     - groups read
+     - words written
+     - coefficient of legs 1 to 3 (leg 0)
+     - growth bits
+   * - 1 to 5
+     - forward
+     - F to S, S to F
+     - 256
+     - 1,024
+     - twiddle (1.0)
+     - 3
+   * - 6
+     - forward
+     - S to F
+     - 256
+     - 896
+     - correction (correction)
+     - 4
+   * - 7 to 9
+     - inverse
+     - F to S, S to F
+     - 224
+     - 896
+     - conjugate twiddle (1.0)
+     - 3
+   * - 10
+     - inverse
+     - S to F
+     - 224
+     - 784
+     - 1.0 (1.0)
+     - 2
+
+F is the segment's own buffer (A or B). Odd passes write S and even passes
+write F, so the result of pass 10 is in F.
+
+Butterfly and multiplier
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the block shift, with j the imaginary unit, the forward butterfly computes
+
+::
+
+   apc = a + c    amc = a - c    bpd = b + d    bmd = b - d
+   y0 = apc + bpd
+   y1 = (amc.re + bmd.im) + j (amc.im - bmd.re)
+   y2 = apc - bpd
+   y3 = (amc.re - bmd.im) + j (amc.im + bmd.re)
+
+The inverse butterfly is the same with y1 and y3 exchanged. Each output is then
+multiplied by its coefficient w (Q2.14) and rounded:
+
+::
+
+   pr = y.re * w.re - y.im * w.im
+   pi = y.re * w.im + y.im * w.re
+   z.re = sat16((pr + 8192) >>> 14)
+   z.im = sat16((pi + 8192) >>> 14)
+
+``sat16`` clamps to -32,768 to 32,767. A stored result with either part clamped
+counts one saturation in the SATURATIONS counter.
+
+The coefficients are:
+
+* passes 1 to 5: w0 = 16,384 (exactly 1.0) and wk = TW(k p 4^t) for k = 1 to 3,
+* pass 6: wk = C[pos], the correction at the position where output k is stored,
+  or 1.0 with CONTROL.bypass = 1 (sampled when the transform starts), and 1.0
+  for an output that is not stored,
+* passes 7 to 9: w0 = 1.0 and wk = conj(TW(16 k p 4^t)) for k = 1 to 3,
+* pass 10: 1.0 for every leg.
+
+An output that is not stored is not counted in the maximum or the saturations.
+
+Bank mapping
+------------
+
+Every group reads its four words from four different banks and writes its
+stored words to different banks, in every pass, so the engine never needs two
+accesses to one macro in a cycle. The proof follows the index formulas. Let
+d4 to d0 be the base-4 digits of a word address, with d4 of weight 256.
+
+*Forward reads.* The inputs of butterfly (p, q) are samples n0 + 1,024k with
+n0 = q + sp < 1,024, which lie in words (n0 >> 2) + 256k. A group is the four
+butterflies with n0 = 4u + e for e = 0 to 3, so it reads the words u + 256k
+with u < 256. These differ only in the top digit, which equals k, so their banks
+``(digitsum(u) + k) mod 4`` are the four different values.
+
+*Forward writes, pass 1.* With s = 1 butterfly p writes its four outputs to the
+four elements of word p. The group p = 4u + e writes words 4u + e, whose lowest
+digit equals e.
+
+*Forward writes, passes 2 to 6.* With s >= 4, let q = 4v + e with v < s / 4.
+Output k of the group's butterfly e goes to element e of word
+v + (s/4)k + sp. The digit of weight s/4 equals k and every other digit is the
+same for the four words, so the banks differ. Each written word takes one
+element from each butterfly of the group, which is the 4 x 4 word permutation of
+the crossbar.
+
+*Pass 6 remap.* Pass 6 writes natural word v + 256k, which becomes the stored
+word ``((v + 256k - 576) mod 1024) XOR 32`` (see the sub-band order below).
+Because -576 equals 448 modulo 1,024, with L = (v + 448) mod 256 and
+c = (v + 448) >> 8 the stored word is (L XOR 32) + 256((k + c) mod 4).
+Subtracting the constant adds the same value to the lower four digits of all
+four words and rotates the top digit, and the XOR changes one bit of the lower
+digits alike for all four. The
+top digits stay distinct, so the banks do too. Centrality depends only on the
+word, so a word is either stored whole or not at all.
+
+*Inverse passes.* Sub-band j occupies words 64j to 64j + 63, so digits d4 and d3
+hold j and the lower three digits hold the word inside the sub-band. The forward
+argument applies inside each 64-word sub-band, with the digit of weight 16 in
+place of the top digit. The discard of pass 10 only leaves words out.
+
+*Correction store.* The correction for output k of a pass-6 group lies at the
+position where that output is stored, so the group reads the correction words
+with exactly the addresses of its pass-6 writes, in four banks by the same
+argument.
+
+``model/check_model.py`` enumerates every group of every pass, including the
+correction store reads, and exits with an error on any group whose words share
+a bank or on a partial word write. A design assertion in the RTL flags two
+accesses to one macro in a cycle.
+
+Block floating point
+--------------------
+
+For a 16-bit component x, ``mag(x) = x ^ {16{x[15]}}`` (the one's-complement
+magnitude). For a set of components, M is the OR of ``mag`` over the set and b
+is the bit length of M (0 when M is 0), so b is at most 15. A pass with growth g
+shifts every input component by
+
+    sh = max(0, b + g - 15),    x' = x >>> sh
+
+with floor and no rounding. Passes 1 to 6 use one shift for the segment and
+passes 7 to 10 one for each sub-band:
+
+* pass 1 takes M from the segment's 4,096 input samples,
+* passes 2 to 6 take M from every output of the previous pass,
+* passes 7 to 10 take M for sub-band j from the outputs of the previous pass
+  written to that sub-band (for pass 7, only the stored central bins).
+
+The exponent of sub-band j is the sum of the shifts of passes 1 to 10 that
+applied to it. Every shift is at most g, so the exponent is at most
+3 x 5 + 4 + 3 x 3 + 2 = 30, which fits in the 5 bits of ``out_exponent``.
+The output sample multiplied by 2 to the power of the exponent approximates the
+result of the unnormalized transforms.
+
+Bounds
+~~~~~~
+
+Every component x of the set has ``mag(x) < 2^b``, so x lies in
+[-2^b, 2^b - 1]. After the floor shift x' lies in [-2^B, 2^B - 1] with
+B = b - sh = min(b, 15 - g). The shift itself cannot overflow.
+
+Each butterfly output component is a signed sum of four input components, so
+its magnitude is at most 4 x 2^B. Only y0 reaches -4 x 2^B, when all four inputs
+are at -2^B. The other outputs stay within 4 x 2^B - 2.
+
+* Passes 1 to 5 and 7 to 9 (g = 3, B <= 12). Leg 0 has w = 1.0 and passes y
+  through unchanged, at most 16,384 in magnitude. Legs 1 to 3 give at most
+  16,382 (``|w.re| + |w.im|``) / 16,384 per component. A twiddle exceeds
+  16,384 in magnitude by no more than its rounding, so ``|w.re| + |w.im|``
+  stays within sqrt(2) x 16,387 = 23,175 and the result within about 23,200.
+  Two bits of growth would not do, because 4 x sqrt(2) x 8,192 exceeds 32,767.
+* Pass 6 (g = 4, B <= 11). A correction part reaches 2.0 in magnitude, so a
+  component grows by up to 4 x (2 + 2) = 16. Legs 1 to 3 stay within
+  8,190 x 65,536 / 16,384 = 32,760. Leg 0 stays within 32,767 as long as
+  neither coefficient part is -32,768. A coefficient part of exactly -32,768
+  (-2.0) together with y0 = -8,192 - 8,192j gives 32,768 and saturates, for
+  example w = -32,768 + 32,767j. Such a result is clamped and counted like any
+  other saturation.
+* Pass 10 (g = 2, B <= 13). Every w is 1.0, the result equals y, and y stays
+  within -32,768 to 32,766, which fits.
+
+Twiddles
+--------
+
+TW(A), for the 12-bit angle index A, is cos - j sin of 2 pi A / 4,096 in Q2.14.
+It is formed from two small tables and the octant fold:
+
+::
+
+   COARSE[a] = (floor(16384 cos(2 pi 32a / 4096) + 0.5), floor(16384 sin(2 pi 32a / 4096) + 0.5)),  a = 0..16
+   FINE[b]   = (floor(16384 cos(2 pi b / 4096) + 0.5),   floor(16384 sin(2 pi b / 4096) + 0.5)),    b = 0..31
+
+   o = A[11:9]    r = A[8:0]    f = r if o is even, else 512 - r
+   a = f >> 5     b = f & 31    (f = 512 gives a = 16, b = 0)
+   cc, sc = COARSE[a]    cf, sf = FINE[b]
+   c = (cc cf - sc sf + 8192) >>> 14
+   s = (sc cf + cc sf + 8192) >>> 14
+
+.. list-table:: Octant map
+   :header-rows: 1
+
+   * - o
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - (cos A, sin A)
+     - (c, s)
+     - (s, c)
+     - (-s, c)
+     - (-c, s)
+     - (-c, -s)
+     - (-s, -c)
+     - (s, -c)
+     - (c, -s)
+
+TW(A) has w.re = cos A and w.im = -sin A, and its conjugate has w.im = sin A.
+The rounding is half up (floor of x + 0.5), not the round-half-even of
+Python's ``round``.
+
+Each table entry is 32 bits, sin in bits 31:16 and cos in bits 15:0, so the
+coarse table holds 17 x 32 = 544 bits and the fine table 32 x 32 = 1,024 bits,
+both under the 2,000 bits that the requirements allow. The tables are built as
+HDL ROM tables from binary coefficient files, following the method of the forum
+thread "Hilfsprogramm zur ROM-Erzeugung geschrieben" and the data-file format
+of the Clash module Clash.Prelude.ROM.File, section "Initializing a ROM with a
+data file". ``model/twiddle_tables.py`` writes ``rtl/tables/twiddle_coarse.bin``
+and ``rtl/tables/twiddle_fine.bin``, one line of 32 characters ``0`` or ``1``
+per address with the MSB first, and ``model/rom_generator.py`` turns each into
+a SystemVerilog case table with a registered read (``twiddle_rom_coarse`` and
+``twiddle_rom_fine``). An address beyond the table reads 0.
+
+Sub-band order and discard
+--------------------------
+
+The output Y[X] of pass 6 is bin X in natural order. Bin X is central when
+d = (X - 2304) mod 4096 is below 3,584. A central bin belongs to sub-band
+j = d >> 8 at offset i = d & 255, and is stored at position 256j + (i XOR 128).
+The 512 bins around the coarse channel's band edge (X from 1,792 to 2,303) are
+not stored.
+
+The XOR places the centre of each sub-band (i = 128) at position 0, the DC input
+of its inverse transform, with the upper half of the sub-band in positions 0 to
+127 and the lower half in 128 to 255. Sub-band j is centred at (j - 6.5) / 16 of
+the coarse-channel sample rate, so DC of the coarse channel lies on the border
+of sub-bands 6 and 7. The correction store holds its coefficients in the same
+order: CORRECTION[256j + n] multiplies bin (2304 + 256j + (n XOR 128)) mod 4096.
+
+Pass 10 stores sample n (0 to 255) of sub-band j at position 256j + n only for
+n >= 32. Samples 0 to 31 carry the 512-sample overlap at the sub-band rate
+(512 / 16) and are discarded, which keeps 224 samples of each sub-band. The
+result stays in this layout, because packing it densely would break the bank
+mapping.
+
+Output order
+------------
+
+Segments leave in the order in which they were filled. Within a segment the
+drain reads sub-bands 0 to 13 in turn, and within each sub-band positions 32 to
+255 in ascending order, two samples per beat. That is words 64j + 8 to
+64j + 63 of the segment's buffer, 112 beats per sub-band and 1,568 per segment.
+
+Buffer roles and flow control
+-----------------------------
+
+A segment is filled into F (A or B), transformed between F and S, and drained
+from F. In the steady state segment s is transformed in A and S while s + 1 is
+filled into B. Then s + 1 is transformed in B and S while s is drained from A
+and s + 2 is filled into A behind the drain. A and B swap roles every segment
+and S stays the scratch.
+
+``buffer_control`` follows these rules:
+
+* A buffer is handed to the framer only after the transform in it is done. The
+  words that the drain never reads hold live data of passes 1 to 9 until then.
+* A transform starts when its fill is complete, the previous transform is done
+  and CONTROL.enable is 1. A transform once started runs to its end.
+* A drain starts when its transform is done and the previous drain is complete.
+
+While the drain reads buffer F, the framer may fill F for a later segment. It
+writes word w only after the drain has read w, or if the drain never reads w
+(words 64j to 64j + 7 for j = 0 to 13, and words 896 to 1,023). When the drain
+and the framer address one bank of one buffer in the same cycle, the drain wins
+and the framer keeps its word for a later cycle.
+
+The flow cannot deadlock. The drain of segment s waits only for ``out_ready``
+and for the drain of s - 1, because its transform is done and the framer never
+takes a bank from it. The transform of s waits only for the fill of s and for
+the transform of s - 1, which runs to its end alone in S. The framer, filling
+s + 2, waits only for ``in_valid``, for the transform of s to finish in the
+buffer, and for the drain of s to pass the words it writes. Every wait is
+therefore on an earlier segment, or on an earlier step of the same segment, and
+the oldest unfinished step depends only on the source and the sink, so no cycle
+of waits exists. A stream that stops in mid-segment leaves its partial segment
+in the fill buffer until more beats or a beat with ``in_sob`` arrive.
+
+Pipeline and segment time
+-------------------------
+
+Bank read to bank write is counted from the cycle in which the read address is
+at the macro pins to the cycle in which the write is presented there. It must
+stay within 14 cycles at every unit count (U = ``BUTTERFLY_UNITS``).
+
+.. list-table:: Read-to-write pipeline
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - cycles
+   * - macro read, read register in the pin channel
+     - 2
+   * - lane transport to the engine
+     - 1
+   * - lane select, word permutation, block shift
+     - 1
+   * - butterfly, two adder levels
+     - 2
+   * - complex multiplier
+     - 3
+   * - rounding, saturation and maximum, into the collection register
+     - 1
+   * - lane rotation, transport and write register
+     - 1
+   * - wait for the last butterfly of the group
+     - ceil(4 / U) - 1
+
+The stages sum to 11 cycles before the wait, which gives 14 cycles at U = 1 and
+12 at U = 2 and U = 3. A design assertion checks the bound on every group.
+
+A pass issues its butterflies at U a cycle, then waits for its last write
+(the latency above) and spends two cycles choosing the next shift. A forward
+pass has 1,024 butterflies and an inverse pass 896, so a segment takes
+6 (ceil(1024 / U) + L + 2) + 4 (ceil(896 / U) + L + 2) cycles:
+
+.. list-table:: Segment time
+   :header-rows: 1
+
+   * - U
+     - latency L
+     - cycles per segment
+     - cycles x U
+     - input rate at 1.45 GHz
+   * - 1
+     - 14
+     - 6 x 1,040 + 4 x 912 = 9,888
+     - 9,888
+     - 0.53 GS/s
+   * - 2
+     - 12
+     - 6 x 526 + 4 x 462 = 5,004
+     - 10,008
+     - 1.04 GS/s
+   * - 3
+     - 12
+     - 6 x 356 + 4 x 313 = 3,388
+     - 10,164
+     - 1.53 GS/s
+
+These are the counts of the schedule. The committed unit count is 2, and the
+requirement is at most 5,200 cycles at 2 units (10,400 cycles x units). The
+measured figure comes from the bench run ``test=workload`` (``FIGURE
+segment_cycles``), which is not run yet. Filling takes about 1,792 cycles plus
+the wait behind the drain and draining 1,568, so the transform sets the rate at
+every unit count.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (690 ps) runs the data path, the control registers and the core
+half of the bridge. ``hclk`` (2.0 ns) runs the AHB-Lite slave and the fabric
+half of the bridge. The two are asynchronous in every mode. The crossings are
+the bridge's four-phase request and acknowledge, each through a 2-stage
+``bit_synchronizer``, the held address, data and write flag qualified by the
+synchronized request, the read data and error flag qualified by the
+synchronized acknowledge, the core reset state into ``hclk``, and ``hresetn``
+into ``core_clk``.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 30 36 20
+
+   * - reset
+     - asserted, released
+     - clears
+     - minimum low time
+   * - ``core_rst_n``
+     - asserted asynchronously, released through ``reset_synchronizer``
+       (2 stages on ``core_clk``)
+     - framer (to WAIT_SOB), buffer roles, engine, drain, counters, CONTROL,
+       STATUS
+     - 16 ``core_clk`` cycles
+   * - ``hresetn``
+     - released on an ``hclk`` edge, used directly as a synchronous reset in
+       the ``hclk`` domain
+     - AHB-Lite slave, bridge (the core half through a 2-stage
+       ``bit_synchronizer``)
+     - 4 ``hclk`` cycles
+
+The core flops reset synchronously, from the synchronized core reset or, in the
+core half of the bridge, from the synchronized ``hresetn``, because ASAP7's
+scan flops have no reset pin. Only the synchronizer stages have no such reset.
+The synchronized reset also gates ``in_ready`` and ``out_valid`` at their pins,
+so both fall as soon as ``core_rst_n`` falls. Each clock gate ORs its domain's
+reset into its enable, so that the flops behind it see clock edges during the
+reset. ``test_mode`` = 1 bypasses the reset synchronizer for scan.
+
+A core reset alone leaves the fabric side running. The fabric sees the core
+reset through a synchronizer and answers every access to a core register with
+an ERROR response, and the core half of the bridge answers ERROR to every
+request that reaches it while the core is in reset. A fabric reset alone clears
+the AHB-Lite slave and the bridge's request, and the data path keeps running.
+The bridge's held address, data and write flag have no reset, so a register
+write that a fabric reset interrupts is done whole or not at all.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+*Core reset.* The core flops need only one edge, which they always get because
+the synchronized reset stays low until the second ``core_clk`` edge after
+release. The length is set by the crossing. An access that the fabric accepts
+before it has seen the reset must still find the core half of the bridge in
+reset. The fabric sees the reset after at most 3 ``hclk`` edges (capture and
+two stages), it may start one more request in the next cycle, and that request
+passes two stages into ``core_clk`` in at most 3 cycles:
+
+    4 x 2.0 ns + 3 x 0.69 ns = 10.07 ns = 14.6 ``core_clk`` cycles.
+
+A low time of 16 cycles at the pin keeps the synchronized reset low for at least
+17 cycles (11.7 ns), which covers this with a margin of 1.7 ns.
+
+*Core reset release.* The synchronized reset rises 1 to 2 ``core_clk`` cycles
+after ``core_rst_n`` and reaches the fabric 2 to 3 ``hclk`` edges later, with one
+more for a synchronizer stage that resolves late. An access whose address phase
+is in the first 2 ``hclk`` cycles after ``core_rst_n`` rises therefore gets
+ERROR, one from the fifth cycle on is served, and one in the third or fourth may
+get either.
+
+*Fabric reset.* The fabric half is cleared at the first ``hclk`` edge. The core
+half sees ``hresetn`` within 3 ``core_clk`` edges (2.07 ns) and clears its
+acknowledge at the next edge (2.76 ns). The cleared acknowledge is captured at
+the second ``hclk`` edge and leaves the second stage at the third, or at the
+fourth when the first stage resolves late, which is 8.0 ns or 4 ``hclk``
+cycles. With 4 cycles of reset, no stale acknowledge is left when the fabric
+starts its first request after the release. That request is held as a level, so
+it waits if the core half is still leaving its own reset.
+
+Both resets together need no more than each alone, in any order and overlap.
+
+Clock gating and power
+----------------------
+
+A clock gate sits near the root of each large region: each butterfly unit with
+its twiddle generators, the leg 0 multipliers, the framer, the drain, the
+pin-channel registers of each buffer and the correction store. Synthesis infers
+finer gates below them. Every macro has ``ce_in`` low when it is not accessed.
+When the input stops, the engine finishes, the drain empties and the gates
+close, so only the clock tree above the gates toggles. Every clock gate takes
+``scan_en`` on its test enable.
+
+Standard-cell power with no valid input and clocks running must stay within
+15% of full load. The ratio is taken on the final netlist with the activity of
+the bench run ``test=workload``, whose figures ``load_start_ns`` and
+``load_end_ns`` mark the load window and ``idle_start_ns`` and ``idle_end_ns``
+the idle window. It is to be measured.
+
+Floorplan and clocking
+----------------------
+
+Data flows west to east. The framer band with the input registers and the
+overlap store is at the west edge, the drain and the output registers at the
+east edge, and the engine with the crossbar in the middle. The north band holds
+the AHB-Lite slave, the bridge, the control registers, the reset synchronizers,
+the clock entry and the test pins.
+
+::
+
+                   north band: AHB-Lite, bridge, registers,
+                   reset synchronizers, clock entry, test pins
+   +---------+------------------+----------+------------------+---------+
+   | framer  | C0: B0: A0: S0:  |          |  :S2 :A2 :B2 :C2 |  drain  |
+   |         |   lane 0, MY     |  engine  |   lane 2, R0     |         |
+   | input   |.... M6 branch ...|... M7 ...|... M6 branch ....| output  |
+   | regs    | C1: B1: A1: S1:  |  trunk   |  :S3 :A3 :B3 :C3 |  regs   |
+   | overlap |   lane 1, MY     |          |   lane 3, R0     |         |
+   +---------+------------------+----------+------------------+---------+
+   west: in_*           ':' pin channel of a column            east: out_*
+
+Each macro column holds two upright macros, lane 0 or 2 in the north row and
+lane 1 or 3 in the south row. The west columns are mirrored (MY) so that their
+pins face east toward the engine, and the east columns are placed R0 with their
+pins facing west. Each column has a pin channel of about 8 um on its pin side,
+which holds the macros' address, control, read and write registers, their hold
+buffers and the column's step of the lane multiplexer. The channel has no halo
+on the pin side, and a tap is placed in every channel row by script, because the
+kit's tap placement skips rows under 14 um beside a macro. The macros block M1
+to M4 only, so each lane's buses run east and west on M6 over its row of macros.
+
+The fakeram_256x128 is 16.72 um by 84.0 um. Eight columns with their channels
+take 8 x (16.72 + 8) = 198 um of width, which leaves about 100 um of a 300 um
+core for the framer band, the engine and the drain. Two macros stack to 168 um
+of the height. The sixteen 256x128 macros and the 64x256 (33.25 um by 46.8 um)
+cover 24,030 um2, about 40% of a 300 um by 200 um core. The core is sized from
+the cell area of the first synthesis at a starting utilization of 62% and an
+aspect of 1.5 : 1, near 300 um by 200 um, and the first placement fixes the
+outline.
+
+The clock enters at the middle of the north edge. Its trunk runs south along
+the engine's centre line on M7, and branches run east and west on M6 in the
+corridor between the two macro rows. Clock wires above the leaf buffers stay on
+M5 to M7 with double width and spacing, and the router's layer settings keep the
+crossbar off the trunk corridors. Max transition is 40 ps on clock nets and
+70 ps on data nets.
+
+The power grid consists of M1 and M2 rails, vertical M5 straps about every
+20 um over the standard cells and over each macro column, where they reach the
+macros' M4 pins, and an M8 and M9 mesh fed at the block's M9 pins, with stacked
+vias from M5 to M8. The M5 straps are needed because M1, M2 and M8 all run
+horizontally. Signals use M1 to M7. Static IR drop is held to 3% per rail with
+4 mW for every 256x128 macro and 3 mW for the 64x256.
+
+Scan and test
+-------------
+
+Every flop is replaced by a SDFH scan flop after the floorplan, except the two
+flops of each reset synchronizer, which keep their asynchronous reset and have
+no scan twin. Chains are stitched by location after the first global placement,
+separately for each clock domain, with at most 1,500 flops a chain and
+``SCAN_CHAINS`` chains in total. No chain ends on a synchronizer stage, because
+a stage that drives a scan output no longer has the structure of a
+synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low until
+the chains are stitched.
+
+The mode ``shift`` runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1
+and ``test_mode`` = 1, and holds both resets inactive by case analysis.
+
+Timing budgets
+--------------
+
+The setup budget of a core stage is 690 ps less 20 ps of uncertainty, 670 ps.
+The constraints set a late cell derate of 1.05 x 1.06 = 1.113 on data and clock
+at both corners, an early cell derate of 0.95 and 5% on nets both ways. The
+macro views are typical only, so the macro cells get 0.90 early and
+1.10 x 1.06 = 1.166 late, and every figure that rests on them is an estimate.
+
+A stage whose launch and capture clocks split near the root sees its unshared
+insertion delay derated late on launch and early on capture. With the planning
+estimate of 300 ps of insertion, that costs 300 x (1.113 - 0.95) = 49 ps and
+leaves 621 ps of derated delay, or 621 / 1.113 = 558 ps of underated cell delay
+including the flop overhead. The macro's read access of 218 ps becomes 254 ps
+late, so the read register sits in the pin channel and the read stage holds
+nothing else.
+
+.. list-table:: Port budgets (``func``)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - ports
+     - outside
+     - inside
+     - inside path
+   * - ``in_*`` inputs, ``out_ready``
+     - 345 ps
+     - 325 ps
+     - pin to the first register
+   * - ``in_ready``, ``out_*`` outputs
+     - 310 ps
+     - 360 ps
+     - mean clock arrival at the register to the pin
+   * - AHB-Lite inputs and outputs
+     - 800 ps
+     - 1,140 ps
+     - pin to register, register to pin
+   * - other ports
+     - 345 ps, 310 ps
+     - 325 ps, 360 ps
+     - as for the sample ports
+
+The inside budget is the period less the uncertainty and the outside delay
+(2,000 - 60 - 800 = 1,140 ps for AHB-Lite). In ``shift`` every port has 1,500 ps
+outside each way. Each sample port has a flop within a few microns of its pin.
+
+Port budgets count from the mean arrival of the clock at the block's registers,
+as the sign-off defines them, and not from the clock pin. The block's clock
+insertion delay is therefore not charged to its ports. The chip top must deliver
+the block's clock early by that insertion delay, so that its own registers and
+the block's meet at the same instant, and the delay for each clock is given in
+``doc/integration.rst``. The registers on port paths must lie within the
+window around the mean arrival that the sign-off's clocks check allows.
+
+Crossings and ``core_rst_n`` have ``set_max_delay -ignore_clock_latency`` of at
+most 690 ps with ``set_false_path -hold``. The held data of the bridge reaches
+the core half within one ``core_clk`` period, while the request that qualifies
+it needs two edges of its synchronizer. No multicycle or false path lies inside
+one clock.
