@@ -296,8 +296,11 @@ argument.
 
 ``model/check_model.py`` enumerates every group of every pass, including the
 correction store reads, and exits with an error on any group whose words share
-a bank or on a partial word write. A design assertion in the RTL flags two
-accesses to one macro in a cycle.
+a bank or on a partial word write. Its run on the committed model found no
+conflict in 256 groups of each forward pass and 224 of each inverse pass, and
+its run with the bank fault planted (``--fault bank``, the bank taken from the
+two lowest address bits) failed as it should. A design assertion in the RTL
+flags two accesses to one macro in a cycle.
 
 Block floating point
 --------------------

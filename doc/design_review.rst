@@ -1,0 +1,187 @@
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it:
+budgets across boundaries and corners, the floorplan, the clock and power plans
+and the design's own hazards. Each row below is a case that failed, with its
+severity, the fix that the specification now carries or the reason for none,
+and the bench run (``test=NAME``) or sign-off check that is to show the fix.
+Rows DR1 to DR12 come from the first reading and R2-1 to R2-4 from a second
+reading of the plan. R3-1 and R3-2 came up while the bounds of
+``doc/specification.rst`` and the rules of ``doc/interface.rst`` were derived.
+"Not run yet" marks a run that has not happened so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR1
+     - The framer could write words that the drain never reads into a buffer
+       whose transform was still running. Pass 4 writes words 0 to 3 at about
+       cycle 1,600, the overlap copy overwrites them at about 2,020 and pass 5
+       reads them at about 2,110, which corrupts that segment and gives the
+       next one a stale overlap.
+     - high
+     - A buffer is handed to the framer only after the transform in it is
+       done.
+     - Design assertion on every macro access against its buffer's role, in
+       every bench run. ``test=stalls`` and ``test=workload``. Not run yet.
+   * - DR2
+     - A root clock gate enabled by activity alone stays closed through a reset
+       with no input, so the flops behind it keep their power-up state and
+       gate-level runs from random or all-ones starts fail.
+     - high
+     - Each clock gate ORs its domain's reset into its enable.
+     - Four-state simulation of the synthesized netlist
+       (``scripts/four_state_check``) and the sign-off's gate-level bench
+       runs. Not run yet.
+   * - DR3
+     - A synchronizer on ``hresetn`` held the slave in reset for two cycles
+       after the master left reset, so a write in the first cycle got OKAY and
+       was lost. A core reset asserted between edges left ``in_ready`` and
+       ``out_valid`` high until the next edge, so a beat moved into logic in
+       reset.
+     - high
+     - ``hresetn`` is used directly as the AHB-Lite reset. The synchronized
+       core reset gates ``in_ready`` and ``out_valid`` at the pins.
+     - ``test=core_reset``, ``test=fabric_reset``, ``test=both_resets`` and
+       ``test=bridge_resets``. Not run yet.
+   * - DR4
+     - M1 and M2 rails and M8 all run horizontally, and outside the macros no
+       vertical layer joined them, so about 89% of the rails in the engine
+       reached no strap.
+     - high
+     - Vertical M5 straps about every 20 um over the standard cells, with
+       stacked vias to M8.
+     - Sign-off grid and IR drop checks. Not run yet.
+   * - DR5
+     - Twelve of the sixteen pin channels lie between two macros. The kit's tap
+       placement skips rows under 14 um beside a macro, and its 2 um halo left
+       168 um2 for about 200 um2 of cells.
+     - high
+     - Pin channels of about 8 um with no halo on the pin side, and a tap in
+       every channel row placed by script.
+     - Sign-off placement check (tap distance) and the floorplan check in CI
+       (``scripts/check_floorplan.py``). Not run yet.
+   * - DR6
+     - The shift allowed for the butterfly's growth of 4 only. In pass 2 an
+       input of 8,191 per component gives a leg output of 32,764 (1 + j), whose
+       product with the twiddle of -45 degrees has a real part of 46,334 and
+       saturates. A correction above 1.0 adds more.
+     - medium
+     - Growth of 3 bits in the twiddle passes, 4 in pass 6 and 2 in pass 10,
+       from the bounds in the specification.
+     - ``test=fullscale`` with SATURATIONS at 0, not run yet. The run of
+       ``model/check_model.py`` gave no saturation in any case.
+   * - DR7
+     - At one unit a group waits three cycles for its last butterfly, which
+       made 15 cycles from bank read to bank write.
+     - medium
+     - The rounding stage writes straight into the output word and the lane
+       rotation rides with the write transport, which gives 14 cycles at one
+       unit and 12 at two and three.
+     - Design assertion on the read-to-write latency in every bench run at the
+       committed two units. Runs at one and three units. Not run yet.
+   * - DR8
+     - The plan assumed that the sign-off adds 10% to views that are typical
+       only. It does not, so the constraints must derate them by at least 10%
+       each way, with the aging on top.
+     - medium
+     - Macro cells are derated 0.90 early and 1.10 x 1.06 = 1.166 late in the
+       constraints.
+     - Sign-off sdc check in both modes. Not run yet.
+   * - DR9
+     - The locked cell ceiling of 160,000 lets a synthesized netlist of up to
+       240,000 cells pass the size check, while about 110,000 cells in one
+       level is what the machine signs off.
+     - medium
+     - None. The ceiling is twice the planned size because synthesis settings
+       alone move the count by half. The size is held by setting
+       ``BUTTERFLY_UNITS`` from the count of the first synthesis.
+     - Cell counts at one, two and three units in ``runs/synthesis.rst``. Not
+       run yet.
+   * - DR10
+     - With only the twiddles conjugated, pass 10 turns a lone input on leg 1
+       into (1, -j, -1, j) where the inverse needs (1, j, -1, -j), which
+       exchanges output samples in every sub-band.
+     - low
+     - The inverse butterfly exchanges outputs 1 and 3.
+     - ``test=tones`` (single bins on legs 1 and 3), not run yet. The float
+       comparison of ``model/check_model.py`` passed, and failed with the
+       exchange undone (``--fault inverse-legs``).
+   * - DR11
+     - Storing bin offset i at i put the lowest bin of each sub-band at the DC
+       input of its inverse transform, so a tone at the sub-band centre came
+       out at the fine Nyquist rate.
+     - low
+     - Offset i is stored at i XOR 128, and the correction store uses the same
+       order. The bank mapping still holds.
+     - ``test=tones`` (a tone at each sub-band centre). Not run yet.
+   * - DR12
+     - Chains stitched by location end near the north edge, where the bridge
+       and the reset synchronizers sit, and a chain that ends on a
+       synchronizer's first stage fails the sign-off crossings check.
+     - low
+     - The stitch never ends a chain on a synchronizer stage.
+     - Chain rules of the floorplan check in CI and the sign-off crossings
+       check. Not run yet.
+   * - R2-1
+     - Pass 6 needs 4 bits of growth, not 3. With correction parts up to 2.0 a
+       component can grow by 4 x 4 = 16.
+     - medium
+     - Growth of 4 bits in pass 6, which raises the largest exponent to 30.
+     - ``test=fullscale`` with SATURATIONS at 0, not run yet. The run of
+       ``model/check_model.py`` gave 1 saturation in the fullscale case with
+       3 bits in pass 6.
+   * - R2-2
+     - Against a clock insertion of 300 ps, an output or ``in_ready`` path has
+       690 - 20 - 310 = 360 ps after the clock edge at the pin, and the
+       insertion takes 300 ps of it.
+     - high
+     - Port budgets count from the mean clock arrival at the registers, as the
+       sign-off defines them, so the insertion is not charged to the block. The
+       chip top delivers the block's clock early by the insertion delay, which
+       ``doc/integration.rst`` gives. The port registers are held within the
+       skew window around the mean arrival.
+     - Sign-off timing and clocks checks after the clock tree. Not run yet.
+   * - R2-3
+     - A core reset in mid-block joined a zero overlap to data from the middle
+       of the block and gave output under the old tag.
+     - medium
+     - After a core reset the framer drops beats until ``in_sob``. These beats
+       make no segment and are not counted as discarded.
+     - ``test=core_reset``. Not run yet.
+   * - R2-4
+     - A fabric reset during a register write could change the held address or
+       data under the core half of the bridge, so a register could take a
+       mixed value.
+     - medium
+     - The held address, data and write flag have no reset, and the core half
+       of the bridge is cleared through a 2-stage synchronizer of
+       ``hresetn``, so a write is done whole or not at all.
+     - ``test=bridge_resets`` and ``test=fabric_reset``. Not run yet.
+   * - R3-1
+     - In pass 6 a coefficient with a part of exactly -32,768, such as
+       -32,768 + 32,767j, times a leg 0 sum of -8,192 - 8,192j gives 32,768,
+       which saturates. The 4 bits of growth suffice for every coefficient
+       whose parts lie within -32,767 to 32,767.
+     - low
+     - None in the design. The result is clamped and counted in SATURATIONS,
+       and the model computes the same. A correction table that keeps its parts
+       within -32,767 to 32,767 never saturates.
+     - No bench case reaches it. The fullscale case has coefficients at -2.0
+       but no leg 0 sum at its limit (0 saturations in the model run).
+   * - R3-2
+     - Clearing CONTROL.enable while segments still arrive can leave a complete
+       segment waiting for its transform, which holds STATUS.idle at 0, so the
+       correction store stays locked until enable is set again.
+     - low
+     - None in the design, since a transform must not start while disabled.
+       ``doc/interface.rst`` gives the loading order that stops the input
+       first.
+     - No bench run checks it.
