@@ -768,5 +768,5 @@ window around the mean arrival that the sign-off's clocks check allows.
 Crossings and ``core_rst_n`` have ``set_max_delay -ignore_clock_latency`` of at
 most 690 ps with ``set_false_path -hold``. The held data of the bridge reaches
 the core half within one ``core_clk`` period, while the request that qualifies
-it needs two edges of its synchronizer. No multicycle or false path lies inside
-one clock.
+it needs two edges of its synchronizer. The design needs no multicycle or false
+path inside one clock.
