@@ -1,0 +1,200 @@
+module output_drain (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         drain_start,
+  input  logic [1:0]   drain_start_buffer,
+  input  logic [9:0]   drain_tag,
+  input  logic [69:0]  drain_exponent,
+  output logic         drain_done,
+  output logic         drain_busy,
+  output logic [1:0]   drain_buffer,
+  output logic [9:0]   drain_next_word,
+  output logic         read_valid,
+  output logic [1:0]   read_buffer,
+  output logic [9:0]   read_word,
+  input  logic [127:0] read_data,
+  output logic         out_valid_raw,
+  input  logic         out_ready,
+  output logic [63:0]  out_data,
+  output logic [3:0]   out_subband,
+  output logic [4:0]   out_exponent,
+  output logic [9:0]   out_tag,
+  output logic         out_start,
+  output logic         beat_sent
+);
+
+  // four words cover the read latency and the two beats of the head word at full rate
+  localparam int FIFO_WORDS = 4;
+
+  logic         activity;
+  logic         gated_clk;
+
+  logic [9:0]   segment_tag;
+  logic [69:0]  segment_exponent;
+
+  logic         issue_active;
+  logic         issue;
+  logic         last_word;
+  logic [9:0]   next_word;
+  logic [2:0]   read_pipe;
+  logic [3:0]   words_held;
+
+  logic [127:0] fifo_entry [FIFO_WORDS];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   fifo_count;
+  logic         fifo_push;
+  logic         fifo_pop;
+  logic [127:0] head_word;
+
+  logic         beat_half;
+  logic [5:0]   beat_offset;
+  logic [3:0]   beat_subband;
+  logic         take;
+  logic         load;
+  logic         last_beat;
+  logic         out_last;
+  logic         last_moved;
+
+  // clock gate
+  assign activity = drain_start | drain_busy | drain_done | beat_sent;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (activity | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // segment descriptor
+  always_ff @(posedge gated_clk) begin
+    if (drain_start) begin
+      segment_tag <= drain_tag;
+      segment_exponent <= drain_exponent;
+    end
+  end
+
+  assign out_tag = segment_tag;
+
+  // read issue
+  // a read is issued only while every word in flight and in the fifo still has a slot
+  assign words_held = {1'b0, fifo_count} + {3'b000, read_valid} + {3'b000, read_pipe[0]} + {3'b000, read_pipe[1]} + {3'b000, read_pipe[2]};
+  assign issue = issue_active & (words_held < 4'(FIFO_WORDS));
+  assign last_word = drain_next_word == 10'd895;
+  assign next_word = (drain_next_word[5:0] == 6'd63) ? drain_next_word + 10'd9 : drain_next_word + 10'd1;
+  assign read_buffer = drain_buffer;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      drain_busy <= 1'b0;
+      issue_active <= 1'b0;
+      read_valid <= 1'b0;
+      read_pipe <= 3'b000;
+    end else begin
+      read_valid <= issue;
+      read_pipe <= {read_pipe[1:0], read_valid};
+      if (drain_start) begin
+        drain_busy <= 1'b1;
+        issue_active <= 1'b1;
+      end else begin
+        if (issue & last_word) begin
+          issue_active <= 1'b0;
+        end
+        if (last_moved) begin
+          drain_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      drain_buffer <= 2'd0;
+      drain_next_word <= 10'd0;
+    end else if (drain_start) begin
+      drain_buffer <= drain_start_buffer;
+      drain_next_word <= 10'd8;
+    end else if (issue) begin
+      drain_next_word <= next_word;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      read_word <= drain_next_word;
+    end
+  end
+
+  // result fifo
+  assign fifo_push = read_pipe[2];
+  assign head_word = fifo_entry[read_pointer];
+
+  always_ff @(posedge gated_clk) begin
+    if (fifo_push) begin
+      fifo_entry[write_pointer] <= read_data;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      fifo_count <= 3'd0;
+    end else begin
+      write_pointer <= write_pointer + {1'b0, fifo_push};
+      read_pointer <= read_pointer + {1'b0, fifo_pop};
+      fifo_count <= fifo_count + {2'b00, fifo_push} - {2'b00, fifo_pop};
+    end
+  end
+
+  // output register
+  assign take = !out_valid_raw | out_ready;
+  assign load = take & (fifo_count != 3'd0);
+  assign fifo_pop = load & beat_half;
+  assign last_beat = beat_half & (beat_offset == 6'd63) & (beat_subband == 4'd13);
+  assign last_moved = out_valid_raw & out_ready & out_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      out_valid_raw <= 1'b0;
+      beat_sent <= 1'b0;
+      drain_done <= 1'b0;
+    end else begin
+      beat_sent <= out_valid_raw & out_ready;
+      drain_done <= last_moved;
+      if (take) begin
+        out_valid_raw <= load;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (drain_start) begin
+      beat_half <= 1'b0;
+      beat_offset <= 6'd8;
+      beat_subband <= 4'd0;
+    end else if (load) begin
+      beat_half <= !beat_half;
+      if (beat_half) begin
+        if (beat_offset == 6'd63) begin
+          beat_offset <= 6'd8;
+          beat_subband <= beat_subband + 4'd1;
+        end else begin
+          beat_offset <= beat_offset + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      out_data <= beat_half ? head_word[127:64] : head_word[63:0];
+      out_subband <= beat_subband;
+      out_exponent <= segment_exponent[5*beat_subband +: 5];
+      out_start <= !beat_half & (beat_offset == 6'd8) & (beat_subband == 4'd0);
+      out_last <= last_beat;
+    end
+  end
+
+endmodule
