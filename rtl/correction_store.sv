@@ -1,0 +1,135 @@
+module correction_store
+  import channelizer_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   engine_read,
+  input  logic [31:0]  engine_row,
+  output logic [511:0] engine_data,
+  input  logic         access_valid,
+  input  logic         access_write,
+  input  logic [11:0]  access_position,
+  input  logic [31:0]  access_write_data,
+  output logic         access_done,
+  output logic [31:0]  access_read_data
+);
+
+  logic              gated_clk;
+  logic              active;
+  logic              engine_pending;
+  logic              access_lookup;
+  logic              access_capture;
+  logic              access_at_pins;
+  logic              held_write;
+  logic [1:0]        held_bank;
+  logic [1:0]        held_element;
+  logic [7:0]        held_row;
+  logic [31:0]       held_data;
+  logic [127:0]      merged_word;
+  logic [3:0]        macro_enable;
+  logic [3:0]        macro_write;
+  logic [3:0][7:0]   macro_row;
+  logic [3:0][127:0] macro_data;
+  logic [3:0][127:0] read_word;
+
+  // region clock
+  assign active = |engine_read | engine_pending | access_valid | access_lookup | access_capture | access_done;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // access sequence: lookup, capture, then done with the write at the pins
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      engine_pending <= 1'b0;
+      access_lookup <= 1'b0;
+      access_capture <= 1'b0;
+      access_done <= 1'b0;
+    end else begin
+      engine_pending <= |engine_read;
+      access_lookup <= access_valid;
+      access_capture <= access_lookup;
+      access_done <= access_capture;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (access_valid) begin
+      held_write <= access_write;
+      held_bank <= word_bank(access_position[11:2]);
+      held_element <= access_position[1:0];
+      held_row <= access_position[11:4];
+      held_data <= access_write_data;
+    end
+  end
+
+  // macro pins
+  // the reset cuts every enable, so a write lands only if the bridge sees the core out of reset at the same edge
+  assign access_at_pins = access_lookup | (access_done & held_write);
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      macro_enable[bank] = rst_n & (engine_read[bank] | (access_at_pins & held_bank == 2'(bank)));
+      macro_write[bank] = access_done & held_write & held_bank == 2'(bank);
+      macro_row[bank] = access_at_pins ? held_row : engine_row[8*bank +: 8];
+    end
+  end
+
+  // read-modify-write
+  always_comb begin
+    merged_word = read_word[held_bank];
+    merged_word[32*held_element +: 32] = held_data;
+  end
+
+  assign access_read_data = read_word[held_bank][32*held_element +: 32];
+
+  // read register
+  always_ff @(posedge gated_clk) begin
+    read_word <= macro_data;
+  end
+
+  assign engine_data = read_word;
+
+  // macros
+  sram_256x128 u_correction0 (
+    .clk        (gated_clk),
+    .enable     (macro_enable[0]),
+    .write      (macro_write[0]),
+    .row        (macro_row[0]),
+    .write_data (merged_word),
+    .read_data  (macro_data[0])
+  );
+
+  sram_256x128 u_correction1 (
+    .clk        (gated_clk),
+    .enable     (macro_enable[1]),
+    .write      (macro_write[1]),
+    .row        (macro_row[1]),
+    .write_data (merged_word),
+    .read_data  (macro_data[1])
+  );
+
+  sram_256x128 u_correction2 (
+    .clk        (gated_clk),
+    .enable     (macro_enable[2]),
+    .write      (macro_write[2]),
+    .row        (macro_row[2]),
+    .write_data (merged_word),
+    .read_data  (macro_data[2])
+  );
+
+  sram_256x128 u_correction3 (
+    .clk        (gated_clk),
+    .enable     (macro_enable[3]),
+    .write      (macro_write[3]),
+    .row        (macro_row[3]),
+    .write_data (merged_word),
+    .read_data  (macro_data[3])
+  );
+
+endmodule
