@@ -34,7 +34,15 @@ class Lef:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO" and len(words) > 1:
+            if words[0] == "SITE" and len(words) == 2:
+                name = words[1]
+                for inner in lines:
+                    inner_words = inner.split()
+                    if inner_words[:1] == ["SIZE"]:
+                        self.sizes[name] = (float(inner_words[1]), float(inner_words[3]))
+                    elif inner_words[:2] == ["END", name]:
+                        break
+            elif words[0] == "MACRO" and len(words) > 1:
                 name = words[1]
                 for inner in lines:
                     inner_words = inner.split()
