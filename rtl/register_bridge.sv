@@ -36,13 +36,14 @@ module register_bridge (
   logic        answer_error;
   logic [31:0] answer_data;
 
-  // single bits into the fabric
+  // acknowledge holds each level until request has followed it, so no change is missed
   bit_synchronizer u_acknowledge_sync (
     .clk (hclk),
     .d   (acknowledge),
     .q   (acknowledge_fabric)
   );
 
+  // a core reset lasts at least 16 core cycles, which spans more than two hclk edges
   bit_synchronizer u_core_active_sync (
     .clk (hclk),
     .d   (core_rst_n_sync),
@@ -84,7 +85,7 @@ module register_bridge (
     end
   end
 
-  // answer_error and answer_data are loaded before acknowledge rises and stay until it falls, so they are stable whenever acknowledge_fabric is high
+  // the answer is loaded with acknowledge and held until the next request, and is read only after acknowledge_fabric is seen high
   always_ff @(posedge hclk) begin
     if (request && acknowledge_fabric) begin
       response_error <= answer_error;
@@ -92,13 +93,14 @@ module register_bridge (
     end
   end
 
-  // single bits into the core
+  // a fabric reset lasts at least four hclk cycles, which spans more than two core edges
   bit_synchronizer u_fabric_reset_sync (
     .clk (core_clk),
     .d   (hresetn),
     .q   (fabric_reset_n)
   );
 
+  // request holds each level until acknowledge has followed it
   bit_synchronizer u_request_sync (
     .clk (core_clk),
     .d   (request),
