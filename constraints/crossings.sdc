@@ -1,0 +1,37 @@
+# D pins of a bit synchronizer's first stage, found by instance name
+proc synchronizer_input {name} {
+  set cells [get_cells -hierarchical *${name}?stage?0?*]
+  if {[llength $cells] != 1} {
+    error "constraints: $name has [llength $cells] first stages"
+  }
+  return [get_pins -of_objects $cells -filter "name == D"]
+}
+
+if {$sdc_mode ne "shift"} {
+  # Request and acknowledge of the register bridge are four-phase handshakes
+  # behind two-flop synchronizers, so only their transport is bounded.
+  set_max_delay $core_period -ignore_clock_latency -to [synchronizer_input u_request_sync]
+  set_false_path -hold -to [synchronizer_input u_request_sync]
+  set_max_delay $core_period -ignore_clock_latency -to [synchronizer_input u_acknowledge_sync]
+  set_false_path -hold -to [synchronizer_input u_acknowledge_sync]
+
+  # The synchronized core reset tells the fabric side whether the core answers.
+  set_max_delay $core_period -ignore_clock_latency -to [synchronizer_input u_core_active_sync]
+  set_false_path -hold -to [synchronizer_input u_core_active_sync]
+
+  # hresetn clears the bridge's core half through its own synchronizer.
+  set_max_delay $core_period -ignore_clock_latency -to [synchronizer_input u_fabric_reset_sync]
+  set_false_path -hold -to [synchronizer_input u_fabric_reset_sync]
+
+  # The held command is stable from before the request rises until after the
+  # core has taken it, and the answer is stable while the acknowledge is high,
+  # so these words cross without synchronizers within one core cycle.
+  set held_command [get_cells -hierarchical {*bridge?held_write* *bridge?held_address* *bridge?held_data*}]
+  set core_command [get_cells -hierarchical {*bridge?reg_write* *bridge?reg_address*}]
+  set_max_delay $core_period -ignore_clock_latency -from $held_command -to $core_command
+  set_false_path -hold -from $held_command -to $core_command
+  set core_answer [get_cells -hierarchical {*bridge?answer_error* *bridge?answer_data*}]
+  set fabric_answer [get_cells -hierarchical {*bridge?response_error* *bridge?response_read_data*}]
+  set_max_delay $core_period -ignore_clock_latency -from $core_answer -to $fabric_answer
+  set_false_path -hold -from $core_answer -to $fabric_answer
+}
