@@ -1,0 +1,8 @@
+# outline, pins and macros from flow/floorplan.py
+include $(FLOW_GENERATED)/geometry.mk
+export FOOTPRINT_TCL = $(FLOW_GENERATED)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_GENERATED)/macros.tcl
+
+# taps and power grid
+export TAPCELL_TCL = $(CURDIR)/flow/tapcell.tcl
+export PDN_TCL = $(CURDIR)/flow/pdn.tcl

@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import pathlib
+import re
+import sys
+
+# kit grid
+ROW_HEIGHT = 0.270
+# Macro corners sit on a 2.16 um grid in y (rows and M4 tracks both repeat
+# there, so the macro pins stay on track) and a 0.432 um grid in x (sites and
+# M5 tracks).
+Y_GRID = 2.160
+X_GRID = 0.432
+
+# outline
+UTILIZATION = 0.62
+ASPECT = 1.5
+DIE_MARGIN = 2.160
+
+# bands and channels
+PIN_CHANNEL = 8.0
+ROW_CORRIDOR = 8.64
+DRAIN_BAND = 16.0
+MINIMUM_ENGINE = 30.0
+MINIMUM_NORTH_BAND = 10.0
+
+# memories by column, west to east, as (north row, south row)
+WEST_COLUMNS = [("correction0", "correction1"), ("buffer_b0", "buffer_b1"),
+                ("buffer_a0", "buffer_a1"), ("buffer_s0", "buffer_s1")]
+EAST_COLUMNS = [("buffer_s2", "buffer_s3"), ("buffer_a2", "buffer_a3"),
+                ("buffer_b2", "buffer_b3"), ("correction2", "correction3")]
+BANK_MACRO = "fakeram_256x128"
+OVERLAP_MACRO = "fakeram7_64x256"
+
+
+def snap_up(value, grid):
+    return math.ceil(round(value / grid, 6)) * grid
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    macro = None
+    for path in paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes
+
+
+def read_netlist_masters(path):
+    counts = {}
+    statement = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = statement.match(line)
+        if match and match.group(1) not in keywords:
+            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    # areas
+    sizes = read_lef_sizes(arguments.lef)
+    counts = read_netlist_masters(arguments.netlist)
+    missing = sorted(master for master in counts if master not in sizes)
+    if missing:
+        sys.exit(f"floorplan: no LEF size for {', '.join(missing)}")
+    macro_masters = {BANK_MACRO, OVERLAP_MACRO}
+    cell_area = sum(counts[m] * sizes[m][0] * sizes[m][1] for m in counts if m not in macro_masters)
+    macro_area = sum(counts.get(m, 0) * sizes[m][0] * sizes[m][1] for m in macro_masters)
+    if counts.get(BANK_MACRO, 0) != 16 or counts.get(OVERLAP_MACRO, 0) != 1:
+        sys.exit(f"floorplan: expected 16 {BANK_MACRO} and 1 {OVERLAP_MACRO}, "
+                 f"found {counts.get(BANK_MACRO, 0)} and {counts.get(OVERLAP_MACRO, 0)}")
+
+    # outline
+    core_area = (cell_area + macro_area) / UTILIZATION
+    core_width = snap_up(math.sqrt(core_area * ASPECT), X_GRID)
+    core_height = snap_up(core_width / ASPECT, Y_GRID)
+    core_x = DIE_MARGIN
+    core_y = DIE_MARGIN
+    die_width = core_width + 2 * DIE_MARGIN
+    die_height = core_height + 2 * DIE_MARGIN
+
+    # columns
+    bank_width, bank_height = sizes[BANK_MACRO]
+    overlap_width, overlap_height = sizes[OVERLAP_MACRO]
+    framer_band = snap_up(overlap_width + PIN_CHANNEL, X_GRID)
+    column_pitch = snap_up(bank_width + PIN_CHANNEL, X_GRID)
+    south_y = core_y
+    north_y = snap_up(south_y + bank_height + ROW_CORRIDOR, Y_GRID)
+    macro_top = north_y + bank_height
+    west_start = core_x + framer_band
+    engine_start = west_start + 4 * column_pitch
+    east_start = snap_up(core_x + core_width - DRAIN_BAND - 4 * column_pitch, X_GRID)
+    engine_width = east_start - engine_start
+    north_band = core_y + core_height - macro_top
+    if engine_width < MINIMUM_ENGINE:
+        sys.exit(f"floorplan: engine band {engine_width:.2f} um is under {MINIMUM_ENGINE} um")
+    if north_band < MINIMUM_NORTH_BAND:
+        sys.exit(f"floorplan: north band {north_band:.2f} um is under {MINIMUM_NORTH_BAND} um")
+
+    placements = [("u_overlap", core_x, core_y, "MY")]
+    for index, (north, south) in enumerate(WEST_COLUMNS):
+        x = west_start + index * column_pitch
+        placements.append((f"u_{north}", x, north_y, "MY"))
+        placements.append((f"u_{south}", x, south_y, "MY"))
+    for index, (north, south) in enumerate(EAST_COLUMNS):
+        x = snap_up(east_start + index * column_pitch + column_pitch - bank_width, X_GRID)
+        placements.append((f"u_{north}", x, north_y, "R0"))
+        placements.append((f"u_{south}", x, south_y, "R0"))
+
+    # pin rows, each from one point of the die edge to another
+    centre = snap_up(die_width / 2, X_GRID)
+    pin_rows = [
+        ("in_*", "M4", (0, core_y + overlap_height + 4.0), (0, macro_top)),
+        ("out_*", "M4", (die_width, core_y + 8.0), (die_width, macro_top)),
+        ("hresetn hsel htrans* hwrite hsize* haddr* hwdata* hready hreadyout hresp hrdata*", "M5",
+         (centre - 100.0, die_height), (centre - 12.0, die_height)),
+        ("core_rst_n test_mode scan_en scan_in* scan_out*", "M5",
+         (centre + 12.0, die_height), (centre + 72.0, die_height)),
+    ]
+    clock_pins = [("core_clk", centre), ("hclk", centre - 6.0)]
+
+    output = pathlib.Path(arguments.out)
+    output.mkdir(parents=True, exist_ok=True)
+
+    (output / "geometry.mk").write_text(
+        "# generated by flow/floorplan.py\n"
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
+        f"export CORE_AREA = {core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}\n")
+
+    with open(output / "macros.tcl", "w") as tcl:
+        tcl.write("# generated by flow/floorplan.py\n")
+        tcl.write("proc place_memory {pattern x y orientation} {\n"
+                  "  set found {}\n"
+                  "  foreach inst [[ord::get_db_block] getInsts] {\n"
+                  "    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {\n"
+                  "      lappend found $inst\n"
+                  "    }\n"
+                  "  }\n"
+                  "  if {[llength $found] != 1} {\n"
+                  "    error \"floorplan: $pattern matches [llength $found] macros\"\n"
+                  "  }\n"
+                  "  set inst [lindex $found 0]\n"
+                  "  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation\n"
+                  "  $inst setPlacementStatus FIRM\n"
+                  "  puts \"floorplan: [$inst getName] at [$inst getLocation] [$inst getOrient]\"\n"
+                  "}\n\n")
+        for name, x, y, orientation in placements:
+            tcl.write(f"place_memory *{name}.* {x:.3f} {y:.3f} {orientation}\n")
+
+    with open(output / "pins.tcl", "w") as tcl:
+        tcl.write("# generated by flow/floorplan.py\n")
+        tcl.write("proc place_pin_row {patterns layer start end} {\n"
+                  "  set names [lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]]\n"
+                  "  lassign $start x y\n"
+                  "  lassign $end x_end y_end\n"
+                  "  set step_x [expr {($x_end - $x) / [llength $names]}]\n"
+                  "  set step_y [expr {($y_end - $y) / [llength $names]}]\n"
+                  "  set x [expr {$x + $step_x / 2}]\n"
+                  "  set y [expr {$y + $step_y / 2}]\n"
+                  "  foreach name $names {\n"
+                  "    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary\n"
+                  "    set x [expr {$x + $step_x}]\n"
+                  "    set y [expr {$y + $step_y}]\n"
+                  "  }\n"
+                  "}\n\n")
+        for patterns, layer, start, end in pin_rows:
+            tcl.write(f"place_pin_row {{{patterns}}} {layer} {{{start[0]:.3f} {start[1]:.3f}}} "
+                      f"{{{end[0]:.3f} {end[1]:.3f}}}\n")
+        for name, x in clock_pins:
+            tcl.write(f"place_pin -pin_name {name} -layer M5 -location {{{x:.3f} {die_height:.3f}}} "
+                      "-force_to_die_boundary\n")
+        tcl.write("\n# every port must have its place\n"
+                  "foreach bterm [[ord::get_db_block] getBTerms] {\n"
+                  "  if {[$bterm getSigType] in {POWER GROUND}} continue\n"
+                  "  if {[$bterm getFirstPinPlacementStatus] eq \"NONE\"} {\n"
+                  "    error \"floorplan: port [$bterm getName] has no pin\"\n"
+                  "  }\n"
+                  "}\n")
+
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    (output / "floorplan.txt").write_text(
+        f"cell_area_um2 {cell_area:.1f}\n"
+        f"macro_area_um2 {macro_area:.1f}\n"
+        f"core_um {core_width:.3f} {core_height:.3f}\n"
+        f"utilization {utilization:.4f}\n"
+        f"engine_band_um {engine_width:.3f}\n"
+        f"north_band_um {north_band:.3f}\n")
+
+
+if __name__ == "__main__":
+    main()
