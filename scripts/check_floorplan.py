@@ -231,7 +231,7 @@ def main():
             misplaced.append(f"{name} on the {side} edge")
     report.item("pin sides", not misplaced and bool(placed.pins),
                 f"{len(placed.pins)} pins, in_* west, out_* east, the rest north; "
-                + (f"{len(misplaced)} misplaced, such as {', '.join(misplaced[:5])}" if misplaced else "all in place"))
+                + (f"{len(misplaced)} misplaced: {', '.join(misplaced[:12])}" if misplaced else "all in place"))
 
     # routing layers
     low, high = SIGNAL_LAYERS

@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parents[2]
+SCRIPTS = REPOSITORY / "scripts"
+CASES = REPOSITORY / "tests" / "cases" / "checks"
+sys.path.insert(0, str(SCRIPTS))
+from gate_netlist import CheckError, Graph, Netlist, cell_models
+
+RESULTS = REPOSITORY / "build" / "channelizer" / "results" / "asap7" / "channelizer" / "base"
+
+
+class Missing(Exception):
+    pass
+
+
+def need(path):
+    if path is None or not Path(path).exists():
+        raise Missing(f"input {path} not found")
+    return Path(path)
+
+
+def run(command, work):
+    result = subprocess.run([str(part) for part in command], capture_output=True, text=True, cwd=REPOSITORY)
+    (work / "output.txt").write_text(result.stdout + result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+def expect_failure(command, work, markers):
+    code, output = run(command, work)
+    if code == 0:
+        return False, "the check passed"
+    for marker in markers:
+        if not re.search(marker, output):
+            return False, f"the check failed without '{marker}'"
+    return True, output.strip().splitlines()[-1]
+
+
+def instance_statement(text, name):
+    for form in ("\\" + name + " ", name + " "):
+        start = re.search(r"(^|\s)" + re.escape(form) + r"\s*\(", text, flags=re.M)
+        if start:
+            begin = start.start() if start.group(1) == "" else start.start() + 1
+            end = text.index(";", begin)
+            return begin, end
+    raise Missing(f"instance {name} not in the netlist")
+
+
+def replace_pin(text, name, pin, net):
+    begin, end = instance_statement(text, name)
+    statement = text[begin:end]
+    changed = re.sub(r"\.\s*" + pin + r"\s*\([^)]*\)", f".{pin}({net})", statement, count=1)
+    if changed == statement:
+        raise Missing(f"pin {pin} of {name} not found")
+    return text[:begin] + changed + text[end:]
+
+
+def first_flop(netlist, graph, port):
+    # the first register behind an output port, searched back through its logic
+    pending = [port]
+    seen = set()
+    while pending:
+        net = pending.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in graph.drivers.get(net, []):
+            if name in ("port", "assign"):
+                if name == "assign":
+                    pending.append(pin)
+                continue
+            cell = graph.cells[name]
+            if re.match(r"^(DFF|SDF)", cell) and "D" in graph.pins[name]:
+                return name
+            pending.extend(net for pin_name, net in graph.pins[name].items() if pin_name != pin)
+    raise Missing(f"no register found behind {port}")
+
+
+# scan shift
+def scan_cut_chain(arguments, work):
+    netlist_path = need(arguments.final_netlist)
+    chains = need(arguments.chains)
+    flops = [line.split("\t") for line in chains.read_text().splitlines() if line.startswith("flop\t")]
+    longest = max({int(fields[1]) for fields in flops}, key=lambda index: sum(1 for fields in flops if int(fields[1]) == index))
+    members = [fields[3] for fields in flops if int(fields[1]) == longest]
+    victim = members[len(members) // 2]
+    text = replace_pin(netlist_path.read_text(), victim, "SI", "1'b0")
+    bad = work / "cut_chain.v"
+    bad.write_text(text)
+    return expect_failure([SCAN_SHIFT, bad, chains, "--work", work / "run"], work,
+                          [r"scan_shift: FAIL", rf"chain {longest}: .* reaches 0 scan inputs"])
+
+
+def scan_enable_tied(arguments, work):
+    netlist_path = need(arguments.final_netlist)
+    chains = need(arguments.chains)
+    flops = [line.split("\t") for line in chains.read_text().splitlines() if line.startswith("flop\t")]
+    victim = flops[len(flops) // 3][3]
+    text = replace_pin(netlist_path.read_text(), victim, "SE", "1'b0")
+    bad = work / "enable_tied.v"
+    bad.write_text(text)
+    return expect_failure([SCAN_SHIFT, bad, chains, "--work", work / "run"], work,
+                          [r"scan_shift: FAIL", r"do not take scan_en on SE"])
+
+
+def scan_record_missing(arguments, work):
+    netlist_path = need(arguments.final_netlist)
+    return expect_failure([SCAN_SHIFT, netlist_path, work / "absent.tsv", "--work", work / "run"], work,
+                          [r"chain record .* not found"])
+
+
+# four-state
+def synthesized(arguments, work):
+    netlist_path = need(arguments.synth_netlist)
+    netlist = Netlist(netlist_path, arguments.top)
+    files, directions = cell_models(work / "models", netlist)
+    return netlist_path, netlist, Graph(netlist, directions)
+
+
+def four_state_unreset_flop(arguments, work):
+    netlist_path, netlist, graph = synthesized(arguments, work)
+    victim = first_flop(netlist, graph, "out_valid")
+    output = graph.pins[victim].get("QN") or graph.pins[victim].get("Q")
+    text = replace_pin(netlist_path.read_text(), victim, "D", output)
+    bad = work / "unreset_flop.v"
+    bad.write_text(text)
+    (work / "edit.txt").write_text(f"{victim}: D takes its own output {output}\n")
+    return expect_failure([FOUR_STATE, bad, "--work", work / "run"], work, [r"four_state: out_valid is", r"four_state: FAIL"])
+
+
+def four_state_gate_without_reset(arguments, work):
+    netlist_path, netlist, graph = synthesized(arguments, work)
+    for port in ("out_valid", "in_ready", "out_start"):
+        victim = first_flop(netlist, graph, port)
+        clock = graph.pins[victim]["CLK"]
+        drivers = graph.drivers.get(clock, [])
+        while drivers and drivers[0][0] not in ("port", "assign") and re.match(r"^(BUF|HB|INV)", graph.cells[drivers[0][0]]):
+            drivers = graph.drivers.get(graph.pins[drivers[0][0]]["A"], [])
+        if drivers and drivers[0][0] not in ("port", "assign") and graph.cells[drivers[0][0]].startswith("ICG"):
+            gate = drivers[0][0]
+            break
+    else:
+        raise Missing("no clock gate found ahead of out_valid, in_ready or out_start")
+    text = replace_pin(netlist_path.read_text(), gate, "ENA", "1'b0")
+    bad = work / "gate_without_reset.v"
+    bad.write_text(text)
+    (work / "edit.txt").write_text(f"{gate}: ENA tied low, the clock of {victim}\n")
+    return expect_failure([FOUR_STATE, bad, "--work", work / "run"], work, [rf"four_state: {port} is", r"four_state: FAIL"])
+
+
+# slvt share
+def slvt_share_over_limit(arguments, work):
+    netlist_path = need(arguments.synth_netlist)
+    text = netlist_path.read_text()
+    generator = random.Random(1)
+
+    def flavor(match):
+        if generator.random() < 0.4:
+            return match.group(1) + "_ASAP7_75t_SL "
+        return match.group(0)
+
+    bad = work / "slvt_over_limit.v"
+    bad.write_text(re.sub(r"^(\s*[A-Za-z]\w*?)_ASAP7_75t_(?:R|L) ", flavor, text, flags=re.M))
+    return expect_failure([SCRIPTS / "slvt_share.py", bad, "--top", arguments.top], work, [r"slvt_share: FAIL, SLVT"])
+
+
+def slvt_share_missing(arguments, work):
+    return expect_failure([SCRIPTS / "slvt_share.py", work / "absent.def"], work, [r"not found"])
+
+
+# clock layers
+def clock_trunk_on_low_layer(arguments, work):
+    layout = need(arguments.routed_def)
+    text = layout.read_text()
+    # the longest M6 wire of the root net of core_clk, which drives no flop itself, moves to M3
+    net = re.search(r"^\s*- clknet_0_core_clk\b[^;]*;", text, flags=re.M)
+    if net is None:
+        raise Missing(f"no net clknet_0_core_clk in {layout}")
+    wires = []
+    for match in re.finditer(r"(NEW|ROUTED) M6 \( (\d+) (\d+) \) \( ([\d*]+) ([\d*]+) \)", net.group(0)):
+        x, y = int(match.group(2)), int(match.group(3))
+        x_end = x if match.group(4) == "*" else int(match.group(4))
+        y_end = y if match.group(5) == "*" else int(match.group(5))
+        wires.append((abs(x_end - x) + abs(y_end - y), match.start(0), match.group(1)))
+    if not wires:
+        raise Missing("no M6 wire on clknet_0_core_clk")
+    length, offset, keyword = max(wires)
+    start = net.start() + offset
+    bad = work / "trunk_on_m3.def"
+    bad.write_text(text[:start] + f"{keyword} M3" + text[start + len(keyword) + 3:])
+    (work / "edit.txt").write_text(f"clknet_0_core_clk: a wire of {length} database units moved from M6 to M3\n")
+    return expect_failure([SCRIPTS / "clock_layers.py", bad], work, [r"clknet_0_core_clk M3", r"clock_layers: FAIL"])
+
+
+def clock_layers_unrouted(arguments, work):
+    layout = need(arguments.placed_def)
+    return expect_failure([SCRIPTS / "clock_layers.py", layout], work, [r"clock nets have no wires|no clock net above", r"clock_layers: FAIL"])
+
+
+# idle ratio
+def idle_ratio_over_limit(arguments, work):
+    folder = CASES / "idle_ratio_over_limit"
+    return expect_failure([SCRIPTS / "idle_ratio.py", folder / "load.json", folder / "idle.json"], work,
+                          [r"idle_ratio: FAIL, idle 18\.00 %"])
+
+
+def idle_ratio_table_over_limit(arguments, work):
+    folder = CASES / "idle_ratio_over_limit"
+    return expect_failure([SCRIPTS / "idle_ratio.py", folder / "load.rpt", folder / "idle.rpt"], work,
+                          [r"idle_ratio: FAIL, idle 16\.\d\d %"])
+
+
+def idle_ratio_unparsed(arguments, work):
+    folder = CASES / "idle_ratio_unparsed"
+    return expect_failure([SCRIPTS / "idle_ratio.py", folder / "load.rpt", folder / "idle.rpt"], work,
+                          [r"has no Total row", r"idle_ratio: FAIL"])
+
+
+# floorplan
+def floorplan_command(arguments, layout, settings=None, chains=None):
+    command = [SCRIPTS / "check_floorplan.py", layout, "--settings", settings or need(arguments.settings),
+               "--chains", chains or need(arguments.chains)]
+    if arguments.floorplan_def:
+        command += ["--floorplan", need(arguments.floorplan_def)]
+    for item in arguments.set:
+        command += ["--set", item]
+    if arguments.rtl:
+        command += ["--rtl", arguments.rtl]
+    return command
+
+
+def placed_text(arguments):
+    return need(arguments.placed_def).read_text()
+
+
+def edit_component(text, pattern, change):
+    match = re.search(r"^\s*- (" + pattern + r") (\S+) (.*?);", text, flags=re.M)
+    if match is None:
+        raise Missing(f"no component matches {pattern}")
+    begin, end = match.span()
+    return text[:begin] + change(match.group(0)) + text[end:], match.group(1)
+
+
+def floorplan_macro_turned(arguments, work):
+    text, name = edit_component(placed_text(arguments), r"\S*u_buffer_a0\S*",
+                                lambda statement: re.sub(r"\) (FN|N) ", ") N " if " FN " in statement else ") FN ", statement, count=1))
+    bad = work / "macro_turned.def"
+    bad.write_text(text)
+    return expect_failure(floorplan_command(arguments, bad), work, [rf"FAIL orientation {re.escape(name)}"])
+
+
+def floorplan_cell_in_macro(arguments, work):
+    text = placed_text(arguments)
+    macro = re.search(r"^\s*- (\S*u_buffer_b1\S*) \S+ .*?(?:PLACED|FIXED) \( (\d+) (\d+) \)", text, flags=re.M)
+    if macro is None:
+        raise Missing("no placed u_buffer_b1 macro")
+    x, y = int(macro.group(2)) + 2000, int(macro.group(3)) + 2000
+    for match in re.finditer(r"^(\s*- (\S+) (\S+_ASAP7_75t_\w+) .*?PLACED \( )(\d+) (\d+)( \))", text, flags=re.M):
+        if not match.group(3).startswith(("TAPCELL", "FILLER", "DECAP")):
+            text = text[:match.start(4)] + f"{x} {y}" + text[match.end(5):]
+            break
+    bad = work / "cell_in_macro.def"
+    bad.write_text(text)
+    return expect_failure(floorplan_command(arguments, bad), work, [r"FAIL keep-out \S*u_buffer_b1"])
+
+
+def floorplan_pin_moved(arguments, work):
+    text = placed_text(arguments)
+    match = re.search(r"^(\s*- in_valid .*?PLACED \( )(-?\d+) (-?\d+)( \))", text, flags=re.M | re.S)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if match is None or die is None:
+        raise Missing("no placed in_valid pin or no die area")
+    text = text[:match.start(2)] + f"{(int(die.group(1)) + int(die.group(3))) // 2} {die.group(4)}" + text[match.end(3):]
+    bad = work / "pin_moved.def"
+    bad.write_text(text)
+    return expect_failure(floorplan_command(arguments, bad), work, [r"FAIL pin sides: .*in_valid on the north edge"])
+
+
+def floorplan_signal_layer(arguments, work):
+    settings = need(arguments.settings)
+    bad = work / "config.mk"
+    bad.write_text(settings.read_text() + "\nexport MAX_ROUTING_LAYER = M8\n")
+    return expect_failure(floorplan_command(arguments, need(arguments.placed_def), settings=bad), work,
+                          [r"FAIL MAX_ROUTING_LAYER: M8"])
+
+
+def floorplan_chain_ends_on_synchronizer(arguments, work):
+    chains = need(arguments.chains)
+    lines = chains.read_text().splitlines()
+    flops = [index for index, line in enumerate(lines) if line.startswith("flop\t")]
+    synchronizer = [index for index in flops if re.search(r"(^|[./])u_\w+[./]stage\[", lines[index].split("\t")[3])]
+    if not synchronizer:
+        raise Missing("no synchronizer flop in the chain record")
+    chosen = lines[synchronizer[0]].split("\t")
+    chain = chosen[1]
+    last = max(index for index in flops if lines[index].split("\t")[1] == chain)
+    chosen_name = chosen[3]
+    last_fields = lines[last].split("\t")
+    lines[synchronizer[0]] = "\t".join(chosen[:3] + [last_fields[3]])
+    lines[last] = "\t".join(last_fields[:3] + [chosen_name])
+    bad = work / "chains.tsv"
+    bad.write_text("\n".join(lines) + "\n")
+    return expect_failure(floorplan_command(arguments, need(arguments.placed_def), chains=bad), work,
+                          [r"FAIL chain ends: chain " + chain + r" "])
+
+
+SCAN_SHIFT = SCRIPTS / "scan_shift_check"
+FOUR_STATE = SCRIPTS / "four_state_check"
+TESTS = [
+    scan_cut_chain, scan_enable_tied, scan_record_missing,
+    four_state_unreset_flop, four_state_gate_without_reset,
+    slvt_share_over_limit, slvt_share_missing,
+    clock_trunk_on_low_layer, clock_layers_unrouted,
+    idle_ratio_over_limit, idle_ratio_table_over_limit, idle_ratio_unparsed,
+    floorplan_macro_turned, floorplan_cell_in_macro, floorplan_pin_moved, floorplan_signal_layer,
+    floorplan_chain_ends_on_synchronizer,
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the project's own checks on bad inputs, each of which must fail")
+    parser.add_argument("--synth-netlist", default=str(REPOSITORY / "build" / "channelizer" / "synth" / "channelizer.v"))
+    parser.add_argument("--final-netlist", default=str(RESULTS / "6_final.v"))
+    parser.add_argument("--chains", default=str(RESULTS / "scan_chains.tsv"))
+    parser.add_argument("--floorplan-def", default=None)
+    parser.add_argument("--placed-def", default=str(RESULTS / "3_place.def"))
+    parser.add_argument("--routed-def", default=str(RESULTS / "6_final.def"))
+    parser.add_argument("--settings", default=str(REPOSITORY / "flow" / "config.mk"))
+    parser.add_argument("--set", nargs="*", default=[])
+    parser.add_argument("--top", default="channelizer")
+    parser.add_argument("--rtl", default=None, help="RTL folder for the floorplan check; default: rtl")
+    parser.add_argument("--work", default=str(REPOSITORY / "build" / "checks" / "bad_inputs"))
+    parser.add_argument("--only", nargs="*", default=None, help="names of the tests to run")
+    arguments = parser.parse_args()
+
+    passed = 0
+    failed = 0
+    for test in TESTS:
+        if arguments.only and test.__name__ not in arguments.only:
+            continue
+        work = Path(arguments.work) / test.__name__
+        shutil.rmtree(work, ignore_errors=True)
+        work.mkdir(parents=True)
+        try:
+            ok, text = test(arguments, work)
+        except (Missing, CheckError) as error:
+            ok, text = False, f"could not run: {error}"
+        print(f"{'pass' if ok else 'FAIL'} {test.__name__}: {text}")
+        passed += ok
+        failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
