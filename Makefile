@@ -45,10 +45,11 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
 	$(MACRO_LIBS)
 # DFFHQx4 has no scan twin, so every register maps to DFFHQN and scan can swap it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-SYNTH_DONT_USE = $(DONT_USE)
+# Registers are LVT, the first flavour, as the layout's clock buffers are.
+SYNTH_DONT_USE = $(filter-out ICG*,$(DONT_USE)) DFF*_R DFF*_SL
 
 $(SYNTH_DIR)/synth.key: FORCE
-	$(call write_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+	$(call write_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_TOOL_SETTINGS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	$(SYNTH_COMMAND)
@@ -73,7 +74,7 @@ define write_def
 	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(LAYOUT_SCRIPT) flow/write_def.tcl
 endef
 
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl \
 	flow/write_def.tcl $(CONSTRAINTS) $(LAYOUT_TOOL_INPUTS)
 
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
@@ -91,7 +92,7 @@ $(KEYS)/floorplan.done: $(KEYS)/floorplan.key
 
 floorplan: $(KEYS)/floorplan.done
 
-PLACE_INPUTS = flow/config.mk flow/place.mk $(LAYOUT_TOOL_INPUTS)
+PLACE_INPUTS = flow/config.mk flow/place.mk flow/first_placement.tcl flow/scan_stitch.tcl $(LAYOUT_TOOL_INPUTS)
 
 $(KEYS)/place.key: $(KEYS)/floorplan.done FORCE
 	$(call write_key,$(KEYS)/floorplan.done $(PLACE_INPUTS),$(FLOW_SETTINGS))

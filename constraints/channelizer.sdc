@@ -50,15 +50,15 @@ if {$sdc_mode eq "shift"} {
   set sample_output 1500
   set bus_input 1500
   set bus_output 1500
-  set test_input 1500
-  set test_output 1500
+  set default_input 1500
+  set default_output 1500
 } else {
   set sample_input 345
   set sample_output 310
   set bus_input 800
   set bus_output 800
-  set test_input 345
-  set test_output 310
+  set default_input 345
+  set default_output 310
 }
 
 # sample interface, core_clk

@@ -18,20 +18,20 @@ proc scan_port_clock {port} {
 
 foreach port [get_ports scan_in[*]] {
   set outside [at_mean_arrival [scan_port_clock $port]]
-  set_input_delay {*}$outside -max $test_input $port
+  set_input_delay {*}$outside -max $default_input $port
   set_input_delay {*}$outside -min 0 $port
 }
 foreach port [get_ports scan_out[*]] {
   set outside [at_mean_arrival [scan_port_clock $port]]
-  set_output_delay {*}$outside -max $test_output $port
+  set_output_delay {*}$outside -max $default_output $port
   set_output_delay {*}$outside -min 0 $port
 }
 
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max $test_input $test_controls
+set_input_delay {*}$core_outside -max $default_input $test_controls
 set_input_delay {*}$core_outside -min 0 $test_controls
 if {$sdc_mode eq "flow"} {
-  set_input_delay {*}$hclk_outside -max $test_input -add_delay [get_ports scan_en]
+  set_input_delay {*}$hclk_outside -max $default_input -add_delay [get_ports scan_en]
   set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
   # Layout only: scan_en settles over a whole shift period, which the shift
   # mode times at 5 ns, so the 690 ps setup to the scan enables is not repaired.

@@ -6,3 +6,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_GENERATED)/macros.tcl
 # taps and power grid
 export TAPCELL_TCL = $(CURDIR)/flow/tapcell.tcl
 export PDN_TCL = $(CURDIR)/flow/pdn.tcl
+
+# scan flops in place of plain ones, before the grid
+export POST_FLOORPLAN_TCL = $(CURDIR)/flow/scan_replace.tcl
