@@ -4,6 +4,7 @@
 SYNTH_EXE ?= gatesyn
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.15
 
 # the gatesyn script reads these
 SYNTH_ENVIRONMENT = \
@@ -18,7 +19,8 @@ SYNTH_ENVIRONMENT = \
 	SYNTH_NETLIST='$(SYNTH_NETLIST)' \
 	SYNTH_REPORTS='$(SYNTH_DIR)' \
 	SYNTH_THREADS=$(THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT)
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
 
 SYNTH_COMMAND = $(SYNTH_ENVIRONMENT) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json \
 	tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
@@ -31,3 +33,4 @@ LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit
 
 LAYOUT_TOOL_INPUTS = tools/flow.mk
 SYNTH_TOOL_INPUTS = tools/flow.mk tools/synth.tcl
+SYNTH_TOOL_SETTINGS = effort=$(SYNTH_EFFORT) leak_price=$(SYNTH_LEAK_PRICE)

@@ -8,6 +8,10 @@ set_thread_count $::env(SYNTH_THREADS)
 read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_LIBS)
 read_lef -tech $::env(SYNTH_TECH_LEF)
 
+# SLVT is held well under its cap of 32% of the cells by a higher price on
+# leakage than the default of 0.04.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
 # register policy
 set_register_policy keep
 set_keep_registers
