@@ -298,7 +298,28 @@ foreach chain $chains port $ports {
   if {$net eq "NULL"} {
     error "scan_stitch: scan_out\[$index\] is unconnected"
   }
+  if {[$net getBTermCount] > 1} {
+    # a tie shared by several ports: this port gets a net of its own
+    set own_net [odb::dbNet_create $block "scan_out_$index"]
+    $output_port disconnect
+    $output_port connect $own_net
+    set tie_source [$net getFirstOutput]
+    if {$tie_source eq "NULL" || ![regexp {^(TIE|BUF)} [[[$tie_source getInst] getMaster] getName]]} {
+      error "scan_stitch: scan_out\[$index\] shares a net that no tie drives"
+    }
+    set net $own_net
+  }
   while {1} {
+    if {[$net getFirstOutput] eq "NULL" && [$net getBTermCount] == 1} {
+      regexp {_ASAP7_75t_\w+$} [[[lindex $order end 0] getMaster] getName] flavor
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2$flavor] "scan_out_buffer_$index"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $net
+      set box [[lindex $order end 0] getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      break
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "scan_stitch: scan_out\[$index\] has no driver"
@@ -307,15 +328,7 @@ foreach chain $chains port $ports {
     if {[regexp {^TIE} [$cell getName]]} {
       lappend tie_cells [$driver getInst]
       $driver disconnect
-      regexp {_ASAP7_75t_\w+$} [[[lindex $order end 0] getMaster] getName] flavor
-      set buffer_master [$db findMaster BUFx2$flavor]
-      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $net
-      set box [[lindex $order end 0] getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      break
+      continue
     }
     if {![regexp {^BUF} [$cell getName]]} {
       error "scan_stitch: scan_out\[$index\] is driven by [$cell getName] [[$driver getInst] getName], not by a tie"
@@ -339,28 +352,45 @@ foreach chain $chains port $ports {
     [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 
-# ties left without loads
+# ties and buffers left without loads
 set tie_net [$block findNet scan_enable_tie]
 if {$tie_net ne "NULL"} {
   lappend tie_cells [[$tie_net getFirstOutput] getInst]
 }
-foreach inst [lsort -unique $tie_cells] {
+set candidates [lsort -unique [lmap inst $tie_cells {$inst getName}]]
+while {[llength $candidates] > 0} {
+  set inst [$block findInst [lindex $candidates 0]]
+  set candidates [lrange $candidates 1 end]
+  if {$inst eq "NULL" || ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+    continue
+  }
   set loads 0
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      incr loads [expr {[$net getITermCount] + [$net getBTermCount] - 1}]
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      incr loads [expr {[$net getITermCount] - 1 + [$net getBTermCount]}]
     }
   }
-  if {$loads == 0} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        odb::dbNet_destroy $net
+  if {$loads > 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set source [$net getFirstOutput]
+      if {$source ne "NULL"} {
+        lappend candidates [[$source getInst] getName]
       }
     }
-    odb::dbInst_destroy $inst
+    $iterm disconnect
+    if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
+  odb::dbInst_destroy $inst
 }
 
 # chain record for the shift check
