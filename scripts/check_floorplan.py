@@ -19,27 +19,37 @@ PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def read_settings(path, overrides):
-    path = Path(path)
+    given = dict(item.split("=", 1) for item in overrides)
+    settings = {"CURDIR": str(REPOSITORY), **given}
+    read_make_file(Path(path), settings, given)
+    return settings
+
+
+def read_make_file(path, settings, given):
     if not path.exists():
         raise CheckError(f"flow settings {path} not found")
-    settings = {}
     text = path.read_text().replace("\\\n", " ")
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
+        line = re.sub(r"\$\((\w+)\)", lambda reference: settings.get(reference.group(1), ""), line)
+        include = re.match(r"^(-?)include\s+(.+)$", line)
+        if include:
+            for name in include.group(2).split():
+                target = Path(name)
+                if not target.is_absolute():
+                    target = REPOSITORY / target
+                if target.exists() or not include.group(1):
+                    read_make_file(target, settings, given)
+            continue
         match = re.match(r"^(?:export\s+)?([A-Za-z_]\w*)\s*(\?=|:=|\+=|=)\s*(.*)$", line)
         if not match:
             continue
         name, operator, value = match.groups()
-        value = re.sub(r"\$\((\w+)\)", lambda reference: settings.get(reference.group(1), ""), value).strip()
-        if operator == "?=" and name in settings:
+        if name in given or (operator == "?=" and name in settings):
             continue
         if operator == "+=" and name in settings:
             value = f"{settings[name]} {value}".strip()
-        settings[name] = value
-    for item in overrides:
-        name, value = item.split("=", 1)
-        settings[name] = value
-    return settings
+        settings[name] = value.strip()
 
 
 def synchronizer_patterns(rtl):
