@@ -169,6 +169,7 @@ module channelizer_tb;
   // failures
   int errors;
   bit finished;
+  longint core_cycle;
 
   task automatic fail(input string message);
     errors++;
@@ -279,7 +280,6 @@ module channelizer_tb;
   endtask
 
   // core cycle count and watchdog
-  longint core_cycle;
   longint last_progress_cycle;
   int ahb_completions;
   int watched_completions;
