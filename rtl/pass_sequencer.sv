@@ -13,7 +13,6 @@ module pass_sequencer
   output logic [5*SUBBANDS-1:0]         transform_exponent,
   output logic [3:0]                    saturation_events,
   output logic                          busy,
-  output logic [1:0]                    segment_buffer,
   output logic [3:0]                    correction_read,
   output logic [31:0]                   correction_row,
   output logic [1:0]                    correction_rotation,
@@ -57,6 +56,7 @@ module pass_sequencer
   } state_t;
 
   state_t     state;
+  logic [1:0] segment_buffer;
   logic [3:0] pass;
   logic [3:0] drain_count;
   logic       issue_first;
