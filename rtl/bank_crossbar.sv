@@ -407,7 +407,10 @@ module bank_crossbar
   end
 
   // bank read to bank write
-  read_to_write : assert property (@(posedge clk) disable iff (!rst_n) engine_write_valid == $past(engine_read_valid, LATENCY))
-    else $error("group write not %0d cycles after its read", LATENCY);
+  read_to_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(engine_read_valid, LATENCY) |-> engine_write_valid)
+    else $error("group read without its write %0d cycles later", LATENCY);
+
+  write_after_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) engine_write_valid |-> $past(engine_read_valid, LATENCY))
+    else $error("group write without its read %0d cycles earlier", LATENCY);
 
 endmodule
