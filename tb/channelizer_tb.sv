@@ -362,7 +362,7 @@ module channelizer_tb;
       last_progress_cycle = core_cycle;
     end
     if (!finished && core_cycle - last_progress_cycle > WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: nothing moved for %0d core cycles (input %0d of %0d, output %0d of %0d)",
+      fail($sformatf("watchdog: nothing moved for %0d cycles (input %0d of %0d, output %0d of %0d)",
                      WATCHDOG_CYCLES, drive_index, drive_end, expect_index, expect_end));
       finish_run();
     end
@@ -616,9 +616,15 @@ module channelizer_tb;
       fail({what, " was cut"});
     end else if ((allowed == OKAY && result.error) || (allowed == ERROR && !result.error)) begin
       fail($sformatf("%s got %s, expected %s (%0d hclk cycles after the core reset)", what,
-                     result.error ? "ERROR" : "OKAY", outcome_name(allowed), result.since_release));
+                     outcome_name(result.error ? ERROR : OKAY), outcome_name(allowed),
+                     result.since_release));
     end
   endtask
+
+  function automatic string transfer_name(input logic write);
+    if (write) return "write";
+    return "read";
+  endfunction
 
   function automatic string outcome_name(input int outcome);
     if (outcome == OKAY) return "OKAY";
@@ -631,11 +637,11 @@ module channelizer_tb;
                         output ahb_result_t result);
     ahb_transfer(write, address, data, size, immediate, result);
     if (result.aborted) begin
-      fail($sformatf("%s of %h cut by the fabric reset", write ? "write" : "read", address));
+      fail($sformatf("%s of %h cut by the fabric reset", transfer_name(write), address));
     end else if (result.error === 1'bx || (allowed == OKAY && result.error) ||
                  (allowed == ERROR && !result.error)) begin
-      fail($sformatf("%s of %h (hsize %0d) answered %s, expected %s", write ? "write" : "read",
-                     address, size, result.error ? "ERROR" : "OKAY", outcome_name(allowed)));
+      fail($sformatf("%s of %h (hsize %0d) answered %s, expected %s", transfer_name(write),
+                     address, size, outcome_name(result.error ? ERROR : OKAY), outcome_name(allowed)));
     end
   endtask
 
@@ -717,7 +723,7 @@ module channelizer_tb;
       batch_error[k] = hresp;
       batch_read[k] = hrdata;
       if (hresp !== 1'b0) begin
-        fail($sformatf("batch %s of %h answered ERROR", batch_write[k] ? "write" : "read",
+        fail($sformatf("batch %s of %h answered ERROR", transfer_name(batch_write[k]),
                        batch_address[k]));
       end
     end
@@ -1353,7 +1359,7 @@ module channelizer_tb;
     ahb_transfer(1'b0, PARAMETERS, 32'h0, SIZE_WORD, 1'b1, first);
     if (first.aborted || first.error || first.data !== parameters) begin
       fail($sformatf("fabric_reset: PARAMETERS in the first cycle after the reset gives %h (%s)",
-                     first.data, first.error ? "ERROR" : "OKAY"));
+                     first.data, outcome_name(first.error ? ERROR : OKAY)));
     end
 
     wait_input_done();
@@ -1491,14 +1497,15 @@ module channelizer_tb;
       access(write[0], correction_address(position), correction_shadow[position], SIZE_WORD, OKAY,
              1'b0, result);
       length[write] = result.wait_cycles + 1;
-      $display("bridge_resets: %s transfer takes %0d hclk cycles", write ? "write" : "read",
+      $display("bridge_resets: %s transfer takes %0d hclk cycles", transfer_name(write),
                length[write]);
     end
 
     for (int core = 0; core < 2; core++) begin
       for (int write = 0; write < 2; write++) begin
         for (int offset = 0; offset <= length[write] + 2; offset++) begin
-          position = 4 * ((7 + 37 * (offset + 16 * write + 32 * core)) % (POSITIONS / 4)) + test_below(4);
+          position = (7 + 37 * (offset + 16 * write + 32 * core)) % (POSITIONS / 4);
+          position = 4 * position + test_below(4);
           for (int e = 0; e < 4; e++) begin
             correction_shadow[position - position % 4 + e] = test_below(32'hffffffff);
             write_register(correction_address(position - position % 4 + e),
@@ -1514,7 +1521,7 @@ module channelizer_tb;
               fail($sformatf("bridge_resets: core reset at %0d aborted the transfer", offset));
             end else if ((allowed == OKAY && result.error) || (allowed == ERROR && !result.error)) begin
               fail($sformatf("bridge_resets: core reset at cycle %0d of a %s got %s, expected %s",
-                             offset, write ? "write" : "read", result.error ? "ERROR" : "OKAY",
+                             offset, transfer_name(write), outcome_name(result.error ? ERROR : OKAY),
                              outcome_name(allowed)));
             end
             if (!write && !result.error && result.data !== old_value) begin
@@ -1534,11 +1541,11 @@ module channelizer_tb;
             end
             if (!result.aborted && result.error) begin
               fail($sformatf("bridge_resets: %s with a fabric reset at %0d got ERROR",
-                             write ? "write" : "read", offset));
+                             transfer_name(write), offset));
             end
             if (first.aborted || first.error) begin
-              fail($sformatf("bridge_resets: access in the first cycle after a fabric reset at %0d got %s",
-                             offset, first.aborted ? "cut" : "ERROR"));
+              fail($sformatf("bridge_resets: first access after a fabric reset at %0d got %s",
+                             offset, first.aborted ? string'("cut") : string'("ERROR")));
             end else if (!write && first.data !== parameters) begin
               fail($sformatf("bridge_resets: PARAMETERS after a fabric reset at %0d reads %h", offset,
                              first.data));
@@ -1551,7 +1558,7 @@ module channelizer_tb;
             if (core) begin
               // an ERROR answer can meet a write that the store has already done
               if (!result.error && value !== result.data) begin
-                fail($sformatf("bridge_resets: write with OKAY at core reset offset %0d left %h, wrote %h",
+                fail($sformatf("bridge_resets: OKAY write at core reset offset %0d left %h, wrote %h",
                                offset, value, result.data));
               end else if (result.address_in_reset && value !== old_value) begin
                 fail($sformatf("bridge_resets: write during the core reset changed %h to %h", old_value,
@@ -1562,7 +1569,7 @@ module channelizer_tb;
               end
             end else begin
               if (!first.aborted && !first.error && first.data !== value) begin
-                fail($sformatf("bridge_resets: reads after a fabric reset at %0d give %h then %h", offset,
+                fail($sformatf("bridge_resets: reads after a fabric reset at %0d give %h, %h", offset,
                                first.data, value));
               end
               if (result.aborted && offset == 0 && value !== old_value) begin
@@ -1583,8 +1590,8 @@ module channelizer_tb;
             if (position - position % 4 + e != position) begin
               check_register(correction_address(position - position % 4 + e), 32'hffffffff,
                              correction_shadow[position - position % 4 + e],
-                             $sformatf("neighbour after a %s reset at %0d", core ? "core" : "fabric",
-                                       offset));
+                             $sformatf("neighbour after a %s reset at %0d",
+                                       core ? string'("core") : string'("fabric"), offset));
             end
           end
         end
