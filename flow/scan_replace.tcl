@@ -98,6 +98,10 @@ if {$kept_synchronizer == 0} {
   error "scan_replace: no reset synchronizer flop found under [join $instance_names {, }]"
 }
 
+# constraints as they stand, since exceptions on a destroyed instance's pins are dropped with it
+close [file tempfile constraint_file .sdc]
+write_sdc -no_timestamp $constraint_file
+
 # swap
 array set swapped_by_master {}
 foreach {inst scan_master} $swaps {
@@ -140,11 +144,44 @@ foreach {inst scan_master} $swaps {
   incr swapped_by_master($master_name)
 }
 
+# constraints that the swap lost
+proc scan_constraint_lines {file} {
+  set channel [open $file]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  file delete $file
+  set lines {}
+  foreach line [split $text "\n"] {
+    set line [regsub -all {\s+} [string trim $line] " "]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+set before [scan_constraint_lines $constraint_file]
+close [file tempfile constraint_file .sdc]
+write_sdc -no_timestamp $constraint_file
+set after [scan_constraint_lines $constraint_file]
+set lost [lmap line $before {expr {$line in $after ? [continue] : $line}}]
+foreach line $lost {
+  uplevel #0 $line
+}
+close [file tempfile constraint_file .sdc]
+write_sdc -no_timestamp $constraint_file
+set after [scan_constraint_lines $constraint_file]
+foreach line $before {
+  if {$line ni $after} {
+    error "scan_replace: the swap lost a constraint: [string range $line 0 200]"
+  }
+}
+
 # report
 foreach master_name [lsort [array names swapped_by_master]] {
   puts [format "scan_replace: %-26s %7d" $master_name $swapped_by_master($master_name)]
 }
 puts "scan_replace: swapped [expr {[llength $swaps] / 2}], already scan $already_scan, reset synchronizer flops kept $kept_synchronizer, latches $latches"
+puts "scan_replace: [llength $lost] constraints that named swapped flops applied again"
 if {[$tie_net getITermCount] <= 1} {
   odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
   odb::dbNet_destroy $tie_net
