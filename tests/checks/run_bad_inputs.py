@@ -77,7 +77,10 @@ def first_flop(netlist, graph, port):
                 continue
             cell = graph.cells[name]
             if re.match(r"^(DFF|SDF)", cell) and "D" in graph.pins[name]:
-                return name
+                # the reset synchronizer's flops reset asynchronously, so a cut on their input shows nothing
+                if "RESETN" not in graph.pins[name]:
+                    return name
+                continue
             pending.extend(net for pin_name, net in graph.pins[name].items() if pin_name != pin)
     raise Missing(f"no register found behind {port}")
 
