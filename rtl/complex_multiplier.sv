@@ -8,57 +8,51 @@ module complex_multiplier (
   output logic signed [18:0] product_im
 );
 
-  // weight halves: signed upper byte, unsigned lower byte
-  logic signed [7:0] weight_re_high;
-  logic signed [8:0] weight_re_low;
-  logic signed [7:0] weight_im_high;
-  logic signed [8:0] weight_im_low;
+  // weight nibbles: the upper one signed, the others unsigned
+  logic signed [4:0] nibble_re [4];
+  logic signed [4:0] nibble_im [4];
 
-  assign weight_re_high = weight_re[15:8];
-  assign weight_re_low = {1'b0, weight_re[7:0]};
-  assign weight_im_high = weight_im[15:8];
-  assign weight_im_low = {1'b0, weight_im[7:0]};
-
-  // partial products
-  logic signed [23:0] re_re_high;
-  logic signed [24:0] re_re_low;
-  logic signed [23:0] im_im_high;
-  logic signed [24:0] im_im_low;
-  logic signed [23:0] re_im_high;
-  logic signed [24:0] re_im_low;
-  logic signed [23:0] im_re_high;
-  logic signed [24:0] im_re_low;
-
-  always_ff @(posedge clk) begin
-    re_re_high <= data_re * weight_re_high;
-    re_re_low <= data_re * weight_re_low;
-    im_im_high <= data_im * weight_im_high;
-    im_im_low <= data_im * weight_im_low;
-    re_im_high <= data_re * weight_im_high;
-    re_im_low <= data_re * weight_im_low;
-    im_re_high <= data_im * weight_re_high;
-    im_re_low <= data_im * weight_re_low;
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      nibble_re[n] = {1'b0, weight_re[4*n +: 4]};
+      nibble_im[n] = {1'b0, weight_im[4*n +: 4]};
+    end
+    nibble_re[3] = {weight_re[15], weight_re[15:12]};
+    nibble_im[3] = {weight_im[15], weight_im[15:12]};
   end
 
-  // sums of like halves, rounding constant in the lower half
-  logic signed [24:0] real_high;
-  logic signed [25:0] real_low;
-  logic signed [24:0] imag_high;
-  logic signed [25:0] imag_low;
+  // partial products, four rows each
+  logic signed [20:0] re_re [4];
+  logic signed [20:0] im_im [4];
+  logic signed [20:0] re_im [4];
+  logic signed [20:0] im_re [4];
 
   always_ff @(posedge clk) begin
-    real_high <= 25'(re_re_high) - 25'(im_im_high);
-    real_low <= 26'(re_re_low) - 26'(im_im_low) + 26'sd8192;
-    imag_high <= 25'(re_im_high) + 25'(im_re_high);
-    imag_low <= 26'(re_im_low) + 26'(im_re_low) + 26'sd8192;
+    for (int n = 0; n < 4; n++) begin
+      re_re[n] <= data_re * nibble_re[n];
+      im_im[n] <= data_im * nibble_im[n];
+      re_im[n] <= data_re * nibble_im[n];
+      im_re[n] <= data_im * nibble_re[n];
+    end
   end
 
-  // halves joined and scaled by 2^-14
+  // sums of like nibbles
+  logic signed [21:0] real_part [4];
+  logic signed [21:0] imag_part [4];
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      real_part[n] <= 22'(re_re[n]) - 22'(im_im[n]);
+      imag_part[n] <= 22'(re_im[n]) + 22'(im_re[n]);
+    end
+  end
+
+  // nibbles joined with the rounding constant and scaled by 2^-14
   logic signed [32:0] real_sum;
   logic signed [32:0] imag_sum;
 
-  assign real_sum = (33'(real_high) <<< 8) + 33'(real_low);
-  assign imag_sum = (33'(imag_high) <<< 8) + 33'(imag_low);
+  assign real_sum = (33'(real_part[3]) <<< 12) + (33'(real_part[2]) <<< 8) + (33'(real_part[1]) <<< 4) + 33'(real_part[0]) + 33'sd8192;
+  assign imag_sum = (33'(imag_part[3]) <<< 12) + (33'(imag_part[2]) <<< 8) + (33'(imag_part[1]) <<< 4) + 33'(imag_part[0]) + 33'sd8192;
 
   always_ff @(posedge clk) begin
     product_re <= real_sum[32:14];
