@@ -283,7 +283,15 @@ module bank_crossbar
     drain_select[3] <= drain_select[2];
   end
 
-  assign drain_read_data = read_register[drain_select[3]];
+  logic [127:0] bank_read_data [16];
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      bank_read_data[m] = (m < 12) ? read_register[m % 12] : '0;
+    end
+  end
+
+  assign drain_read_data = bank_read_data[drain_select[3]];
 
   // engine clock
   logic engine_clk;
@@ -319,7 +327,7 @@ module bank_crossbar
   always_ff @(posedge engine_clk) begin
     if (group_arrival[3]) begin
       for (int k = 0; k < 4; k++) begin
-        data_window_new[128*k +: 128] <= read_register[4*group_buffer[3] + 2'(2'(k) + group_rotation[3])];
+        data_window_new[128*k +: 128] <= bank_read_data[{group_buffer[3], 2'(2'(k) + group_rotation[3])}];
       end
     end
   end

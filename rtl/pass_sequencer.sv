@@ -203,6 +203,14 @@ module pass_sequencer
 
   assign maximum_clear = issue_first;
 
+  logic [2:0] subband_shift [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      subband_shift[j] = (j < SUBBANDS) ? shift[j % SUBBANDS] : 3'd0;
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < SUBBANDS; j++) begin
       transform_exponent[5*j +: 5] = exponent[j];
@@ -315,7 +323,7 @@ module pass_sequencer
       issue_element[2*u +: 2] <= unit_element[u];
       issue_old[u] <= unit_old[u];
       issue_slot[u] <= unit_group[u][0];
-      issue_shift[3*u +: 3] <= forward ? shift[0] : shift[unit_group[u][7:4]];
+      issue_shift[3*u +: 3] <= forward ? shift[0] : subband_shift[unit_group[u][7:4]];
       issue_angles[36*u +: 12] <= angle_base[u];
       issue_angles[36*u + 12 +: 12] <= angle_base[u] << 1;
       issue_angles[36*u + 24 +: 12] <= angle_base[u] + (angle_base[u] << 1);
