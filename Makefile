@@ -74,7 +74,7 @@ define write_def
 	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(LAYOUT_SCRIPT) flow/write_def.tcl
 endef
 
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_replace.tcl \
 	flow/write_def.tcl $(CONSTRAINTS) $(LAYOUT_TOOL_INPUTS)
 
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
@@ -88,11 +88,12 @@ $(KEYS)/floorplan.done: $(KEYS)/floorplan.key
 	echo 'source $(abspath $(FLOW_SDC))' > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	$(call write_def,2_floorplan)
-	sha256sum $(RESULTS)/2_floorplan.odb > $@
+	sha256sum $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc > $@
 
 floorplan: $(KEYS)/floorplan.done
 
-PLACE_INPUTS = flow/config.mk flow/place.mk flow/first_placement.tcl flow/scan_stitch.tcl $(LAYOUT_TOOL_INPUTS)
+PLACE_INPUTS = flow/config.mk flow/place.mk flow/first_placement.tcl flow/place_repair.tcl flow/read_constraints.tcl flow/scan_stitch.tcl \
+	$(LAYOUT_TOOL_INPUTS)
 
 $(KEYS)/place.key: $(KEYS)/floorplan.done FORCE
 	$(call write_key,$(KEYS)/floorplan.done $(PLACE_INPUTS),$(FLOW_SETTINGS))
@@ -100,6 +101,6 @@ $(KEYS)/place.key: $(KEYS)/floorplan.done FORCE
 $(KEYS)/place.done: $(KEYS)/place.key
 	$(FLOW) do-place
 	$(call write_def,3_place)
-	sha256sum $(RESULTS)/3_place.odb > $@
+	sha256sum $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc > $@
 
 place: $(KEYS)/place.done

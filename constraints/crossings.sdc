@@ -7,6 +7,15 @@ proc synchronizer_input {name} {
   return [get_pins -of_objects $cells -filter "name == D"]
 }
 
+# Clock and data pins of registers found by name. Exceptions name pins, not
+# cells, because those on cells are lost when scan swaps the flops.
+proc register_clocks {patterns} {
+  return [get_pins -of_objects [get_cells -hierarchical $patterns] -filter "name == CLK"]
+}
+proc register_inputs {patterns} {
+  return [get_pins -of_objects [get_cells -hierarchical $patterns] -filter "name == D"]
+}
+
 if {$sdc_mode ne "shift"} {
   # Request and acknowledge of the register bridge are four-phase handshakes
   # behind two-flop synchronizers, so only their transport is bounded.
@@ -26,12 +35,12 @@ if {$sdc_mode ne "shift"} {
   # The held command is stable from before the request rises until after the
   # core has taken it, and the answer is stable while the acknowledge is high,
   # so these words cross without synchronizers within one core cycle.
-  set held_command [get_cells -hierarchical {*bridge?held_write* *bridge?held_address* *bridge?held_data*}]
-  set core_command [get_cells -hierarchical {*bridge?reg_write* *bridge?reg_address*}]
+  set held_command [register_clocks {*bridge?held_write* *bridge?held_address* *bridge?held_data*}]
+  set core_command [register_inputs {*bridge?reg_write* *bridge?reg_address*}]
   set_max_delay $core_period -ignore_clock_latency -from $held_command -to $core_command
   set_false_path -hold -from $held_command -to $core_command
-  set core_answer [get_cells -hierarchical {*bridge?answer_error* *bridge?answer_data*}]
-  set fabric_answer [get_cells -hierarchical {*bridge?response_error* *bridge?response_read_data*}]
+  set core_answer [register_clocks {*bridge?answer_error* *bridge?answer_data*}]
+  set fabric_answer [register_inputs {*bridge?response_error* *bridge?response_read_data*}]
   set_max_delay $core_period -ignore_clock_latency -from $core_answer -to $fabric_answer
   set_false_path -hold -from $core_answer -to $fabric_answer
 }

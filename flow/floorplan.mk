@@ -8,4 +8,5 @@ export TAPCELL_TCL = $(CURDIR)/flow/tapcell.tcl
 export PDN_TCL = $(CURDIR)/flow/pdn.tcl
 
 # scan flops in place of plain ones, before the grid
-export POST_FLOORPLAN_TCL = $(CURDIR)/flow/scan_replace.tcl
+export SCAN_REPLACE_TCL = $(CURDIR)/flow/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(CURDIR)/flow/post_floorplan.tcl

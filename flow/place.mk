@@ -3,3 +3,11 @@ export PLACE_DENSITY = 0.60
 # chains stitched by location after a first placement
 export SCAN_STITCH_TCL = $(CURDIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/first_placement.tcl
+
+# constraints on the stitched netlist
+export PRE_GLOBAL_PLACE_TCL = $(CURDIR)/flow/read_constraints.tcl
+export PRE_RESIZE_TCL = $(CURDIR)/flow/read_constraints.tcl
+export PRE_DETAIL_PLACE_TCL = $(CURDIR)/flow/read_constraints.tcl
+
+# setup repair before legalization
+export POST_RESIZE_TCL = $(CURDIR)/flow/place_repair.tcl

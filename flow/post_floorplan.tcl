@@ -1,0 +1,5 @@
+source $::env(SCAN_REPLACE_TCL)
+
+# A swapped flop loses the exceptions that name its pins, so the constraints
+# are read again on the scan netlist.
+read_sdc $::env(FLOW_SDC)

@@ -1,0 +1,4 @@
+# The stock placement steps load the constraints as written after the
+# floorplan, before the chains were stitched, so they are read again here and
+# each scan port takes the clock of its chain.
+read_sdc $::env(FLOW_SDC)
