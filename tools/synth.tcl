@@ -19,6 +19,9 @@ set_design_rules -same_polarity
 
 # design
 read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$::env(SYNTH_SOURCES)
+# The reset synchronizer stays whole, so that its test-mode bypass is a gate
+# of its own, which the case analysis of test_mode then cuts.
+set_keep_hierarchy reset_synchronizer
 link_design
 
 # constraints
@@ -26,7 +29,7 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT)
 
-write_netlist $::env(SYNTH_NETLIST)
+write_netlist -flat $::env(SYNTH_NETLIST)
 report_results > $reports/results.txt
 report_cell_usage -flat > $reports/cells.txt
 report_estimate -path_count 20 > $reports/estimate.txt
