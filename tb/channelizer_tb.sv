@@ -373,6 +373,7 @@ module channelizer_tb;
     logic [83:0] want;
     int segment;
     int beat;
+    string where;
     got = {out_start, out_subband, out_exponent, out_tag, out_data};
     if (!core_rst_n) begin
       fail("output beat moved during core reset");
@@ -387,13 +388,13 @@ module channelizer_tb;
       mismatches++;
       segment = expect_index / SEGMENT_OUTPUT_BEATS;
       beat = expect_index % SEGMENT_OUTPUT_BEATS;
-      fail($sformatf({"output beat %0d (segment %0d, sub-band %0d, samples %0d and %0d) differs:",
-                      " expected start %b subband %0d exponent %0d tag %h data %h,",
-                      " got start %b subband %0d exponent %0d tag %h data %h"},
-                     expect_index, segment, beat / SUBBAND_BEATS, 32 + 2 * (beat % SUBBAND_BEATS),
-                     33 + 2 * (beat % SUBBAND_BEATS),
-                     want[83], want[82:79], want[78:74], want[73:64], want[63:0],
-                     got[83], got[82:79], got[78:74], got[73:64], got[63:0]));
+      where = $sformatf("output beat %0d (segment %0d, sub-band %0d, samples %0d and %0d)",
+                        expect_index, segment, beat / SUBBAND_BEATS, 32 + 2 * (beat % SUBBAND_BEATS),
+                        33 + 2 * (beat % SUBBAND_BEATS));
+      fail({where, $sformatf(" expected start %b subband %0d exponent %0d tag %h data %h", want[83],
+                             want[82:79], want[78:74], want[73:64], want[63:0]),
+            $sformatf(", got start %b subband %0d exponent %0d tag %h data %h", got[83], got[82:79],
+                      got[78:74], got[73:64], got[63:0])});
     end
     if (out_start) begin
       start_cycles.push_back(core_cycle);
@@ -1479,6 +1480,7 @@ module channelizer_tb;
     int position;
     int outcome;
     int allowed;
+    string note;
 
     check_parameters(parameters);
     write_register(CONTROL, 32'h0);
@@ -1584,6 +1586,17 @@ module channelizer_tb;
             end
             correction_shadow[position] = value;
           end
+
+          note = result.aborted ? "cut" : outcome_name(result.error ? ERROR : OKAY);
+          if (result.reset_hit_completing) begin
+            note = {note, " in its last cycle"};
+          end
+          if (write) begin
+            note = {note, (value === old_value) ? ", old value" : ", new value"};
+          end
+          $display("bridge_resets: %s reset at cycle %0d of a %s: %s",
+                   core ? string'("core") : string'("fabric"), offset,
+                   transfer_name(write), note);
 
           // the rest of the macro word is untouched
           for (int e = 0; e < 4; e++) begin
