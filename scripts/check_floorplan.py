@@ -6,7 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from def_layout import Def, Lef, kit_lef_paths
-from gate_netlist import BUFFER_CELL, REPOSITORY, CheckError
+from gate_netlist import BUFFER_CELL, INVERTER_CELL, REPOSITORY, CheckError
 
 UTILIZATION_PCT = 62.0
 UTILIZATION_TOLERANCE_PCT = 2.0
@@ -308,7 +308,8 @@ def main():
             if pin == "QN":
                 driver = instance
                 break
-            if not BUFFER_CELL.match(placed.components[instance]["master"]):
+            master = placed.components[instance]["master"]
+            if not (BUFFER_CELL.match(master) or INVERTER_CELL.match(master)):
                 break
             net = pin_nets.get((instance, "A"))
         if driver != (chain["order"][-1] if chain["order"] else None):

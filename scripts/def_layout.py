@@ -42,7 +42,7 @@ class Lef:
                         self.sizes[name] = (float(inner_words[1]), float(inner_words[3]))
                     elif inner_words[:2] == ["END", name]:
                         break
-            elif words[0] == "MACRO" and len(words) > 1:
+            elif words[0] == "MACRO" and len(words) == 2:
                 name = words[1]
                 for inner in lines:
                     inner_words = inner.split()
