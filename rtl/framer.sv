@@ -1,0 +1,492 @@
+module framer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         in_valid,
+  input  logic         in_sob,
+  input  logic [9:0]   in_tag,
+  input  logic [63:0]  in_data,
+  output logic         in_ready_raw,
+  input  logic         fill_granted,
+  input  logic [1:0]   fill_buffer,
+  input  logic         drain_busy,
+  input  logic [1:0]   drain_buffer,
+  input  logic [9:0]   drain_next_word,
+  output logic         fill_valid,
+  output logic [1:0]   fill_target,
+  output logic [9:0]   fill_word,
+  output logic [127:0] fill_data,
+  input  logic         fill_accept,
+  output logic         segment_done,
+  output logic [9:0]   segment_tag,
+  output logic [15:0]  segment_max,
+  output logic         beat_accepted,
+  output logic         segment_discarded
+);
+
+  localparam int BEAT_BITS = 75;
+  localparam int ENTRY_BITS = 138;
+
+  function automatic logic [15:0] magnitude(input logic [15:0] component);
+    magnitude = component ^ {16{component[15]}};
+  endfunction
+
+  function automatic logic never_read(input logic [9:0] word);
+    never_read = (word >= 10'd896) | (word[5:0] < 6'd8);
+  endfunction
+
+  logic                  activity;
+  logic                  gated_clk;
+
+  logic                  grant_q;
+  logic [1:0]            grant_buffer_q;
+  logic                  drain_busy_q;
+  logic [1:0]            drain_buffer_q;
+  logic [9:0]            drain_next_q;
+
+  logic                  port_load;
+  logic                  port_valid;
+  logic [BEAT_BITS-1:0]  port_beat;
+
+  logic [1:0]            skid_count;
+  logic [BEAT_BITS-1:0]  skid_first;
+  logic [BEAT_BITS-1:0]  skid_second;
+  logic [1:0]            held_beats;
+  logic [1:0]            held_after;
+  logic [1:0]            beats_next;
+  logic                  head_valid;
+  logic [BEAT_BITS-1:0]  head_beat;
+  logic                  head_sob;
+  logic [9:0]            head_tag;
+  logic [63:0]           head_data;
+  logic [15:0]           beat_magnitude;
+
+  logic                  waiting_sob;
+  logic [10:0]           beat_index;
+  logic                  zero_overlap;
+  logic [9:0]            block_tag;
+  logic [63:0]           low_half;
+  logic                  segment_full;
+  logic                  tail_beat;
+  logic                  reads_done;
+  logic                  tail_allowed;
+  logic                  restart;
+  logic                  drop;
+  logic                  take_even;
+  logic                  take_odd;
+  logic                  take_beat;
+  logic                  pop;
+
+  logic [15:0]           new_maximum;
+  logic [15:0]           tail_maximum;
+  logic [15:0]           overlap_maximum;
+
+  logic                  new_valid;
+  logic                  new_fresh;
+  logic [9:0]            new_word;
+  logic [127:0]          new_data;
+  logic                  tail_word;
+  logic [127:0]          tail_low;
+
+  logic                  store_read;
+  logic                  store_write;
+  logic                  store_enable;
+  logic [5:0]            store_row;
+  logic [255:0]          store_write_data;
+  logic [255:0]          store_read_data;
+
+  logic [7:0]            copy_word;
+  logic [9:0]            copy_index;
+  logic [6:0]            copy_row;
+  logic                  read_in_flight;
+  logic [1:0]            row_words;
+  logic [255:0]          row_data;
+  logic                  copy_pending;
+  logic                  copy_ready;
+  logic                  copy_active;
+  logic [127:0]          copy_data;
+
+  logic                  holds_buffer;
+  logic                  grant_wait;
+  logic [1:0]            target;
+  logic                  take_buffer;
+  logic                  grant_dropped;
+
+  logic                  drain_here;
+  logic                  copy_allowed;
+  logic                  new_allowed;
+  logic                  out_room;
+  logic                  push_copy;
+  logic                  push_new;
+  logic                  push;
+  logic [ENTRY_BITS-1:0] push_entry;
+  logic [1:0]            out_count;
+  logic [ENTRY_BITS-1:0] out_first;
+  logic [ENTRY_BITS-1:0] out_second;
+  logic                  out_pop;
+
+  logic                  complete;
+
+  // clock gate
+  assign activity = port_load
+                  | port_valid
+                  | pop
+                  | (new_valid & holds_buffer)
+                  | new_fresh
+                  | read_in_flight
+                  | fill_valid
+                  | segment_done
+                  | segment_discarded
+                  | copy_active
+                  | take_buffer
+                  | grant_dropped
+                  | complete;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (activity | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // grant and drain status on the free clock
+  // these stay current while the gate is closed, so the first write after a wake-up never
+  // sees a drain state older than the grant that allowed it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= 1'b0;
+      drain_busy_q <= 1'b0;
+    end else begin
+      grant_q <= fill_granted;
+      drain_busy_q <= drain_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_buffer_q <= fill_buffer;
+    drain_buffer_q <= drain_buffer;
+    drain_next_q <= drain_next_word;
+  end
+
+  // input ready
+  assign held_beats = skid_count + {1'b0, port_valid};
+  assign held_after = held_beats - {1'b0, pop};
+  assign beats_next = held_after + {1'b0, port_load};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready_raw <= 1'b0;
+    end else begin
+      in_ready_raw <= enable & (beats_next < 2'd2);
+    end
+  end
+
+  // port register
+  assign port_load = in_valid & in_ready_raw;
+  assign beat_accepted = port_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= port_load;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (port_load) begin
+      port_beat <= {in_sob, in_tag, in_data};
+    end
+  end
+
+  // skid buffer
+  assign head_valid = (skid_count != 2'd0) | port_valid;
+  assign head_beat = (skid_count != 2'd0) ? skid_first : port_beat;
+  assign head_sob = head_beat[74];
+  assign head_tag = head_beat[73:64];
+  assign head_data = head_beat[63:0];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+    end else begin
+      skid_count <= held_after;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      if (skid_count == 2'd2) begin
+        skid_first <= skid_second;
+      end else begin
+        skid_first <= port_beat;
+      end
+    end else if (skid_count == 2'd0 && port_valid) begin
+      skid_first <= port_beat;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!pop && skid_count == 2'd1 && port_valid) begin
+      skid_second <= port_beat;
+    end
+  end
+
+  // beat intake
+  assign segment_full = beat_index[10:8] == 3'b111;
+  assign tail_beat = beat_index[10] & beat_index[9];
+  assign reads_done = zero_overlap | (copy_row[6] & !read_in_flight);
+  assign tail_allowed = !tail_beat | reads_done;
+
+  assign restart = head_valid & head_sob & (waiting_sob | !segment_full);
+  assign drop = head_valid & !head_sob & waiting_sob;
+  assign take_even = head_valid & !head_sob & !waiting_sob & !beat_index[0] & !segment_full & tail_allowed;
+  assign take_odd = head_valid & !head_sob & !waiting_sob & beat_index[0] & !new_valid & tail_allowed;
+  assign take_beat = take_even | take_odd;
+  assign pop = restart | drop | take_beat;
+
+  assign beat_magnitude = magnitude(head_data[15:0])
+                        | magnitude(head_data[31:16])
+                        | magnitude(head_data[47:32])
+                        | magnitude(head_data[63:48]);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      waiting_sob <= 1'b1;
+      beat_index <= 11'd0;
+      zero_overlap <= 1'b1;
+    end else if (restart) begin
+      waiting_sob <= 1'b0;
+      beat_index <= 11'd1;
+      zero_overlap <= 1'b1;
+    end else if (complete) begin
+      beat_index <= 11'd0;
+      zero_overlap <= 1'b0;
+    end else if (take_beat) begin
+      beat_index <= beat_index + 11'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (restart) begin
+      block_tag <= head_tag;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (restart | take_even) begin
+      low_half <= head_data;
+    end
+  end
+
+  // segment maximum
+  always_ff @(posedge gated_clk) begin
+    if (restart) begin
+      new_maximum <= beat_magnitude;
+    end else if (complete) begin
+      new_maximum <= 16'd0;
+    end else if (take_beat) begin
+      new_maximum <= new_maximum | beat_magnitude;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (restart | complete) begin
+      tail_maximum <= 16'd0;
+    end else if (take_beat & tail_beat) begin
+      tail_maximum <= tail_maximum | beat_magnitude;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (complete) begin
+      overlap_maximum <= tail_maximum;
+    end
+  end
+
+  // word packing
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      new_valid <= 1'b0;
+      new_fresh <= 1'b0;
+    end else begin
+      new_fresh <= take_odd;
+      if (restart) begin
+        new_valid <= 1'b0;
+      end else if (take_odd) begin
+        new_valid <= 1'b1;
+      end else if (push_new) begin
+        new_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (take_odd) begin
+      new_word <= 10'd128 + beat_index[10:1];
+      new_data <= {head_data, low_half};
+    end
+  end
+
+  // tail save
+  assign tail_word = new_word[9:7] == 3'b111;
+  assign store_write = new_fresh & tail_word & new_word[0];
+
+  always_ff @(posedge gated_clk) begin
+    if (new_fresh & tail_word & !new_word[0]) begin
+      tail_low <= new_data;
+    end
+  end
+
+  // overlap store
+  // reads all finish before the first tail beat is taken, so a read and a write never meet
+  assign store_read = copy_pending & !zero_overlap & !copy_row[6] & (row_words == 2'd0) & !read_in_flight;
+  assign store_enable = store_read | store_write;
+  assign store_row = store_write ? new_word[6:1] : copy_row[5:0];
+  assign store_write_data = {new_data, tail_low};
+
+  sram_64x256 u_overlap (
+    .clk        (gated_clk),
+    .enable     (store_enable),
+    .write      (store_write),
+    .row        (store_row),
+    .write_data (store_write_data),
+    .read_data  (store_read_data)
+  );
+
+  // overlap copy
+  assign copy_pending = !waiting_sob & !copy_word[7];
+  assign copy_ready = copy_pending & (zero_overlap | (row_words != 2'd0));
+  assign copy_active = copy_pending & (holds_buffer | store_read);
+  assign copy_index = {3'b000, copy_word[6:0]};
+  assign copy_data = zero_overlap ? 128'd0 : (copy_word[0] ? row_data[255:128] : row_data[127:0]);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      copy_word <= 8'd0;
+      copy_row <= 7'd0;
+      read_in_flight <= 1'b0;
+      row_words <= 2'd0;
+    end else if (restart | complete) begin
+      copy_word <= 8'd0;
+      copy_row <= 7'd0;
+      read_in_flight <= 1'b0;
+      row_words <= 2'd0;
+    end else begin
+      read_in_flight <= store_read;
+      if (store_read) begin
+        copy_row <= copy_row + 7'd1;
+      end
+      if (push_copy) begin
+        copy_word <= copy_word + 8'd1;
+      end
+      if (read_in_flight) begin
+        row_words <= 2'd2;
+      end else if (push_copy & !zero_overlap) begin
+        row_words <= row_words - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_in_flight) begin
+      row_data <= store_read_data;
+    end
+  end
+
+  // fill buffer grant
+  // the grant is taken only after it was seen low once, since the sampled copy lags the
+  // buffer control by a cycle after segment_done
+  assign take_buffer = !holds_buffer & !grant_wait & grant_q;
+  assign grant_dropped = grant_wait & !grant_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      holds_buffer <= 1'b0;
+      grant_wait <= 1'b0;
+    end else if (complete) begin
+      holds_buffer <= 1'b0;
+      grant_wait <= 1'b1;
+    end else begin
+      if (take_buffer) begin
+        holds_buffer <= 1'b1;
+      end
+      if (grant_dropped) begin
+        grant_wait <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (take_buffer) begin
+      target <= grant_buffer_q;
+    end
+  end
+
+  // drain interlock and write arbitration
+  assign drain_here = drain_busy_q & (drain_buffer_q == target);
+  assign copy_allowed = never_read(copy_index) | !drain_here | (copy_index < drain_next_q);
+  assign new_allowed = never_read(new_word) | !drain_here | (new_word < drain_next_q);
+  assign out_room = !out_count[1];
+  assign push_copy = holds_buffer & out_room & copy_ready & copy_allowed;
+  assign push_new = holds_buffer & out_room & new_valid & new_allowed & !push_copy;
+  assign push = push_copy | push_new;
+  assign push_entry = push_copy ? {copy_index, copy_data} : {new_word, new_data};
+
+  // fill write queue
+  assign fill_valid = out_count != 2'd0;
+  assign fill_target = target;
+  assign fill_word = out_first[137:128];
+  assign fill_data = out_first[127:0];
+  assign out_pop = fill_valid & fill_accept;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      out_count <= 2'd0;
+    end else if (restart) begin
+      out_count <= 2'd0;
+    end else begin
+      out_count <= out_count + {1'b0, push} - {1'b0, out_pop};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_pop) begin
+      if (out_count == 2'd2) begin
+        out_first <= out_second;
+      end else begin
+        out_first <= push_entry;
+      end
+    end else if (out_count == 2'd0 && push) begin
+      out_first <= push_entry;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (push && out_count == 2'd1 && !out_pop) begin
+      out_second <= push_entry;
+    end
+  end
+
+  // segment hand-over
+  assign complete = !waiting_sob & segment_full & !new_valid & copy_word[7] & (out_count == 2'd0);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      segment_done <= 1'b0;
+      segment_discarded <= 1'b0;
+    end else begin
+      segment_done <= complete;
+      segment_discarded <= restart & !waiting_sob & (beat_index != 11'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (complete) begin
+      segment_tag <= block_tag;
+      segment_max <= zero_overlap ? new_maximum : new_maximum | overlap_maximum;
+    end
+  end
+
+endmodule
