@@ -275,7 +275,7 @@ def floorplan_cell_in_macro(arguments, work):
 
 def floorplan_pin_moved(arguments, work):
     text = placed_text(arguments)
-    match = re.search(r"^(\s*- in_valid .*?PLACED \( )(-?\d+) (-?\d+)( \))", text, flags=re.M | re.S)
+    match = re.search(r"^(\s*- in_valid \+.*?(?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))", text, flags=re.M | re.S)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if match is None or die is None:
         raise Missing("no placed in_valid pin or no die area")
