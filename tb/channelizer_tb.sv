@@ -368,6 +368,19 @@ module channelizer_tb;
     end
   end
 
+  // in_ready and out_valid come from registers, so they move only on a core clock edge or a reset
+  real last_core_rise;
+
+  always @(posedge core_clk) begin
+    last_core_rise = $realtime;
+  end
+
+  always @(in_ready or out_valid) begin
+    if (reset_checks_armed && core_rst_n === 1'b1 && $realtime != last_core_rise) begin
+      fail($sformatf("in_ready %b out_valid %b changed between clock edges", in_ready, out_valid));
+    end
+  end
+
   task automatic check_output_beat();
     logic [83:0] got;
     logic [83:0] want;
