@@ -12,17 +12,29 @@ NUMBER = r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 
 
 def figures_of(data):
-    if isinstance(data, dict):
-        figures = data.get("figures")
-        if isinstance(figures, dict):
-            return figures
-        if isinstance(figures, list):
-            table = {}
-            for item in figures:
-                if isinstance(item, dict) and "name" in item and "value" in item:
-                    table[item["name"]] = item["value"]
-            return table
-    return None
+    # figures as name and value pairs, wherever the report holds them
+    found = {}
+
+    def add(name, value):
+        if isinstance(value, (int, float)) and not isinstance(value, bool):
+            if name in found and found[name] != value:
+                raise CheckError(f"figure {name} appears twice, as {found[name]} and {value}")
+            found[name] = float(value)
+
+    def walk(node):
+        if isinstance(node, dict):
+            if "name" in node and "value" in node and isinstance(node["name"], str):
+                add(node["name"], node["value"])
+            for key, value in node.items():
+                if key.endswith("_mw"):
+                    add(key, value)
+                walk(value)
+        elif isinstance(node, list):
+            for item in node:
+                walk(item)
+
+    walk(data)
+    return found
 
 
 def standard_cell_power(path):
@@ -34,7 +46,7 @@ def standard_cell_power(path):
     # the sign-off report
     if path.suffix == ".json":
         figures = figures_of(json.loads(text))
-        if figures is None or "power_mw" not in figures:
+        if "power_mw" not in figures:
             raise CheckError(f"{path} has no power_mw figure")
         total = float(figures["power_mw"])
         macro = float(figures.get("macro_power_mw", 0.0))
