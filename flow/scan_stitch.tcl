@@ -183,17 +183,15 @@ puts "scan_stitch: $needed chains needed for at most $maximum_length flops each,
 if {$needed > $chain_count} {
   error "scan_stitch: SCAN_CHAINS = $chain_count is below the $needed chains needed"
 }
-for {set spare [expr {$chain_count - $needed}]} {$spare > 0} {incr spare -1} {
-  set longest ""
-  foreach domain $domains {
-    set length [expr {double([llength $domain_flops($domain)]) / $domain_chains($domain)}]
-    if {$longest eq "" || $length > $longest_length} {
-      set longest $domain
-      set longest_length $length
-    }
+
+# spare chains shorten the largest domain's, so that every other domain keeps the count it needs
+set largest [lindex $domains 0]
+foreach domain $domains {
+  if {[llength $domain_flops($domain)] > [llength $domain_flops($largest)]} {
+    set largest $domain
   }
-  incr domain_chains($longest)
 }
+incr domain_chains($largest) [expr {$chain_count - $needed}]
 
 # order by location
 # each chain takes a vertical stripe of its domain, runs south on the west half of the stripe and
@@ -231,21 +229,28 @@ foreach domain $domains {
   }
 }
 
-# ports by location
-set ports {}
-for {set index 0} {$index < $chain_count} {incr index} {
-  set bterm [$block findBTerm "scan_in\[$index\]"]
-  set x $index
-  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
-    set location [$bterm getFirstPinLocation]
-    if {[lindex $location 0]} {
-      set x [lindex $location 1]
+# ports by domain, then west to east
+# the largest domain takes the lowest indices and each other domain follows in name order, so that
+# the constraints can give every scan port the clock of its chain.
+set domain_order [concat [list $largest] [lsearch -all -inline -not -exact $domains $largest]]
+set ordered {}
+foreach domain $domain_order {
+  foreach chain [lsort -integer -index 0 $chains] {
+    if {[lindex $chain 1] eq $domain} {
+      lappend ordered $chain
     }
   }
-  lappend ports [list $index $x]
 }
-set ports [lsort -integer -index 1 $ports]
-set chains [lsort -integer -index 0 $chains]
+set chains $ordered
+set ports {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lappend ports [list $index]
+}
+foreach domain $domain_order {
+  set first [lsearch -index 1 $chains $domain]
+  set last [lindex [lsearch -all -index 1 $chains $domain] end]
+  puts "scan_stitch: $domain chains on scan_in\[$first\] to scan_in\[$last\]"
+}
 
 # scan enable
 set enable_port [$block findBTerm scan_en]
