@@ -617,7 +617,6 @@ module channelizer_tb;
   function automatic int reset_rule(input ahb_result_t result);
     if (result.address_in_reset) return ERROR;
     if (result.since_release <= 2) return ERROR;
-    if (result.reset_hit && !result.reset_hit_completing) return ERROR;
     if (result.reset_hit) return EITHER;
     if (result.since_release <= 4) return EITHER;
     return OKAY;
@@ -1571,8 +1570,11 @@ module channelizer_tb;
           if (write) begin
             read_register(correction_address(position), value);
             if (core) begin
-              // an ERROR answer can meet a write that the store has already done
-              if (!result.error && value !== result.data) begin
+              // an access caught by the reset is done whole and answered OKAY, or not at all
+              if (result.error && value !== old_value) begin
+                fail($sformatf("bridge_resets: ERROR write at core reset offset %0d changed %h to %h",
+                               offset, old_value, value));
+              end else if (!result.error && value !== result.data) begin
                 fail($sformatf("bridge_resets: OKAY write at core reset offset %0d left %h, wrote %h",
                                offset, value, result.data));
               end else if (result.address_in_reset && value !== old_value) begin
