@@ -32,6 +32,10 @@ module framer (
     magnitude = component ^ {16{component[15]}};
   endfunction
 
+  function automatic logic [15:0] beat_or(input logic [63:0] data);
+    beat_or = magnitude(data[15:0]) | magnitude(data[31:16]) | magnitude(data[47:32]) | magnitude(data[63:48]);
+  endfunction
+
   function automatic logic never_read(input logic [9:0] word);
     never_read = (word >= 10'd896) | (word[5:0] < 6'd8);
   endfunction
@@ -50,8 +54,10 @@ module framer (
   logic [BEAT_BITS-1:0]  port_beat;
 
   logic [1:0]            skid_count;
-  logic [BEAT_BITS-1:0]  skid_first;
-  logic [BEAT_BITS-1:0]  skid_second;
+  logic [BEAT_BITS-1:0]  skid_entry [2];
+  logic                  skid_write;
+  logic                  skid_read;
+  logic                  bypass;
   logic [1:0]            held_beats;
   logic [1:0]            held_after;
   logic [1:0]            beats_next;
@@ -60,6 +66,8 @@ module framer (
   logic                  head_sob;
   logic [9:0]            head_tag;
   logic [63:0]           head_data;
+  logic [15:0]           port_magnitude;
+  logic [15:0]           entry_magnitude [2];
   logic [15:0]           beat_magnitude;
 
   logic                  waiting_sob;
@@ -77,7 +85,12 @@ module framer (
   logic                  take_odd;
   logic                  take_beat;
   logic                  pop;
+  logic                  half_open;
 
+  logic                  magnitude_valid;
+  logic                  magnitude_restart;
+  logic                  magnitude_tail;
+  logic [15:0]           magnitude_value;
   logic [15:0]           new_maximum;
   logic [15:0]           tail_maximum;
   logic [15:0]           overlap_maximum;
@@ -122,16 +135,18 @@ module framer (
   logic                  push;
   logic [ENTRY_BITS-1:0] push_entry;
   logic [1:0]            out_count;
-  logic [ENTRY_BITS-1:0] out_first;
-  logic [ENTRY_BITS-1:0] out_second;
+  logic [ENTRY_BITS-1:0] out_entry [2];
+  logic [ENTRY_BITS-1:0] out_head;
+  logic                  out_write;
+  logic                  out_read;
   logic                  out_pop;
 
   logic                  complete;
 
   // clock gate
-  assign activity = port_load
-                  | port_valid
-                  | pop
+  assign activity = in_valid
+                  | head_valid
+                  | magnitude_valid
                   | (new_valid & holds_buffer)
                   | new_fresh
                   | read_in_flight
@@ -141,7 +156,7 @@ module framer (
                   | copy_active
                   | take_buffer
                   | grant_dropped
-                  | complete;
+                  | (segment_full & copy_word[7]);
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -201,8 +216,12 @@ module framer (
   end
 
   // skid buffer
-  assign head_valid = (skid_count != 2'd0) | port_valid;
-  assign head_beat = (skid_count != 2'd0) ? skid_first : port_beat;
+  // a beat is written at the write pointer whenever it arrives, and the pointer moves only if
+  // the beat was not taken straight from the port register, so the intake decision never
+  // steers the wide entries
+  assign bypass = skid_count == 2'd0;
+  assign head_valid = !bypass | port_valid;
+  assign head_beat = bypass ? port_beat : skid_entry[skid_read];
   assign head_sob = head_beat[74];
   assign head_tag = head_beat[73:64];
   assign head_data = head_beat[63:0];
@@ -210,26 +229,22 @@ module framer (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
     end else begin
       skid_count <= held_after;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pop) begin
-      if (skid_count == 2'd2) begin
-        skid_first <= skid_second;
-      end else begin
-        skid_first <= port_beat;
+      if (port_valid & !(bypass & pop)) begin
+        skid_write <= !skid_write;
       end
-    end else if (skid_count == 2'd0 && port_valid) begin
-      skid_first <= port_beat;
+      if (pop & !bypass) begin
+        skid_read <= !skid_read;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!pop && skid_count == 2'd1 && port_valid) begin
-      skid_second <= port_beat;
+    if (port_valid) begin
+      skid_entry[skid_write] <= port_beat;
     end
   end
 
@@ -246,10 +261,12 @@ module framer (
   assign take_beat = take_even | take_odd;
   assign pop = restart | drop | take_beat;
 
-  assign beat_magnitude = magnitude(head_data[15:0])
-                        | magnitude(head_data[31:16])
-                        | magnitude(head_data[47:32])
-                        | magnitude(head_data[63:48]);
+  // the maximum is taken from each source before the head select, to keep that select off
+  // this path
+  assign port_magnitude = beat_or(port_beat[63:0]);
+  assign entry_magnitude[0] = beat_or(skid_entry[0][63:0]);
+  assign entry_magnitude[1] = beat_or(skid_entry[1][63:0]);
+  assign beat_magnitude = bypass ? port_magnitude : entry_magnitude[skid_read];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -274,28 +291,49 @@ module framer (
     end
   end
 
+  // the half and word registers load whenever their content is not needed, and only the
+  // valid bits follow the intake decision
+  assign half_open = !beat_index[0] | waiting_sob | (head_valid & head_sob);
+
   always_ff @(posedge gated_clk) begin
-    if (restart | take_even) begin
+    if (half_open) begin
       low_half <= head_data;
     end
   end
 
   // segment maximum
+  // taken one cycle after the beat, which is at least two cycles before the segment can complete
   always_ff @(posedge gated_clk) begin
-    if (restart) begin
-      new_maximum <= beat_magnitude;
-    end else if (complete) begin
-      new_maximum <= 16'd0;
-    end else if (take_beat) begin
-      new_maximum <= new_maximum | beat_magnitude;
+    if (!rst_n) begin
+      magnitude_valid <= 1'b0;
+      magnitude_restart <= 1'b0;
+      magnitude_tail <= 1'b0;
+    end else begin
+      magnitude_valid <= restart | take_beat;
+      magnitude_restart <= restart;
+      magnitude_tail <= take_beat & tail_beat;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (restart | complete) begin
+    magnitude_value <= beat_magnitude;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (magnitude_restart) begin
+      new_maximum <= magnitude_value;
+    end else if (complete) begin
+      new_maximum <= 16'd0;
+    end else if (magnitude_valid) begin
+      new_maximum <= new_maximum | magnitude_value;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (magnitude_restart | complete) begin
       tail_maximum <= 16'd0;
-    end else if (take_beat & tail_beat) begin
-      tail_maximum <= tail_maximum | beat_magnitude;
+    end else if (magnitude_tail) begin
+      tail_maximum <= tail_maximum | magnitude_value;
     end
   end
 
@@ -323,7 +361,7 @@ module framer (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (take_odd) begin
+    if (!new_valid) begin
       new_word <= 10'd128 + beat_index[10:1];
       new_data <= {head_data, low_half};
     end
@@ -358,7 +396,7 @@ module framer (
   // overlap copy
   assign copy_pending = !waiting_sob & !copy_word[7];
   assign copy_ready = copy_pending & (zero_overlap | (row_words != 2'd0));
-  assign copy_active = copy_pending & (holds_buffer | store_read);
+  assign copy_active = copy_pending & (holds_buffer | (!zero_overlap & !copy_row[6]));
   assign copy_index = {3'b000, copy_word[6:0]};
   assign copy_data = zero_overlap ? 128'd0 : (copy_word[0] ? row_data[255:128] : row_data[127:0]);
 
@@ -425,47 +463,48 @@ module framer (
   end
 
   // drain interlock and write arbitration
+  // an overlap word that is present goes first, so the word select needs no interlock result
   assign drain_here = drain_busy_q & (drain_buffer_q == target);
   assign copy_allowed = never_read(copy_index) | !drain_here | (copy_index < drain_next_q);
   assign new_allowed = never_read(new_word) | !drain_here | (new_word < drain_next_q);
   assign out_room = !out_count[1];
   assign push_copy = holds_buffer & out_room & copy_ready & copy_allowed;
-  assign push_new = holds_buffer & out_room & new_valid & new_allowed & !push_copy;
+  assign push_new = holds_buffer & out_room & !copy_ready & new_valid & new_allowed;
   assign push = push_copy | push_new;
-  assign push_entry = push_copy ? {copy_index, copy_data} : {new_word, new_data};
+  assign push_entry = copy_ready ? {copy_index, copy_data} : {new_word, new_data};
 
   // fill write queue
+  // the free entry takes the candidate in every cycle, and push and fill_accept move only the
+  // pointers, so neither steers the wide entries
+  assign out_head = out_entry[out_read];
   assign fill_valid = out_count != 2'd0;
   assign fill_target = target;
-  assign fill_word = out_first[137:128];
-  assign fill_data = out_first[127:0];
+  assign fill_word = out_head[137:128];
+  assign fill_data = out_head[127:0];
   assign out_pop = fill_valid & fill_accept;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       out_count <= 2'd0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
     end else if (restart) begin
       out_count <= 2'd0;
+      out_read <= out_write;
     end else begin
       out_count <= out_count + {1'b0, push} - {1'b0, out_pop};
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (out_pop) begin
-      if (out_count == 2'd2) begin
-        out_first <= out_second;
-      end else begin
-        out_first <= push_entry;
+      if (push) begin
+        out_write <= !out_write;
       end
-    end else if (out_count == 2'd0 && push) begin
-      out_first <= push_entry;
+      if (out_pop) begin
+        out_read <= !out_read;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (push && out_count == 2'd1 && !out_pop) begin
-      out_second <= push_entry;
+    if (out_room) begin
+      out_entry[out_write] <= push_entry;
     end
   end
 

@@ -32,13 +32,14 @@ module output_drain (
 
   logic [9:0]   segment_tag;
   logic [69:0]  segment_exponent;
+  logic [79:0]  exponent_table;
 
   logic         issue_active;
   logic         issue;
   logic         last_word;
   logic [9:0]   next_word;
   logic [2:0]   read_pipe;
-  logic [3:0]   words_held;
+  logic [2:0]   words_held;
 
   logic [127:0] fifo_entry [FIFO_WORDS];
   logic [1:0]   write_pointer;
@@ -77,10 +78,13 @@ module output_drain (
 
   assign out_tag = segment_tag;
 
+  // padded to sixteen entries, so that every subband code selects defined bits
+  assign exponent_table = {10'd0, segment_exponent};
+
   // read issue
-  // a read is issued only while every word in flight and in the fifo still has a slot
-  assign words_held = {1'b0, fifo_count} + {3'b000, read_valid} + {3'b000, read_pipe[0]} + {3'b000, read_pipe[1]} + {3'b000, read_pipe[2]};
-  assign issue = issue_active & (words_held < 4'(FIFO_WORDS));
+  // words_held counts the words in flight and in the fifo, and a read is issued only while
+  // one of them still has a free slot
+  assign issue = issue_active & (words_held < 3'(FIFO_WORDS));
   assign last_word = drain_next_word == 10'd895;
   assign next_word = (drain_next_word[5:0] == 6'd63) ? drain_next_word + 10'd9 : drain_next_word + 10'd1;
   assign read_buffer = drain_buffer;
@@ -141,7 +145,9 @@ module output_drain (
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       fifo_count <= 3'd0;
+      words_held <= 3'd0;
     end else begin
+      words_held <= words_held + {2'b00, issue} - {2'b00, fifo_pop};
       write_pointer <= write_pointer + {1'b0, fifo_push};
       read_pointer <= read_pointer + {1'b0, fifo_pop};
       fifo_count <= fifo_count + {2'b00, fifo_push} - {2'b00, fifo_pop};
@@ -187,11 +193,12 @@ module output_drain (
     end
   end
 
+  // the beat fields load on every take, since out_valid_raw alone qualifies them
   always_ff @(posedge gated_clk) begin
-    if (load) begin
+    if (take) begin
       out_data <= beat_half ? head_word[127:64] : head_word[63:0];
       out_subband <= beat_subband;
-      out_exponent <= segment_exponent[5*beat_subband +: 5];
+      out_exponent <= exponent_table[5*beat_subband +: 5];
       out_start <= !beat_half & (beat_offset == 6'd8) & (beat_subband == 4'd0);
       out_last <= last_beat;
     end
