@@ -1,10 +1,10 @@
 package channelizer_pkg;
 
   // sizing
-  localparam int BUTTERFLY_UNITS = 2;
+  localparam int BUTTERFLY_UNITS = 1;
 
   // scan chains, set from the flop count of the first synthesis
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 10;
 
   // segment geometry
   localparam int SEGMENT_WORDS = 1024;
