@@ -20,6 +20,14 @@ def tree_node(master, pin):
     return None
 
 
+def driver_pin(master, pin):
+    if BUFFER_CELL.match(master) or INVERTER_CELL.match(master):
+        return pin == "Y"
+    if CLOCK_GATE_CELL.match(master):
+        return pin == "GCLK"
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="layers of the clock trunk wires in a routed DEF")
     parser.add_argument("def_file")
@@ -62,11 +70,13 @@ def main():
                 if instance not in layout.components:
                     raise CheckError(f"net {net} names {instance}, which is not a component")
                 master = layout.components[instance]["master"]
+                if driver_pin(master, pin):
+                    continue
                 output = tree_node(master, pin)
-                if output is not None:
-                    if (instance, output) in pin_nets:
-                        pending.append(pin_nets[(instance, output)])
-                elif not (BUFFER_CELL.match(master) or INVERTER_CELL.match(master) or CLOCK_GATE_CELL.match(master)):
+                if output is not None and (instance, output) in pin_nets:
+                    pending.append(pin_nets[(instance, output)])
+                # a clock gate ends the tree above it, as a register does, and starts its own
+                if output is None or CLOCK_GATE_CELL.match(master):
                     sinks += 1
             (leaf if sinks else trunk).append(net)
     if not trunk:
