@@ -242,10 +242,6 @@ foreach domain $domain_order {
   }
 }
 set chains $ordered
-set ports {}
-for {set index 0} {$index < $chain_count} {incr index} {
-  lappend ports [list $index]
-}
 foreach domain $domain_order {
   set first [lsearch -index 1 $chains $domain]
   set last [lindex [lsearch -all -index 1 $chains $domain] end]
@@ -262,10 +258,10 @@ set enable_net [scan_port_net [$enable_port getNet]]
 # stitch
 set tie_cells {}
 set records {}
-set position 0
-foreach chain $chains port $ports {
+set index -1
+foreach chain $chains {
   lassign $chain center domain order
-  set index [lindex $port 0]
+  incr index
   set input_port [$block findBTerm "scan_in\[$index\]"]
   set previous [$input_port getNet]
   if {$previous eq "NULL"} {
