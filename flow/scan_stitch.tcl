@@ -213,7 +213,7 @@ foreach domain $domains {
     # falling-edge flops go first, so that a chain changes edge at most once
     set order [concat [lsearch -all -inline -index 4 $order 1] [lsearch -all -inline -index 4 $order 0]]
 
-    # never end a chain on a synchronizer stage
+    # a synchronizer stage moves off the chain's end
     set tail [lsearch -all -index 3 $order 0]
     if {[llength $tail] == 0} {
       error "scan_stitch: a chain of $domain holds only synchronizer flops"

@@ -12,7 +12,7 @@ UTILIZATION_PCT = 62.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 MAXIMUM_CHAIN_LENGTH = 1500
 SIGNAL_LAYERS = ("M1", "M7")
-# the plan gives pin channels of about 8 um; a little less is still a channel
+# pin channels are about 8 um wide; 7 leaves room for the site grid
 PIN_CHANNEL_UM = 7.0
 EDGE_DISTANCE_UM = 1.0
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
