@@ -15,6 +15,7 @@ SIGNAL_LAYERS = ("M1", "M7")
 # pin channels are about 8 um wide; 7 leaves room for the site grid
 PIN_CHANNEL_UM = 7.0
 EDGE_DISTANCE_UM = 1.0
+ROW_GAP_UM = 1.0
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -224,6 +225,17 @@ def main():
         channel = abs(limit - edge) / units
         report.item(f"pin channel {name}", channel >= PIN_CHANNEL_UM,
                     f"{channel:.2f} um on its {'east' if pins_east else 'west'} pin side, at least {PIN_CHANNEL_UM:g}")
+
+        # rows reach the pin side, with no halo there
+        beside = [row for row in row_boxes if row[1] < box[3] and box[1] < row[3]]
+        if pins_east:
+            gaps = [row[0] - edge for row in beside if row[0] >= edge - units * ROW_GAP_UM and row[2] > edge]
+        else:
+            gaps = [edge - row[2] for row in beside if row[2] <= edge + units * ROW_GAP_UM and row[0] < edge]
+        gap = min(gaps) / units if gaps else None
+        report.item(f"pin side rows {name}", gap is not None and gap <= ROW_GAP_UM,
+                    "no row beside the pin side" if gap is None else
+                    f"rows start {gap:.3f} um from the pin side, at most {ROW_GAP_UM:g}")
 
     # pin sides
     misplaced = []

@@ -11,6 +11,7 @@ REPOSITORY = Path(__file__).resolve().parents[2]
 SCRIPTS = REPOSITORY / "scripts"
 CASES = REPOSITORY / "tests" / "cases" / "checks"
 sys.path.insert(0, str(SCRIPTS))
+from def_layout import Lef, kit_lef_paths
 from gate_netlist import CheckError, Graph, Netlist, cell_models
 
 RESULTS = REPOSITORY / "build" / "channelizer" / "results" / "asap7" / "channelizer" / "base"
@@ -273,6 +274,33 @@ def floorplan_cell_in_macro(arguments, work):
     return expect_failure(floorplan_command(arguments, bad), work, [r"FAIL keep-out \S*u_buffer_b1"])
 
 
+def floorplan_row_halo(arguments, work):
+    text = placed_text(arguments)
+    macro = re.search(r"^\s*- (\S*u_buffer_b0\S*) \S+ .*?(?:PLACED|FIXED) \( (\d+) (\d+) \) FN", text, flags=re.M)
+    if macro is None:
+        raise Missing("no u_buffer_b0 macro placed FN")
+    # the rows east of the macro, on its pin side, start 2 um later, as a halo would leave them
+    width = Lef(kit_lef_paths()).sizes["fakeram_256x128"][0]
+    edge = int(macro.group(2)) + int(round(width * 1000))
+    moved = 0
+
+    def shift(match):
+        nonlocal moved
+        x = int(match.group(2))
+        if edge <= x <= edge + 1000:
+            moved += 1
+            return f"{match.group(1)}{x + 2160}{match.group(3)}"
+        return match.group(0)
+
+    text = re.sub(r"^(ROW \S+ \S+ )(\d+)( .*)$", shift, text, flags=re.M)
+    if moved == 0:
+        raise Missing("no row starts at the pin side of u_buffer_b0")
+    bad = work / "row_halo.def"
+    bad.write_text(text)
+    (work / "edit.txt").write_text(f"{moved} rows beside {macro.group(1)} moved 2.16 um east\n")
+    return expect_failure(floorplan_command(arguments, bad), work, [r"FAIL pin side rows \S*u_buffer_b0"])
+
+
 def floorplan_pin_moved(arguments, work):
     text = placed_text(arguments)
     match = re.search(r"^(\s*- in_valid \+.*?(?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))", text, flags=re.M | re.S)
@@ -321,7 +349,7 @@ TESTS = [
     slvt_share_over_limit, slvt_share_missing,
     clock_trunk_on_low_layer, clock_layers_unrouted,
     idle_ratio_over_limit, idle_ratio_table_over_limit, idle_ratio_unparsed,
-    floorplan_macro_turned, floorplan_cell_in_macro, floorplan_pin_moved, floorplan_signal_layer,
+    floorplan_macro_turned, floorplan_cell_in_macro, floorplan_row_halo, floorplan_pin_moved, floorplan_signal_layer,
     floorplan_chain_ends_on_synchronizer,
 ]
 
