@@ -83,7 +83,11 @@ module correction_store
   // read-modify-write
   always_comb begin
     merged_word = read_word[held_bank];
-    merged_word[32*held_element +: 32] = held_data;
+    for (int element = 0; element < 4; element++) begin
+      if (held_element == 2'(element)) begin
+        merged_word[32*element +: 32] = held_data;
+      end
+    end
   end
 
   assign access_read_data = read_word[held_bank][32*held_element +: 32];
