@@ -10,3 +10,4 @@ export PDN_TCL = $(CURDIR)/flow/pdn.tcl
 # scan flops in place of plain ones, before the grid
 export SCAN_REPLACE_TCL = $(CURDIR)/flow/scan_replace.tcl
 export POST_FLOORPLAN_TCL = $(CURDIR)/flow/post_floorplan.tcl
+export PORT_REGISTERS_TCL = $(FLOW_GENERATED)/port_registers.tcl
