@@ -361,7 +361,7 @@ def main():
     parser.add_argument("--chains", default=str(RESULTS / "scan_chains.tsv"))
     parser.add_argument("--floorplan-def", default=None)
     parser.add_argument("--placed-def", default=str(RESULTS / "3_place.def"))
-    parser.add_argument("--routed-def", default=str(RESULTS / "6_final.def"))
+    parser.add_argument("--routed-def", default=str(REPOSITORY / "build" / "channelizer" / "final" / "channelizer.def"))
     parser.add_argument("--settings", default=str(REPOSITORY / "flow" / "config.mk"))
     parser.add_argument("--set", nargs="*", default=[])
     parser.add_argument("--top", default="channelizer")
