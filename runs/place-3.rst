@@ -72,3 +72,13 @@ start                                  end                                      
   from x = 35 to 260 um, far past the engine band.
 
 Not run: the clock tree, hold repair, routing and the shift mode.
+
+Floorplan checks
+----------------
+
+The floorplan generator's checks were each seen to fail once. A netlist with
+one correction macro removed stopped it with ``expected 16 fakeram_256x128
+and 1 fakeram7_64x256, found 15 and 1``; the pin script with the west pin row
+left out stopped at ``port in_data[0] has no pin``; and the netlist of
+place-3 first stopped it at ``engine band 26.78 um is under 30.0 um``, before
+the least engine band was set to 20 um.
