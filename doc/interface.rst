@@ -348,8 +348,10 @@ Colliding requests
        new segment has a zero overlap whatever part of the copy was made, and
        is not counted as discarded.
    * - An AHB access waiting in the bridge when the core reset is asserted.
-     - ERROR. A write has no effect, and the registers hold their reset values
-       after the release.
+     - ERROR with no effect if the core half had not yet done the access, OKAY
+       if it had. An OKAY write has taken effect, so a CORRECTION write keeps
+       its new value, while a control register is then cleared by the reset.
+       The registers hold their reset values after the release.
    * - An AHB access in the first ``hclk`` cycles after the core reset.
      - ERROR when the address phase is in the first 2 cycles after
        ``core_rst_n`` rises, OKAY from the fifth cycle on, either one in the
