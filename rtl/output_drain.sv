@@ -52,14 +52,23 @@ module output_drain (
   logic         beat_half;
   logic [5:0]   beat_offset;
   logic [3:0]   beat_subband;
-  logic         take;
   logic         load;
+  logic         first_beat;
   logic         last_beat;
-  logic         out_last;
-  logic         last_moved;
+
+  logic [63:0]  entry_data [2];
+  logic [3:0]   entry_subband [2];
+  logic [4:0]   entry_exponent [2];
+  logic [1:0]   entry_start;
+  logic [1:0]   entry_last;
+  logic         buffer_full;
+  logic         send_pointer;
+  logic         free_pointer;
+  logic         moved;
+  logic         last_sent;
 
   // clock gate
-  assign activity = drain_start | drain_busy | drain_done | beat_sent;
+  assign activity = drain_start | drain_busy | beat_sent;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -105,7 +114,7 @@ module output_drain (
         if (issue & last_word) begin
           issue_active <= 1'b0;
         end
-        if (last_moved) begin
+        if (drain_done) begin
           drain_busy <= 1'b0;
         end
       end
@@ -154,26 +163,11 @@ module output_drain (
     end
   end
 
-  // output register
-  assign take = !out_valid_raw | out_ready;
-  assign load = take & (fifo_count != 3'd0);
+  // beat sequence
+  assign load = !buffer_full & (fifo_count != 3'd0);
   assign fifo_pop = load & beat_half;
+  assign first_beat = !beat_half & (beat_offset == 6'd8) & (beat_subband == 4'd0);
   assign last_beat = beat_half & (beat_offset == 6'd63) & (beat_subband == 4'd13);
-  assign last_moved = out_valid_raw & out_ready & out_last;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      out_valid_raw <= 1'b0;
-      beat_sent <= 1'b0;
-      drain_done <= 1'b0;
-    end else begin
-      beat_sent <= out_valid_raw & out_ready;
-      drain_done <= last_moved;
-      if (take) begin
-        out_valid_raw <= load;
-      end
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     if (drain_start) begin
@@ -193,15 +187,45 @@ module output_drain (
     end
   end
 
-  // the beat fields load on every take, since out_valid_raw alone qualifies them
+  // output buffer
+  // the free entry takes the next beat in every cycle, and out_ready moves only the send
+  // pointer and the occupancy, so the port input reaches a handful of flops
+  assign free_pointer = send_pointer ^ out_valid_raw;
+  assign moved = out_valid_raw & out_ready & rst_n;
+
   always_ff @(posedge gated_clk) begin
-    if (take) begin
-      out_data <= beat_half ? head_word[127:64] : head_word[63:0];
-      out_subband <= beat_subband;
-      out_exponent <= exponent_table[5*beat_subband +: 5];
-      out_start <= !beat_half & (beat_offset == 6'd8) & (beat_subband == 4'd0);
-      out_last <= last_beat;
+    if (!buffer_full) begin
+      entry_data[free_pointer] <= beat_half ? head_word[127:64] : head_word[63:0];
+      entry_subband[free_pointer] <= beat_subband;
+      entry_exponent[free_pointer] <= exponent_table[5*beat_subband +: 5];
+      entry_start[free_pointer] <= first_beat;
+      entry_last[free_pointer] <= last_beat;
     end
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      out_valid_raw <= 1'b0;
+      buffer_full <= 1'b0;
+      send_pointer <= 1'b0;
+      beat_sent <= 1'b0;
+    end else begin
+      out_valid_raw <= buffer_full | load | (out_valid_raw & !moved);
+      buffer_full <= (buffer_full | (out_valid_raw & load)) & !moved;
+      send_pointer <= send_pointer ^ moved;
+      beat_sent <= moved;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    last_sent <= entry_last[send_pointer];
+  end
+
+  assign drain_done = beat_sent & last_sent;
+
+  assign out_data = entry_data[send_pointer];
+  assign out_subband = entry_subband[send_pointer];
+  assign out_exponent = entry_exponent[send_pointer];
+  assign out_start = entry_start[send_pointer];
 
 endmodule
