@@ -106,6 +106,10 @@ def synth_port_gate_changed(arguments, work):
     return gate_changed(arguments, work, "equiv-synth", arguments.synth_netlist, port="out_valid")
 
 
+def final_gate_changed(arguments, work):
+    return gate_changed(arguments, work, "equiv-final", arguments.final_netlist, register_pattern=r"u_framer\.port_beat\[\d+\]")
+
+
 def final_port_gate_changed(arguments, work):
     return gate_changed(arguments, work, "equiv-final", arguments.final_netlist, port="out_valid")
 
@@ -130,7 +134,7 @@ def synth_netlist_missing(arguments, work):
                           [r"absent\.v"])
 
 
-TESTS = [synth_gate_changed, synth_port_gate_changed, final_port_gate_changed, final_scan_output_kept, final_undecided, synth_netlist_missing]
+TESTS = [synth_gate_changed, synth_port_gate_changed, final_gate_changed, final_port_gate_changed, final_scan_output_kept, final_undecided, synth_netlist_missing]
 
 
 def main():
