@@ -27,6 +27,7 @@ module register_bridge (
   logic        held_write;
   logic [15:0] held_address;
   logic [31:0] held_data;
+  logic        fabric_reset_sample;
   logic        fabric_reset_n;
   logic        request_core;
   logic        start;
@@ -93,10 +94,16 @@ module register_bridge (
     end
   end
 
+  // hresetn is sampled on hclk first, so that the crossing starts at a register. the sample adds
+  // one hclk cycle, and the core half still leaves reset before the first new request reaches it
+  always_ff @(posedge hclk) begin
+    fabric_reset_sample <= hresetn;
+  end
+
   // a fabric reset lasts at least four hclk cycles, which spans more than two core edges
   bit_synchronizer u_fabric_reset_sync (
     .clk (core_clk),
-    .d   (hresetn),
+    .d   (fabric_reset_sample),
     .q   (fabric_reset_n)
   );
 
