@@ -26,7 +26,7 @@ module correction_store
   logic [1:0]        held_element;
   logic [7:0]        held_row;
   logic [31:0]       held_data;
-  logic [127:0]      merged_word;
+  logic [3:0][127:0] merged_word;
   logic [3:0]        macro_enable;
   logic [3:0]        macro_write;
   logic [3:0][7:0]   macro_row;
@@ -81,11 +81,14 @@ module correction_store
   end
 
   // read-modify-write
+  // each macro merges into its own read word, so that no read word crosses to another bank's pins
   always_comb begin
-    merged_word = read_word[held_bank];
-    for (int element = 0; element < 4; element++) begin
-      if (held_element == 2'(element)) begin
-        merged_word[32*element +: 32] = held_data;
+    for (int bank = 0; bank < 4; bank++) begin
+      merged_word[bank] = read_word[bank];
+      for (int element = 0; element < 4; element++) begin
+        if (held_element == 2'(element)) begin
+          merged_word[bank][32*element +: 32] = held_data;
+        end
       end
     end
   end
@@ -105,7 +108,7 @@ module correction_store
     .enable     (macro_enable[0]),
     .write      (macro_write[0]),
     .row        (macro_row[0]),
-    .write_data (merged_word),
+    .write_data (merged_word[0]),
     .read_data  (macro_data[0])
   );
 
@@ -114,7 +117,7 @@ module correction_store
     .enable     (macro_enable[1]),
     .write      (macro_write[1]),
     .row        (macro_row[1]),
-    .write_data (merged_word),
+    .write_data (merged_word[1]),
     .read_data  (macro_data[1])
   );
 
@@ -123,7 +126,7 @@ module correction_store
     .enable     (macro_enable[2]),
     .write      (macro_write[2]),
     .row        (macro_row[2]),
-    .write_data (merged_word),
+    .write_data (merged_word[2]),
     .read_data  (macro_data[2])
   );
 
@@ -132,7 +135,7 @@ module correction_store
     .enable     (macro_enable[3]),
     .write      (macro_write[3]),
     .row        (macro_row[3]),
-    .write_data (merged_word),
+    .write_data (merged_word[3]),
     .read_data  (macro_data[3])
   );
 
