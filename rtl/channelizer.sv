@@ -45,6 +45,27 @@ module channelizer
     .rst_out_n (rst_n)
   );
 
+  // port resets
+  // the pin gates of in_ready and out_valid take a reset copy for each edge, to keep them off the
+  // core reset tree. the copies release in the same or in adjacent cycles, and the framer and the
+  // drain count a beat only with the gated pin value, so the skew cannot lose or add a beat
+  logic input_rst_n;
+  logic output_rst_n;
+
+  reset_synchronizer u_input_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (input_rst_n)
+  );
+
+  reset_synchronizer u_output_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (output_rst_n)
+  );
+
   // chains are stitched after the floorplan
   assign scan_out = '0;
 
@@ -188,6 +209,7 @@ module channelizer
   framer u_framer (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .port_rst_n        (input_rst_n),
     .scan_en           (scan_en),
     .enable            (enable),
     .in_valid          (in_valid),
@@ -212,7 +234,7 @@ module channelizer
     .segment_discarded (segment_discarded)
   );
 
-  assign in_ready = in_ready_raw & rst_n;
+  assign in_ready = in_ready_raw & input_rst_n;
 
   logic                  transform_start;
   logic [1:0]            transform_buffer;
@@ -256,6 +278,7 @@ module channelizer
   output_drain u_output_drain (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .port_rst_n         (output_rst_n),
     .scan_en            (scan_en),
     .drain_start        (drain_start),
     .drain_start_buffer (drain_start_buffer),
@@ -279,7 +302,7 @@ module channelizer
     .beat_sent          (beat_sent)
   );
 
-  assign out_valid = out_valid_raw & rst_n;
+  assign out_valid = out_valid_raw & output_rst_n;
 
   // transform engine
   logic                        engine_busy;

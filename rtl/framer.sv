@@ -1,6 +1,7 @@
 module framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         enable,
   input  logic         in_valid,
@@ -60,7 +61,8 @@ module framer (
   logic                  bypass;
   logic [1:0]            held_beats;
   logic [1:0]            held_after;
-  logic [1:0]            beats_next;
+  logic                  room_one;
+  logic                  room_two;
   logic                  head_valid;
   logic [BEAT_BITS-1:0]  head_beat;
   logic                  head_sob;
@@ -144,8 +146,7 @@ module framer (
   logic                  complete;
 
   // clock gate
-  assign activity = in_valid
-                  | head_valid
+  assign activity = head_valid
                   | magnitude_valid
                   | (new_valid & holds_buffer)
                   | new_fresh
@@ -185,23 +186,26 @@ module framer (
   end
 
   // input ready
+  // a beat counts as moved only with the ready seen at the pin, which its own reset copy gates
+  assign port_load = in_valid & in_ready_raw & port_rst_n;
   assign held_beats = skid_count + {1'b0, port_valid};
   assign held_after = held_beats - {1'b0, pop};
-  assign beats_next = held_after + {1'b0, port_load};
+  assign room_two = held_after == 2'd0;
+  assign room_one = !held_after[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready_raw <= 1'b0;
     end else begin
-      in_ready_raw <= enable & (beats_next < 2'd2);
+      in_ready_raw <= enable & (room_two | (room_one & !port_load));
     end
   end
 
   // port register
-  assign port_load = in_valid & in_ready_raw;
+  // the beat is taken whenever ready is high, so in_valid reaches only port_valid and in_ready_raw
   assign beat_accepted = port_valid;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
@@ -209,8 +213,8 @@ module framer (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (port_load) begin
+  always_ff @(posedge clk) begin
+    if (in_ready_raw) begin
       port_beat <= {in_sob, in_tag, in_data};
     end
   end

@@ -1,6 +1,7 @@
 module output_drain (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         drain_start,
   input  logic [1:0]   drain_start_buffer,
@@ -191,7 +192,7 @@ module output_drain (
   // the free entry takes the next beat in every cycle, and out_ready moves only the send
   // pointer and the occupancy, so the port input reaches a handful of flops
   assign free_pointer = send_pointer ^ out_valid_raw;
-  assign moved = out_valid_raw & out_ready & rst_n;
+  assign moved = out_valid_raw & out_ready & port_rst_n;
 
   always_ff @(posedge gated_clk) begin
     if (!buffer_full) begin
