@@ -63,7 +63,7 @@ module output_drain (
   logic [1:0]   entry_start;
   logic [1:0]   entry_last;
   logic         buffer_full;
-  logic         send_pointer;
+  logic [3:0]   send_pointer;
   logic         free_pointer;
   logic         moved;
   logic         last_sent;
@@ -190,8 +190,9 @@ module output_drain (
 
   // output buffer
   // the free entry takes the next beat in every cycle, and out_ready moves only the send
-  // pointer and the occupancy, so the port input reaches a handful of flops
-  assign free_pointer = send_pointer ^ out_valid_raw;
+  // pointer and the occupancy, so the port input reaches a handful of flops. the send pointer
+  // is held in four equal copies, each selecting a quarter of the port, to keep its tree short
+  assign free_pointer = send_pointer[0] ^ out_valid_raw;
   assign moved = out_valid_raw & out_ready & port_rst_n;
 
   always_ff @(posedge gated_clk) begin
@@ -208,25 +209,28 @@ module output_drain (
     if (!rst_n) begin
       out_valid_raw <= 1'b0;
       buffer_full <= 1'b0;
-      send_pointer <= 1'b0;
+      send_pointer <= 4'd0;
       beat_sent <= 1'b0;
     end else begin
       out_valid_raw <= buffer_full | load | (out_valid_raw & !moved);
       buffer_full <= (buffer_full | (out_valid_raw & load)) & !moved;
-      send_pointer <= send_pointer ^ moved;
+      send_pointer <= send_pointer ^ {4{moved}};
       beat_sent <= moved;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    last_sent <= entry_last[send_pointer];
+    last_sent <= entry_last[send_pointer[0]];
   end
 
   assign drain_done = beat_sent & last_sent;
 
-  assign out_data = entry_data[send_pointer];
-  assign out_subband = entry_subband[send_pointer];
-  assign out_exponent = entry_exponent[send_pointer];
-  assign out_start = entry_start[send_pointer];
+  assign out_data[15:0] = entry_data[send_pointer[0]][15:0];
+  assign out_data[31:16] = entry_data[send_pointer[1]][31:16];
+  assign out_data[47:32] = entry_data[send_pointer[2]][47:32];
+  assign out_data[63:48] = entry_data[send_pointer[3]][63:48];
+  assign out_subband = entry_subband[send_pointer[3]];
+  assign out_exponent = entry_exponent[send_pointer[3]];
+  assign out_start = entry_start[send_pointer[3]];
 
 endmodule
