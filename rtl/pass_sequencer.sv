@@ -226,11 +226,12 @@ module pass_sequencer
     end
   endfunction
 
-  // group and element of each unit
+  // group, element and twiddle angle of each unit
   logic             unit_valid [UNITS];
   logic [7:0]       unit_group [UNITS];
   logic [1:0]       unit_element [UNITS];
   logic             unit_old [UNITS];
+  logic [11:0]      unit_angle [UNITS];
   logic             group_read;
   logic [7:0]       group_read_index;
 
@@ -241,6 +242,7 @@ module pass_sequencer
       unit_valid[u] <= state == ISSUE && position[u] <= butterflies;
       unit_group[u] <= position[u][9:2];
       unit_element[u] <= position[u][1:0];
+      unit_angle[u] <= angle_base(position[u][9:2], position[u][1:0]);
       unit_old[u] <= position[UNITS-1] <= butterflies && position[u][9:2] != position[UNITS-1][9:2];
       if (state == ISSUE && position[u] <= butterflies && position[u][1:0] == 2'd0) begin
         group_read <= 1'b1;
@@ -283,25 +285,27 @@ module pass_sequencer
     end
   endfunction
 
+  // leg 1 angle, decoded a stage ahead of the leg 3 sum
+  function automatic logic [11:0] angle_base(input logic [7:0] group, input logic [1:0] element);
+    case (pass)
+      4'd1: angle_base = {2'd0, group, element};
+      4'd2: angle_base = {2'd0, group, 2'd0};
+      4'd3: angle_base = {2'd0, group[7:2], 4'd0};
+      4'd4: angle_base = {2'd0, group[7:4], 6'd0};
+      4'd5: angle_base = {2'd0, group[7:6], 8'd0};
+      4'd7: angle_base = {2'd0, group[3:0], element, 4'd0};
+      4'd8: angle_base = {2'd0, group[3:0], 6'd0};
+      4'd9: angle_base = {2'd0, group[3:2], 8'd0};
+      default: angle_base = 12'd0;
+    endcase
+  endfunction
+
   // butterfly issue
-  logic [11:0] angle_base [UNITS];
   logic [3:0]  pass6_word [UNITS][4];
   logic [7:0]  issue_group [UNITS];
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
-      angle_base[u] = 12'd0;
-      case (pass)
-        4'd1: angle_base[u] = {2'd0, unit_group[u], unit_element[u]};
-        4'd2: angle_base[u] = {2'd0, unit_group[u], 2'd0};
-        4'd3: angle_base[u] = {2'd0, unit_group[u][7:2], 4'd0};
-        4'd4: angle_base[u] = {2'd0, unit_group[u][7:4], 6'd0};
-        4'd5: angle_base[u] = {2'd0, unit_group[u][7:6], 8'd0};
-        4'd7: angle_base[u] = {2'd0, unit_group[u][3:0], unit_element[u], 4'd0};
-        4'd8: angle_base[u] = {2'd0, unit_group[u][3:0], 6'd0};
-        4'd9: angle_base[u] = {2'd0, unit_group[u][3:2], 8'd0};
-        default: angle_base[u] = 12'd0;
-      endcase
       for (int k = 0; k < 4; k++) begin
         pass6_word[u][k] = {2'(k), unit_group[u][7:6]} - 4'd9;
       end
@@ -324,9 +328,9 @@ module pass_sequencer
       issue_old[u] <= unit_old[u];
       issue_slot[u] <= unit_group[u][0];
       issue_shift[3*u +: 3] <= forward ? shift[0] : subband_shift[unit_group[u][7:4]];
-      issue_angles[36*u +: 12] <= angle_base[u];
-      issue_angles[36*u + 12 +: 12] <= angle_base[u] << 1;
-      issue_angles[36*u + 24 +: 12] <= angle_base[u] + (angle_base[u] << 1);
+      issue_angles[36*u +: 12] <= unit_angle[u];
+      issue_angles[36*u + 12 +: 12] <= unit_angle[u] << 1;
+      issue_angles[36*u + 24 +: 12] <= unit_angle[u] + (unit_angle[u] << 1);
       for (int k = 0; k < 4; k++) begin
         case (pass)
           4'd6: begin
