@@ -104,3 +104,5 @@ $(KEYS)/place.done: $(KEYS)/place.key
 	sha256sum $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc > $@
 
 place: $(KEYS)/place.done
+
+include flow/stages.mk

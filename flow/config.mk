@@ -20,3 +20,6 @@ export MAX_ROUTING_LAYER = M7
 
 include $(CURDIR)/flow/floorplan.mk
 include $(CURDIR)/flow/place.mk
+include $(CURDIR)/flow/cts.mk
+include $(CURDIR)/flow/route.mk
+include $(CURDIR)/flow/final.mk

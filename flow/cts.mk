@@ -1,0 +1,17 @@
+# clock tree
+export PRE_CTS_TCL = $(CURDIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(CURDIR)/flow/cts_repair.tcl
+export CLOCK_TREE_SDC = $(FLOW_SDC)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Timing is repaired in the tree step's own hook, once the port budgets have
+# been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at both corners with 10 ps in hand, because the block's
+# hold reads a few picoseconds worse once it is timed inside the chip.
+export HOLD_SLACK_MARGIN = 10
+
+# memory clock pins on the register tree
+export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MEMORY_CLOCK_LEAF_UM = 15

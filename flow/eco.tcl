@@ -1,0 +1,95 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(ROUTE_CONSTRAINTS_TCL)
+if {[info exists ::env(STAGE_TOOL_TCL)]} {
+  source $::env(STAGE_TOOL_TCL)
+}
+set block [ord::get_db_block]
+
+proc ::eco_write {} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+
+# misses on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses before" \
+  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $slew_misses $capacitance_misses]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+  puts "eco: nothing misses, the routed layout goes on unchanged"
+  ::eco_write
+  return
+}
+
+# connections of every net before the repair
+proc ::eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+array set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set before([$net getName]) [::eco_net_pins $net]
+  }
+}
+
+# repair, with unchanged cells held in place
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
+  }
+}
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach inst $fixed {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net whose pins changed or moved
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before($name)] || $before($name) ne [::eco_net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rewired
+  }
+}
+puts "eco: $rewired nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses after" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+::eco_write

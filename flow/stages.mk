@@ -1,0 +1,74 @@
+# clock tree, routing, ECO, final layout and hand-off views, on the stages of the Makefile
+
+include tools/layout.mk
+
+.PHONY: cts grt route eco final views signoff
+all: final
+
+define stage_done
+	$(call write_def,$(1))
+	sha256sum $(RESULTS)/$(1).odb $(RESULTS)/$(2).sdc > $@
+endef
+
+# clock tree
+CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+
+$(KEYS)/cts.key: $(KEYS)/place.done FORCE
+	$(call write_key,$(KEYS)/place.done $(CTS_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
+
+$(KEYS)/cts.done: $(KEYS)/cts.key
+	$(FLOW) $(STAGE_TOOL_SETTINGS) do-cts
+	$(call stage_done,4_cts,4_cts)
+
+cts: $(KEYS)/cts.done
+
+# global routing, with repair on its parasitics
+GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/route_constraints.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+
+$(KEYS)/grt.key: $(KEYS)/cts.done FORCE
+	$(call write_key,$(KEYS)/cts.done $(GRT_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
+
+$(KEYS)/grt.done: $(KEYS)/grt.key
+	$(FLOW) $(STAGE_TOOL_SETTINGS) do-5_1_grt
+	$(call stage_done,5_1_grt,5_1_grt)
+
+grt: $(KEYS)/grt.done
+
+# detailed routing and fill cells
+ROUTE_INPUTS = flow/config.mk flow/route.mk $(STAGE_TOOL_INPUTS)
+
+$(KEYS)/route.key: $(KEYS)/grt.done FORCE
+	$(call write_key,$(KEYS)/grt.done $(ROUTE_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
+
+$(KEYS)/route.done: $(KEYS)/route.key
+	$(FLOW) $(STAGE_TOOL_SETTINGS) do-5_2_route do-5_3_fillcell
+	$(call stage_done,5_3_fillcell,5_1_grt)
+
+route: $(KEYS)/route.done
+
+# ECO on the routed layout, which copies it unchanged when nothing misses
+ECO_INPUTS = flow/eco.tcl flow/route_constraints.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+
+$(KEYS)/eco.key: $(KEYS)/route.done FORCE
+	$(call write_key,$(KEYS)/route.done $(ECO_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
+
+$(KEYS)/eco.done: $(KEYS)/eco.key
+	$(FLOW) $(STAGE_TOOL_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call stage_done,5_route,5_route)
+
+eco: $(KEYS)/eco.done
+
+# final layout, GDS and the paths that sign-off reads
+FINAL_DIR = $(BUILD)/final
+FINAL_INPUTS = flow/final.mk flow/final_report.tcl $(STAGE_TOOL_INPUTS)
+
+$(KEYS)/final.key: $(KEYS)/eco.done FORCE
+	$(call write_key,$(KEYS)/eco.done $(FINAL_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
+
+$(KEYS)/final.done: $(KEYS)/final.key
+	$(FLOW) $(STAGE_TOOL_SETTINGS) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	for kind in odb def v sdc gds; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+	sha256sum $(FINAL_DIR)/$(DESIGN).* > $@
+
+final: $(KEYS)/final.done
