@@ -847,6 +847,24 @@ module channelizer_tb;
     -> core_reset_released;
   endtask
 
+  // a pulse that misses every rising core_clk edge, at a random phase within one period
+  task automatic short_core_reset(output real width);
+    real offset;
+    @(posedge core_clk);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      width = 0.04 + 0.001 * real'(test_below(250));
+      offset = 0.03 + 0.001 * real'(test_below($rtoi(1000.0 * (core_period - width - 0.06))));
+      if (clear_of_edges($realtime + offset) && clear_of_edges($realtime + offset + width)) begin
+        break;
+      end
+    end
+    #(offset);
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+    -> core_reset_released;
+  endtask
+
   // hresetn changes on the falling edge of hclk and is sampled on the rising one
   task automatic assert_fabric_reset();
     @(negedge hclk);
@@ -1305,6 +1323,42 @@ module channelizer_tb;
       repeat (8) @(negedge hclk);
       check_after_core_reset("after the quiet core reset");
     end
+
+    // the synchronized reset spans a core_clk edge even when the pin pulse misses every edge
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      real width;
+      write_register(CONTROL, case_bypass ? 32'h3 : 32'h1);
+      output_policy = (pulse == 1) ? 2 : 0;
+      expect_block(0, 0);
+      if (pulse < 2) begin
+        start_input(0, (pulse == 0) ? 700 : SEGMENT_INPUT_BEATS, 0, 1'b0);
+        wait_input_done();
+      end
+      if (pulse == 1) begin
+        wait (out_valid === 1'b1);
+      end
+      wait_core_cycles(test_below(40));
+      short_core_reset(width);
+      $display("core_reset: core reset of %0.3f ns at %0.3f ns", width, $realtime - width);
+      output_policy = 0;
+      wait_core_cycles(100);
+      if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
+        fail($sformatf("in_ready %b out_valid %b after a core reset of %0.3f ns", in_ready, out_valid,
+                       width));
+      end
+      repeat (8) @(negedge hclk);
+      check_after_core_reset($sformatf("after a core reset of %0.3f ns", width));
+    end
+
+    // a whole block after the short resets
+    configure_case();
+    expect_block(0, expected_count);
+    start_input(0, input_count, 0, 1'b0);
+    wait_input_done();
+    wait_output_done();
+    wait_core_cycles(300);
+    wait_idle("after the short core resets");
+    check_case_counters(0, "after the short core resets");
   endtask
 
   task automatic test_fabric_reset();
