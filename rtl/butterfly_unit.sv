@@ -196,17 +196,18 @@ module butterfly_unit
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  // each multiplier registers its weight in the cycle of the leg register
+  always_comb begin
     for (int k = 1; k < 4; k++) begin
       if (control[6].weight_mode == WEIGHT_TWIDDLE) begin
-        weight_re[k] <= twiddle_re[k];
-        weight_im[k] <= twiddle_im[k];
+        weight_re[k] = twiddle_re[k];
+        weight_im[k] = twiddle_im[k];
       end else if (control[6].weight_mode == WEIGHT_CORRECTION && control[6].stored[k]) begin
-        weight_re[k] <= correction[k][15:0];
-        weight_im[k] <= correction[k][31:16];
+        weight_re[k] = correction[k][15:0];
+        weight_im[k] = correction[k][31:16];
       end else begin
-        weight_re[k] <= 16'd16384;
-        weight_im[k] <= 16'd0;
+        weight_re[k] = 16'd16384;
+        weight_im[k] = 16'd0;
       end
     end
   end
@@ -221,14 +222,6 @@ module butterfly_unit
     .gated_clk   (leg0_clk)
   );
 
-  logic [15:0] leg0_weight_re;
-  logic [15:0] leg0_weight_im;
-
-  always_ff @(posedge leg0_clk) begin
-    leg0_weight_re <= correction[0][15:0];
-    leg0_weight_im <= correction[0][31:16];
-  end
-
   // products
   logic signed [18:0] product_re [4];
   logic signed [18:0] product_im [4];
@@ -237,8 +230,8 @@ module butterfly_unit
     .clk        (leg0_clk),
     .data_re    (leg_re[0]),
     .data_im    (leg_im[0]),
-    .weight_re  (leg0_weight_re),
-    .weight_im  (leg0_weight_im),
+    .weight_re  (correction[0][15:0]),
+    .weight_im  (correction[0][31:16]),
     .product_re (product_re[0]),
     .product_im (product_im[0])
   );
