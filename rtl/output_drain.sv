@@ -200,8 +200,16 @@ module output_drain (
       entry_data[free_pointer] <= beat_half ? head_word[127:64] : head_word[63:0];
       entry_subband[free_pointer] <= beat_subband;
       entry_exponent[free_pointer] <= exponent_table[5*beat_subband +: 5];
-      entry_start[free_pointer] <= first_beat;
       entry_last[free_pointer] <= last_beat;
+    end
+  end
+
+  // out_start is a control output, so it is known from reset on
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      entry_start <= 2'b00;
+    end else if (load) begin
+      entry_start[free_pointer] <= first_beat;
     end
   end
 
