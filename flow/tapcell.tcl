@@ -1,44 +1,59 @@
 # The pin channels keep their rows up to two sites from the macro edges, and
 # rows end one row short of a macro above or below, where the rail would
 # otherwise lie on the macro's obstruction.
-tapcell \
-  -distance 25 \
-  -tapcell_master $::env(TAP_CELL_NAME) \
-  -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x 0.108 \
-  -halo_width_y 0.270
+cut_rows -halo_width_x 0.108 -halo_width_y 0.270
 
-# The kit's tap rule leaves out short rows beside macros, which the pin
-# channels are made of, so every row that still has no tap gets one here.
+# Every cell must lie within 30 um of a tap along both of its wells. A tap
+# serves the wells that its row shares with the rows above and below, so in
+# a stack of row pieces of one extent every other row gets taps, and so do
+# the top and bottom rows. Along a row the taps stand at most 54 um apart,
+# which leaves no cell centre more than 27 um from one. The kit's tap
+# placement relies on end caps and skips short rows beside the macros, which
+# would double the taps, so they are placed here.
+set tap_pitch 54.0
+
 set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set taps_by_y [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $tap_master} {
-    lassign [$inst getLocation] x y
-    dict lappend taps_by_y $y $x
-  }
-}
-set added 0
+set tap_width [$tap_master getWidth]
+
+# row pieces by extent
+set pieces [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set low [$box xMin]
-  set high [$box xMax]
-  set covered 0
-  if {[dict exists $taps_by_y [$box yMin]]} {
-    foreach x [dict get $taps_by_y [$box yMin]] {
-      if {$x >= $low && $x < $high} {
-        set covered 1
-        break
+  dict lappend pieces [list [$box xMin] [$box xMax]] [list [$box yMin] $row]
+}
+
+set taps 0
+dict for {extent rows} $pieces {
+  lassign $extent low high
+  set site [[[lindex $rows 0 1] getSite] getWidth]
+  set count [expr {int(ceil(double($high - $low) / ($tap_pitch * $unit)))}]
+  set rows [lsort -integer -index 0 $rows]
+  set previous_y ""
+  set stack_index 0
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    lassign [lindex $rows $index] y row
+    set row_height [[$row getSite] getHeight]
+    if {$previous_y eq "" || $y - $previous_y != $row_height} {
+      set stack_index 0
+    }
+    set previous_y $y
+    set next [lindex $rows [expr {$index + 1}]]
+    set last [expr {$next eq "" || [lindex $next 0] - $y != $row_height}]
+    if {$stack_index % 2 == 0 || $last} {
+      for {set k 0} {$k < $count} {incr k} {
+        set centre [expr {$low + ($k + 0.5) * ($high - $low) / $count}]
+        set x [expr {$low + round(($centre - $tap_width / 2.0 - $low) / $site) * $site}]
+        set x [expr {max($low, min($x, $high - $tap_width))}]
+        set inst [odb::dbInst_create $block $tap_master "TAP_$taps"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr taps
       }
     }
-  }
-  if {!$covered} {
-    set inst [odb::dbInst_create $block $tap_master "TAP_ROW_$added"]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $low [$box yMin]
-    $inst setPlacementStatus FIXED
-    incr added
+    incr stack_index
   }
 }
-puts "tapcell: $added rows had no tap and got one"
+puts "tapcell: $taps taps in [llength [$block getRows]] row pieces"
