@@ -43,10 +43,14 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
 	$(MACRO_LIBS)
-# DFFHQx4 has no scan twin, so every register maps to DFFHQN and scan can swap it.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-# Registers are LVT, the first flavour, as the layout's clock buffers are.
-SYNTH_DONT_USE = $(filter-out ICG*,$(DONT_USE)) DFF*_R DFF*_SL
+# FAx1 and the x1 flops are barred because their outputs reach the 70 ps
+# transition limit at 1.4 fF (under one full-adder input) and 3.7 fF (two
+# loads and 15 um of wire). The x2 flop drives 6.5 fF and is one site wider.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* FAx1_ASAP7_75t_* SDFHx1_ASAP7_75t_*
+# DFFHQx4 has no scan twin, so every register maps to DFFHQN and scan swaps it
+# for SDFH after the floorplan, which the layout may size. Registers are LVT,
+# the first flavour, as the layout's clock buffers are.
+SYNTH_DONT_USE = $(filter-out ICG*,$(DONT_USE)) SDF* DFFHQNx1_ASAP7_75t_* DFF*_R DFF*_SL
 
 $(SYNTH_DIR)/synth.key: FORCE
 	$(call write_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_TOOL_SETTINGS))

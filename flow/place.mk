@@ -11,3 +11,8 @@ export PRE_DETAIL_PLACE_TCL = $(CURDIR)/flow/read_constraints.tcl
 
 # setup repair before legalization
 export POST_RESIZE_TCL = $(CURDIR)/flow/place_repair.tcl
+
+# The timing-driven placement times and weights nets but keeps none of its own
+# buffers, which it chose for setup on a placement still far from legal. The
+# repair after global placement buffers the final one.
+export GPL_KEEP_OVERFLOW = 0
