@@ -5,3 +5,8 @@ synth-u3,synthesis,,,,,,42248,132686,synthesis.rst
 place-1,placement,-499.7,-340507,-4.1,,,44737,,place-1.rst
 place-2,placement,-157.5,-4536,-5.4,,,44360,178699,place-2.rst
 place-3,placement,-141.9,-3990,-12.0,,,38652,128262,place-3.rst
+place-4a,placement,0.6,0,-5.0,,,37925,113020,place-4.rst
+place-4b,placement,-49.1,-1012,-16.3,,,38181,109781,place-4.rst
+place-4c,placement,-25.5,-125,-19.5,,,38179,108822,place-4.rst
+place-4d,placement,-102.3,-162,-19.3,,,38480,109631,place-4.rst
+place-4e,placement,-28.5,-217,-1.0,,,38144,99860,place-4.rst
