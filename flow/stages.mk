@@ -72,3 +72,37 @@ $(KEYS)/final.done: $(KEYS)/final.key
 	sha256sum $(FINAL_DIR)/$(DESIGN).* > $@
 
 final: $(KEYS)/final.done
+
+# hand-off views from the final layout, one session a corner
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = slow fast
+VIEWS_INPUTS = flow/views.tcl $(STAGE_TOOL_INPUTS)
+
+$(KEYS)/views.key: $(KEYS)/final.done FORCE
+	$(call write_key,$(KEYS)/final.done $(VIEWS_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS) $(VIEW_CORNERS))
+
+$(KEYS)/views.done: $(KEYS)/views.key
+	for corner in $(VIEW_CORNERS); do \
+		$(FLOW) $(STAGE_TOOL_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner 'VIEW_CORNERS=$(VIEW_CORNERS)' VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) || exit 1; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
+	sha256sum $(VIEWS_DIR)/* > $@
+
+views: $(KEYS)/views.done
+
+# sign-off from a clean build, then the project's own checks; every step runs
+# and the target fails if any of them did
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+IDLE_LOAD_REPORT ?= $(SIGNOFF_OUT)/report.json
+IDLE_IDLE_REPORT ?= build/signoff/$(DESIGN)-idle/report.json
+
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	scripts/scan_shift_check --work build/checks/scan_shift $(FINAL_DIR)/$(DESIGN).v $(RESULTS)/scan_chains.tsv || status=1; \
+	scripts/four_state_check --work build/checks/four_state $(FINAL_DIR)/$(DESIGN).v || status=1; \
+	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_DIR)/$(DESIGN).def || status=1; \
+	$(PYTHON) scripts/idle_ratio.py --limit 15 $(IDLE_LOAD_REPORT) $(IDLE_IDLE_REPORT) || status=1; \
+	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/$(DESIGN).def || status=1; \
+	exit $$status

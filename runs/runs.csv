@@ -10,3 +10,4 @@ place-4b,placement,-49.1,-1012,-16.3,,,38181,109781,place-4.rst
 place-4c,placement,-25.5,-125,-19.5,,,38179,108822,place-4.rst
 place-4d,placement,-102.3,-162,-19.3,,,38480,109631,place-4.rst
 place-4e,placement,-28.5,-217,-1.0,,,38144,99860,place-4.rst
+route-1,detailed routing,-324.2,-156450,-68.7,9964,207,41024,151725,route-1.rst
