@@ -110,3 +110,4 @@ $(KEYS)/place.done: $(KEYS)/place.key
 place: $(KEYS)/place.done
 
 include flow/stages.mk
+include tests/test.mk
