@@ -7,12 +7,14 @@ module bank_crossbar
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   engine_busy,
+  input  logic [2:0]             engine_buffers,
   input  logic [1:0]             engine_buffer,
   input  logic                   fill_granted,
   input  logic [1:0]             fill_buffer,
   input  logic                   drain_busy,
   input  logic [1:0]             drain_buffer,
   input  logic                   fill_valid,
+  input  logic                   fill_soon,
   input  logic [1:0]             fill_target,
   input  logic [9:0]             fill_word,
   input  logic [127:0]           fill_data,
@@ -106,14 +108,34 @@ module bank_crossbar
   logic [127:0] read_register [12];
   logic [2:0]   channel_clk;
 
+  // A channel opens a cycle after its buffer joins a transform, a drain or a fill and stays
+  // open while a pin register holds an access. The engine and the drain address a buffer no
+  // earlier than the second cycle of their busy flag, and fill_soon is set in the cycle before
+  // the framer presents a write.
   for (genvar x = 0; x < 3; x++) begin : g_buffer
     logic channel_active;
+    logic channel_open;
 
     assign channel_active = (|access[4*x +: 4]) | (|pin_enable[4*x +: 4]) | (|read_pending[4*x +: 4]);
 
+    always_ff @(posedge clk) begin
+      channel_open <= engine_buffers[x]
+                    | (drain_busy & drain_buffer == 2'(x))
+                    | (fill_soon & fill_target == 2'(x))
+                    | (|pin_enable[4*x +: 4])
+                    | !rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!channel_active || channel_open)
+          else $error("pin channel %0d active with its clock gate closed", x);
+      end
+    end
+
     clock_gate u_channel_gate (
       .clk         (clk),
-      .enable      (channel_active | !rst_n),
+      .enable      (channel_open),
       .test_enable (scan_en),
       .gated_clk   (channel_clk[x])
     );
@@ -294,11 +316,16 @@ module bank_crossbar
   assign drain_read_data = bank_read_data[drain_select[3]];
 
   // engine clock
+  logic engine_open;
   logic engine_clk;
+
+  always_ff @(posedge clk) begin
+    engine_open <= engine_busy | !rst_n;
+  end
 
   clock_gate u_engine_gate (
     .clk         (clk),
-    .enable      (engine_busy | !rst_n),
+    .enable      (engine_open),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
@@ -390,6 +417,10 @@ module bank_crossbar
       if (engine_read_valid || engine_write_valid) begin
         assert (engine_busy)
           else $error("engine access outside a transform");
+      end
+      if (engine_read_valid || engine_write_valid || group_arrival[3] || coefficient_arrival[2] || (|result_valid)) begin
+        assert (engine_open)
+          else $error("engine lanes active with their clock gate closed");
       end
       if (engine_read_valid) begin
         assert (engine_read_buffer == engine_buffer || engine_read_buffer == BUFFER_S)

@@ -13,6 +13,7 @@ module buffer_control (
   input  logic        transform_done,
   input  logic [69:0] transform_exponent,
   output logic        drain_start,
+  output logic        drain_open,
   output logic [1:0]  drain_start_buffer,
   output logic [9:0]  drain_tag,
   output logic [69:0] drain_exponent,
@@ -142,6 +143,13 @@ module buffer_control (
         drain_running <= 1'b0;
       end
     end
+  end
+
+  // drain clock enable
+  // A copy of drain_running that is also set in reset drives the drain's clock gate alone.
+  // It covers drain_start and every cycle up to drain_done.
+  always_ff @(posedge clk) begin
+    drain_open <= !rst_n | drain_ready | (drain_running & !drain_done);
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module butterfly_unit
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     issue_valid,
+  input  logic                     issue_wake,
   input  logic [1:0]               issue_element,
   input  logic                     issue_old,
   input  logic [2:0]               issue_shift,
@@ -66,11 +67,18 @@ module butterfly_unit
   end
 
   // unit clock
+  // the enable is a flop, set a cycle ahead of an issue or a maximum clear and held while
+  // the pipeline holds a butterfly
+  logic unit_open;
   logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    unit_open <= issue_wake | issue_valid | pipeline_busy | !rst_n;
+  end
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (issue_valid | pipeline_busy | maximum_clear | !rst_n),
+    .enable      (unit_open),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -180,7 +188,7 @@ module butterfly_unit
   logic [31:0]  correction [4];
   logic [15:0]  weight_re [1:3];
   logic [15:0]  weight_im [1:3];
-  logic         leg0_multiply [6:10];
+  logic         leg0_multiply [5:10];
 
   assign coefficient_window = control[6].old ? coefficient_window_old : coefficient_window_new;
 
@@ -191,7 +199,7 @@ module butterfly_unit
   end
 
   always_comb begin
-    for (int n = 6; n <= 10; n++) begin
+    for (int n = 5; n <= 10; n++) begin
       leg0_multiply[n] = control[n].valid & (control[n].weight_mode == WEIGHT_CORRECTION) & control[n].stored[0];
     end
   end
@@ -213,11 +221,18 @@ module butterfly_unit
   end
 
   // leg 0 multiplies only with a correction, in its own clock region
+  // stage 5 opens the gate for stage 6, and a stage that waits while the unit clock is closed
+  // keeps it open
+  logic leg0_open;
   logic leg0_clk;
+
+  always_ff @(posedge clk) begin
+    leg0_open <= leg0_multiply[5] | leg0_multiply[6] | leg0_multiply[7] | leg0_multiply[8] | leg0_multiply[9] | !rst_n;
+  end
 
   clock_gate u_leg0_gate (
     .clk         (clk),
-    .enable      (leg0_multiply[6] | leg0_multiply[7] | leg0_multiply[8] | leg0_multiply[9] | !rst_n),
+    .enable      (leg0_open),
     .test_enable (scan_en),
     .gated_clk   (leg0_clk)
   );
@@ -357,6 +372,16 @@ module butterfly_unit
   always_comb begin
     for (int j = 0; j < SUBBANDS; j++) begin
       subband_maximum[15*j +: 15] = maximum[j];
+    end
+  end
+
+  // each gate must cover every cycle with work behind it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(issue_valid | pipeline_busy | maximum_clear) || unit_open)
+        else $error("butterfly unit active with its clock gate closed");
+      assert (!(leg0_multiply[6] | leg0_multiply[7] | leg0_multiply[8] | leg0_multiply[9]) || leg0_open)
+        else $error("leg 0 multiplier active with its clock gate closed");
     end
   end
 

@@ -79,6 +79,7 @@ module channelizer
   logic        segment_discarded;
   logic [3:0]  saturation_events;
   logic        access_valid;
+  logic        access_wake;
   logic        access_write;
   logic [11:0] access_position;
   logic [31:0] access_write_data;
@@ -164,6 +165,7 @@ module channelizer
     .segment_discarded (segment_discarded),
     .saturation_events (saturation_events),
     .access_valid      (access_valid),
+    .access_wake       (access_wake),
     .access_write      (access_write),
     .access_position   (access_position),
     .access_write_data (access_write_data),
@@ -172,6 +174,7 @@ module channelizer
   );
 
   logic [3:0]   correction_read;
+  logic         correction_wake;
   logic [31:0]  correction_row;
   logic [511:0] correction_data;
 
@@ -180,9 +183,11 @@ module channelizer
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .engine_read       (correction_read),
+    .engine_wake       (correction_wake),
     .engine_row        (correction_row),
     .engine_data       (correction_data),
     .access_valid      (access_valid),
+    .access_wake       (access_wake),
     .access_write      (access_write),
     .access_position   (access_position),
     .access_write_data (access_write_data),
@@ -198,6 +203,7 @@ module channelizer
   logic [1:0]   drain_buffer;
   logic [9:0]   drain_next_word;
   logic         fill_valid;
+  logic         fill_soon;
   logic [1:0]   fill_target;
   logic [9:0]   fill_word;
   logic [127:0] fill_data;
@@ -223,6 +229,7 @@ module channelizer
     .drain_buffer      (drain_buffer),
     .drain_next_word   (drain_next_word),
     .fill_valid        (fill_valid),
+    .fill_soon         (fill_soon),
     .fill_target       (fill_target),
     .fill_word         (fill_word),
     .fill_data         (fill_data),
@@ -242,6 +249,7 @@ module channelizer
   logic                  transform_done;
   logic [5*SUBBANDS-1:0] transform_exponent;
   logic                  drain_start;
+  logic                  drain_open;
   logic [1:0]            drain_start_buffer;
   logic [9:0]            drain_tag;
   logic [5*SUBBANDS-1:0] drain_exponent;
@@ -261,6 +269,7 @@ module channelizer
     .transform_done     (transform_done),
     .transform_exponent (transform_exponent),
     .drain_start        (drain_start),
+    .drain_open         (drain_open),
     .drain_start_buffer (drain_start_buffer),
     .drain_tag          (drain_tag),
     .drain_exponent     (drain_exponent),
@@ -281,6 +290,7 @@ module channelizer
     .port_rst_n         (output_rst_n),
     .scan_en            (scan_en),
     .drain_start        (drain_start),
+    .drain_open         (drain_open),
     .drain_start_buffer (drain_start_buffer),
     .drain_tag          (drain_tag),
     .drain_exponent     (drain_exponent),
@@ -306,6 +316,7 @@ module channelizer
 
   // transform engine
   logic                        engine_busy;
+  logic [2:0]                  engine_buffers;
   logic [1:0]                  correction_rotation;
   logic                        read_valid;
   logic [1:0]                  read_buffer;
@@ -319,6 +330,7 @@ module channelizer
   logic                        write_transpose;
   logic                        write_slot;
   logic [UNITS-1:0]            issue_valid;
+  logic [UNITS-1:0]            issue_wake;
   logic [2*UNITS-1:0]          issue_element;
   logic [UNITS-1:0]            issue_old;
   logic [3*UNITS-1:0]          issue_shift;
@@ -345,7 +357,9 @@ module channelizer
     .transform_exponent  (transform_exponent),
     .saturation_events   (saturation_events),
     .busy                (engine_busy),
+    .busy_buffers        (engine_buffers),
     .correction_read     (correction_read),
+    .correction_wake     (correction_wake),
     .correction_row      (correction_row),
     .correction_rotation (correction_rotation),
     .read_valid          (read_valid),
@@ -360,6 +374,7 @@ module channelizer
     .write_transpose     (write_transpose),
     .write_slot          (write_slot),
     .issue_valid         (issue_valid),
+    .issue_wake          (issue_wake),
     .issue_element       (issue_element),
     .issue_old           (issue_old),
     .issue_shift         (issue_shift),
@@ -389,6 +404,7 @@ module channelizer
       .rst_n                  (rst_n),
       .scan_en                (scan_en),
       .issue_valid            (issue_valid[u]),
+      .issue_wake             (issue_wake[u]),
       .issue_element          (issue_element[2*u +: 2]),
       .issue_old              (issue_old[u]),
       .issue_shift            (issue_shift[3*u +: 3]),
@@ -419,12 +435,14 @@ module channelizer
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .engine_busy            (engine_busy),
+    .engine_buffers         (engine_buffers),
     .engine_buffer          (transform_buffer),
     .fill_granted           (fill_granted),
     .fill_buffer            (fill_buffer),
     .drain_busy             (drain_busy),
     .drain_buffer           (drain_buffer),
     .fill_valid             (fill_valid),
+    .fill_soon              (fill_soon),
     .fill_target            (fill_target),
     .fill_word              (fill_word),
     .fill_data              (fill_data),

@@ -19,6 +19,7 @@ module control_registers
   input  logic        segment_discarded,
   input  logic [3:0]  saturation_events,
   output logic        access_valid,
+  output logic        access_wake,
   output logic        access_write,
   output logic [11:0] access_position,
   output logic [31:0] access_write_data,
@@ -120,6 +121,7 @@ module control_registers
   end
 
   // correction window
+  assign access_wake = reg_request & correction;
   assign access_write = reg_write;
   assign access_position = reg_address[13:2];
   assign access_write_data = reg_write_data;

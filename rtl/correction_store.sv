@@ -5,9 +5,11 @@ module correction_store
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [3:0]   engine_read,
+  input  logic         engine_wake,
   input  logic [31:0]  engine_row,
   output logic [511:0] engine_data,
   input  logic         access_valid,
+  input  logic         access_wake,
   input  logic         access_write,
   input  logic [11:0]  access_position,
   input  logic [31:0]  access_write_data,
@@ -17,6 +19,7 @@ module correction_store
 
   logic              gated_clk;
   logic              active;
+  logic              gate_open;
   logic              engine_pending;
   logic              access_lookup;
   logic              access_capture;
@@ -34,11 +37,16 @@ module correction_store
   logic [3:0][127:0] read_word;
 
   // region clock
+  // the enable is a flop set a cycle ahead of every step of an engine read or an access
   assign active = |engine_read | engine_pending | access_valid | access_lookup | access_capture | access_done;
+
+  always_ff @(posedge clk) begin
+    gate_open <= engine_wake | (|engine_read) | access_wake | access_valid | access_lookup | access_capture | !rst_n;
+  end
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (active | !rst_n),
+    .enable      (gate_open),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -101,6 +109,13 @@ module correction_store
   end
 
   assign engine_data = read_word;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!active || gate_open)
+        else $error("correction store active with its clock gate closed");
+    end
+  end
 
   // macros
   sram_256x128 u_correction0 (

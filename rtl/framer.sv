@@ -15,6 +15,7 @@ module framer (
   input  logic [1:0]   drain_buffer,
   input  logic [9:0]   drain_next_word,
   output logic         fill_valid,
+  output logic         fill_soon,
   output logic [1:0]   fill_target,
   output logic [9:0]   fill_word,
   output logic [127:0] fill_data,
@@ -42,6 +43,8 @@ module framer (
   endfunction
 
   logic                  activity;
+  logic                  gate_open;
+  logic                  port_wake;
   logic                  gated_clk;
 
   logic                  grant_q;
@@ -159,9 +162,16 @@ module framer (
                   | grant_dropped
                   | (segment_full & copy_word[7]);
 
+  // the gate opens a cycle after any activity and after a new grant, and port_wake follows
+  // a moved beat, so the enable comes straight from two flops and no activity is missed
+  always_ff @(posedge clk) begin
+    gate_open <= activity | (fill_granted ^ grant_q) | !rst_n;
+    port_wake <= port_load;
+  end
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (activity | !rst_n),
+    .enable      (gate_open | port_wake),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -482,6 +492,7 @@ module framer (
   // pointers, so neither steers the wide entries
   assign out_head = out_entry[out_read];
   assign fill_valid = out_count != 2'd0;
+  assign fill_soon = fill_valid | (holds_buffer & (copy_ready | new_valid));
   assign fill_target = target;
   assign fill_word = out_head[137:128];
   assign fill_data = out_head[127:0];
@@ -522,6 +533,13 @@ module framer (
     end else begin
       segment_done <= complete;
       segment_discarded <= restart & !waiting_sob & (beat_index != 11'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!activity || gate_open || port_wake)
+        else $error("framer active with its clock gate closed");
     end
   end
 

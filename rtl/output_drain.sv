@@ -4,6 +4,7 @@ module output_drain (
   input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         drain_start,
+  input  logic         drain_open,
   input  logic [1:0]   drain_start_buffer,
   input  logic [9:0]   drain_tag,
   input  logic [69:0]  drain_exponent,
@@ -28,7 +29,6 @@ module output_drain (
   // four words cover the read latency and the two beats of the head word at full rate
   localparam int FIFO_WORDS = 4;
 
-  logic         activity;
   logic         gated_clk;
 
   logic [9:0]   segment_tag;
@@ -69,11 +69,9 @@ module output_drain (
   logic         last_sent;
 
   // clock gate
-  assign activity = drain_start | drain_busy | beat_sent;
-
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (activity | !rst_n),
+    .enable      (drain_open),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -232,6 +230,14 @@ module output_drain (
   end
 
   assign drain_done = beat_sent & last_sent;
+
+  // the gate must cover every cycle with work for the drain
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(drain_start | drain_busy | beat_sent) || drain_open)
+        else $error("drain active with its clock gate closed");
+    end
+  end
 
   assign out_data[15:0] = entry_data[send_pointer[0]][15:0];
   assign out_data[31:16] = entry_data[send_pointer[1]][31:16];

@@ -13,7 +13,9 @@ module pass_sequencer
   output logic [5*SUBBANDS-1:0]         transform_exponent,
   output logic [3:0]                    saturation_events,
   output logic                          busy,
+  output logic [2:0]                    busy_buffers,
   output logic [3:0]                    correction_read,
+  output logic                          correction_wake,
   output logic [31:0]                   correction_row,
   output logic [1:0]                    correction_rotation,
   output logic                          read_valid,
@@ -28,6 +30,7 @@ module pass_sequencer
   output logic                          write_transpose,
   output logic                          write_slot,
   output logic [UNITS-1:0]              issue_valid,
+  output logic [UNITS-1:0]              issue_wake,
   output logic [2*UNITS-1:0]            issue_element,
   output logic [UNITS-1:0]              issue_old,
   output logic [3*UNITS-1:0]            issue_shift,
@@ -125,6 +128,7 @@ module pass_sequencer
   end
 
   assign busy = state != IDLE;
+  assign busy_buffers = {busy, busy & segment_buffer[0], busy & !segment_buffer[0]};
 
   // butterfly positions, UNITS consecutive butterflies a cycle
   always_ff @(posedge clk) begin
@@ -254,6 +258,13 @@ module pass_sequencer
       for (int u = 0; u < UNITS; u++) begin
         unit_valid[u] <= 1'b0;
       end
+    end
+  end
+
+  // a unit issues or clears its maxima only in the cycle after these
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      issue_wake[u] = unit_valid[u] | (state == CHOOSE);
     end
   end
 
@@ -407,6 +418,8 @@ module pass_sequencer
       correction_valid[2] <= 1'b0;
     end
   end
+
+  assign correction_wake = correction_valid[2];
 
   always_ff @(posedge clk) begin
     correction_rotation <= word_digit_sum(correction_words[0]);
