@@ -5,6 +5,15 @@ import sys
 from pathlib import Path
 
 STAGES = ["6_report", "5_3_fillcell", "5_2_route", "5_1_grt", "4_1_cts", "3_5_place_dp", "3_4_place_resized"]
+ROUTED = ("6_report", "5_3_fillcell", "5_2_route")
+LAYOUT_CHECKS = [
+    ("unmatched_constraints", "constraints that match nothing"),
+    ("unconstrained", "unconstrained endpoints"),
+    ("macros", "illegal macros or cell placement"),
+    ("supplies", "supply pins off their nets"),
+    ("unrouted", "unrouted nets"),
+    ("routing", "router violations in the layout report"),
+]
 
 
 class GateError(Exception):
@@ -47,18 +56,54 @@ def latest(folder, suffix, last_stage):
     return None
 
 
+def layout_checks(path, keys, pending):
+    try:
+        report = json.loads(Path(path).read_text())
+    except FileNotFoundError:
+        return [f"{path}: no layout check report"]
+    except json.JSONDecodeError as error:
+        return [f"{path}: unreadable ({error})"]
+    if not isinstance(report, dict):
+        return [f"{path}: not a report"]
+    failures = []
+    for check, title in LAYOUT_CHECKS:
+        section = report.get(check)
+        if not isinstance(section, dict):
+            failures.append(f"{check}: no section in {path}")
+            continue
+        if "error" in section:
+            failures.append(f"{check}: could not be computed ({section['error']})")
+            continue
+        count = section.get("count")
+        if not isinstance(count, int) or isinstance(count, bool) or count < 0:
+            failures.append(f"{check}: count {count!r} in {path} is not a count")
+            continue
+        print(f"{title}: {count}")
+        if count and not listed(keys, check):
+            first = "; ".join(section.get("first", [])[:5])
+            failures.append(f"{count} {title}, not listed in {pending}" + (f" ({first})" if first else ""))
+    return failures
+
+
 def main():
-    parser = argparse.ArgumentParser(description="hold the flow's last stage to its router and slack figures")
+    parser = argparse.ArgumentParser(description="hold the flow's last stage to its layout checks, router violations and slack")
     parser.add_argument("--metrics", required=True, help="folder of the flow's stage metrics")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--last-stage", default="5_2_route", choices=STAGES)
+    parser.add_argument("--layout-checks", help="JSON report of flow/route_checks.tcl, needed from routing on")
     arguments = parser.parse_args()
 
     keys = pending_keys(arguments.pending)
     failures = []
 
+    # routed layout
+    if arguments.layout_checks:
+        failures += layout_checks(arguments.layout_checks, keys, arguments.pending)
+    elif arguments.last_stage in ROUTED:
+        failures.append(f"no layout check report for {arguments.last_stage} (--layout-checks)")
+
     # router violations
-    if arguments.last_stage in ("6_report", "5_3_fillcell", "5_2_route"):
+    if arguments.last_stage in ROUTED:
         route = load(arguments.metrics, "5_2_route")
         if route is None or "detailedroute__route__drc_errors" not in route:
             raise GateError("no router violation count in 5_2_route.json")
