@@ -17,11 +17,13 @@ module bank_crossbar
   input  logic                   fill_soon,
   input  logic [1:0]             fill_target,
   input  logic [9:0]             fill_word,
+  input  logic [1:0]             fill_bank,
   input  logic [127:0]           fill_data,
   output logic                   fill_accept,
   input  logic                   drain_read_valid,
   input  logic [1:0]             drain_read_buffer,
   input  logic [9:0]             drain_read_word,
+  input  logic [1:0]             drain_read_bank,
   output logic [127:0]           drain_read_data,
   input  logic                   engine_read_valid,
   input  logic [1:0]             engine_read_buffer,
@@ -51,12 +53,10 @@ module bank_crossbar
   localparam int SLOTS = (UNITS == 3) ? 2 : 1;
   localparam int LATENCY = (UNITS == 1) ? 14 : 12;
 
-  // framer and drain banks
-  logic [1:0] fill_bank;
+  // framer and drain banks, both registered with their words
   logic [1:0] drain_bank;
 
-  assign fill_bank = word_bank(fill_word);
-  assign drain_bank = word_bank(drain_read_word);
+  assign drain_bank = drain_read_bank;
   assign fill_accept = !(drain_read_valid && drain_read_buffer == fill_target && drain_bank == fill_bank);
 
   // engine write words in bank order
@@ -82,6 +82,7 @@ module bank_crossbar
   logic [11:0] engine_read_hit;
   logic [11:0] engine_write_hit;
   logic [11:0] drain_hit;
+  logic [11:0] fill_here;
   logic [11:0] fill_hit;
   logic [11:0] access;
 
@@ -91,7 +92,8 @@ module bank_crossbar
         engine_read_hit[4*x + b] = engine_read_valid && engine_read_buffer == 2'(x);
         engine_write_hit[4*x + b] = engine_write_valid && engine_write_buffer == 2'(x) && engine_write_enables[b];
         drain_hit[4*x + b] = drain_read_valid && drain_read_buffer == 2'(x) && drain_bank == 2'(b);
-        fill_hit[4*x + b] = fill_valid && fill_accept && fill_target == 2'(x) && fill_bank == 2'(b);
+        fill_here[4*x + b] = fill_valid && fill_target == 2'(x) && fill_bank == 2'(b);
+        fill_hit[4*x + b] = fill_here[4*x + b] && fill_accept;
       end
     end
   end
@@ -160,12 +162,12 @@ module bank_crossbar
           row_register <= engine_write_rows[8*b +: 8];
         end else if (drain_hit[M]) begin
           row_register <= drain_read_word[9:2];
-        end else if (fill_hit[M]) begin
+        end else if (fill_here[M]) begin
           row_register <= fill_word[9:2];
         end
         if (engine_write_hit[M]) begin
           data_register <= write_word[b];
-        end else if (fill_hit[M]) begin
+        end else if (fill_here[M]) begin
           data_register <= fill_data;
         end
         if (pending_register) begin

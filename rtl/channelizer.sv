@@ -206,6 +206,7 @@ module channelizer
   logic         fill_soon;
   logic [1:0]   fill_target;
   logic [9:0]   fill_word;
+  logic [1:0]   fill_bank;
   logic [127:0] fill_data;
   logic         fill_accept;
   logic         segment_done;
@@ -232,6 +233,7 @@ module channelizer
     .fill_soon         (fill_soon),
     .fill_target       (fill_target),
     .fill_word         (fill_word),
+    .fill_bank         (fill_bank),
     .fill_data         (fill_data),
     .fill_accept       (fill_accept),
     .segment_done      (segment_done),
@@ -281,6 +283,7 @@ module channelizer
   logic         drain_read_valid;
   logic [1:0]   drain_read_buffer;
   logic [9:0]   drain_read_word;
+  logic [1:0]   drain_read_bank;
   logic [127:0] drain_read_data;
   logic         out_valid_raw;
 
@@ -301,6 +304,7 @@ module channelizer
     .read_valid         (drain_read_valid),
     .read_buffer        (drain_read_buffer),
     .read_word          (drain_read_word),
+    .read_bank          (drain_read_bank),
     .read_data          (drain_read_data),
     .out_valid_raw      (out_valid_raw),
     .out_ready          (out_ready),
@@ -445,11 +449,13 @@ module channelizer
     .fill_soon              (fill_soon),
     .fill_target            (fill_target),
     .fill_word              (fill_word),
+    .fill_bank              (fill_bank),
     .fill_data              (fill_data),
     .fill_accept            (fill_accept),
     .drain_read_valid       (drain_read_valid),
     .drain_read_buffer      (drain_read_buffer),
     .drain_read_word        (drain_read_word),
+    .drain_read_bank        (drain_read_bank),
     .drain_read_data        (drain_read_data),
     .engine_read_valid      (read_valid),
     .engine_read_buffer     (read_buffer),

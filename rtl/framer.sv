@@ -1,4 +1,6 @@
-module framer (
+module framer
+  import channelizer_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
@@ -18,6 +20,7 @@ module framer (
   output logic         fill_soon,
   output logic [1:0]   fill_target,
   output logic [9:0]   fill_word,
+  output logic [1:0]   fill_bank,
   output logic [127:0] fill_data,
   input  logic         fill_accept,
   output logic         segment_done,
@@ -28,7 +31,6 @@ module framer (
 );
 
   localparam int BEAT_BITS = 75;
-  localparam int ENTRY_BITS = 138;
 
   function automatic logic [15:0] magnitude(input logic [15:0] component);
     magnitude = component ^ {16{component[15]}};
@@ -138,13 +140,14 @@ module framer (
   logic                  push_copy;
   logic                  push_new;
   logic                  push;
-  logic [ENTRY_BITS-1:0] push_entry;
-  logic [1:0]            out_count;
-  logic [ENTRY_BITS-1:0] out_entry [2];
-  logic [ENTRY_BITS-1:0] out_head;
-  logic                  out_write;
-  logic                  out_read;
-  logic                  out_pop;
+  logic [9:0]            push_word;
+  logic [1:0]            push_bank;
+  logic [127:0]          push_data;
+  logic                  head_free;
+  logic                  spare_valid;
+  logic [9:0]            spare_word;
+  logic [1:0]            spare_bank;
+  logic [127:0]          spare_data;
 
   logic                  complete;
 
@@ -481,50 +484,56 @@ module framer (
   assign drain_here = drain_busy_q & (drain_buffer_q == target);
   assign copy_allowed = never_read(copy_index) | !drain_here | (copy_index < drain_next_q);
   assign new_allowed = never_read(new_word) | !drain_here | (new_word < drain_next_q);
-  assign out_room = !out_count[1];
+  assign out_room = !spare_valid;
   assign push_copy = holds_buffer & out_room & copy_ready & copy_allowed;
   assign push_new = holds_buffer & out_room & !copy_ready & new_valid & new_allowed;
   assign push = push_copy | push_new;
-  assign push_entry = copy_ready ? {copy_index, copy_data} : {new_word, new_data};
+  assign push_word = copy_ready ? copy_index : new_word;
+  assign push_bank = word_bank(push_word);
+  assign push_data = copy_ready ? copy_data : new_data;
 
   // fill write queue
-  // the free entry takes the candidate in every cycle, and push and fill_accept move only the
-  // pointers, so neither steers the wide entries
-  assign out_head = out_entry[out_read];
-  assign fill_valid = out_count != 2'd0;
-  assign fill_soon = fill_valid | (holds_buffer & (copy_ready | new_valid));
+  // The head drives the fill port straight from its flops, and the spare entry shifts into it.
+  // The spare takes the candidate in every cycle that it is empty, so push moves only the valid
+  // bits, and fill_accept reaches the head's load enable through one gate, because the bank of
+  // each entry is taken at the push.
   assign fill_target = target;
-  assign fill_word = out_head[137:128];
-  assign fill_data = out_head[127:0];
-  assign out_pop = fill_valid & fill_accept;
+  assign fill_soon = fill_valid | (holds_buffer & (copy_ready | new_valid));
+  assign head_free = !fill_valid | fill_accept;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      out_count <= 2'd0;
-      out_write <= 1'b0;
-      out_read <= 1'b0;
+      fill_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else if (restart) begin
-      out_count <= 2'd0;
-      out_read <= out_write;
+      fill_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (head_free) begin
+      fill_valid <= spare_valid | push;
+      spare_valid <= 1'b0;
     end else begin
-      out_count <= out_count + {1'b0, push} - {1'b0, out_pop};
-      if (push) begin
-        out_write <= !out_write;
-      end
-      if (out_pop) begin
-        out_read <= !out_read;
-      end
+      spare_valid <= spare_valid | push;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (out_room) begin
-      out_entry[out_write] <= push_entry;
+    if (head_free) begin
+      fill_word <= spare_valid ? spare_word : push_word;
+      fill_bank <= spare_valid ? spare_bank : push_bank;
+      fill_data <= spare_valid ? spare_data : push_data;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!spare_valid) begin
+      spare_word <= push_word;
+      spare_bank <= push_bank;
+      spare_data <= push_data;
     end
   end
 
   // segment hand-over
-  assign complete = !waiting_sob & segment_full & !new_valid & copy_word[7] & (out_count == 2'd0);
+  assign complete = !waiting_sob & segment_full & !new_valid & copy_word[7] & !fill_valid;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

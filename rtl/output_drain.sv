@@ -1,4 +1,6 @@
-module output_drain (
+module output_drain
+  import channelizer_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
@@ -15,6 +17,7 @@ module output_drain (
   output logic         read_valid,
   output logic [1:0]   read_buffer,
   output logic [9:0]   read_word,
+  output logic [1:0]   read_bank,
   input  logic [127:0] read_data,
   output logic         out_valid_raw,
   input  logic         out_ready,
@@ -135,6 +138,7 @@ module output_drain (
   always_ff @(posedge gated_clk) begin
     if (issue) begin
       read_word <= drain_next_word;
+      read_bank <= word_bank(drain_next_word);
     end
   end
 
