@@ -59,16 +59,20 @@ $(KEYS)/eco.done: $(KEYS)/eco.key
 eco: $(KEYS)/eco.done
 
 # final layout, GDS and the paths that sign-off reads
+# The project's final report replaces the stock one, whose extraction stops
+# on a layout with router shorts. The memories' cells stay empty in the GDS.
 FINAL_DIR = $(BUILD)/final
-FINAL_INPUTS = flow/final.mk flow/final_report.tcl $(STAGE_TOOL_INPUTS)
+FINAL_INPUTS = flow/config.mk flow/final.mk flow/final_report.tcl flow/route_constraints.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/final.key: $(KEYS)/eco.done FORCE
 	$(call write_key,$(KEYS)/eco.done $(FINAL_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
 
 $(KEYS)/final.done: $(KEYS)/final.key
-	$(FLOW) $(STAGE_TOOL_SETTINGS) do-finish do-gds
+	$(FLOW) $(STAGE_TOOL_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(FLOW) $(STAGE_TOOL_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(FLOW) $(STAGE_TOOL_SETTINGS) do-gds
 	mkdir -p $(FINAL_DIR)
-	for kind in odb def v sdc gds; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+	for kind in odb def v sdc gds spef; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN).$$kind || exit 1; done
 	sha256sum $(FINAL_DIR)/$(DESIGN).* > $@
 
 final: $(KEYS)/final.done
@@ -106,3 +110,4 @@ signoff: final
 	$(PYTHON) scripts/idle_ratio.py --limit 15 $(IDLE_LOAD_REPORT) $(IDLE_IDLE_REPORT) || status=1; \
 	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/$(DESIGN).def || status=1; \
 	exit $$status
+
