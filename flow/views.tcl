@@ -11,6 +11,10 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
+set ::extraction_options {}
+if {[info exists ::env(STAGE_TOOL_TCL)]} {
+  source $::env(STAGE_TOOL_TCL)
+}
 
 # constraints without the driving cells, which name a cell of the slow library
 # and would be counted into every arc of the model
@@ -27,7 +31,7 @@ set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 write_spef $views/${design}_${corner}.spef
 read_spef $views/${design}_${corner}.spef
 report_worst_slack -max
