@@ -2,7 +2,7 @@
 
 include tools/layout.mk
 
-.PHONY: cts grt route eco final views signoff
+.PHONY: cts grt route eco final views picture signoff
 all: final
 
 define stage_done
@@ -111,3 +111,13 @@ signoff: final
 	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/$(DESIGN).def || status=1; \
 	exit $$status
 
+# layout picture from the final DEF
+PICTURE_EXE ?= openroad
+PICTURE = doc/layout.png
+
+$(PICTURE): $(KEYS)/final.done flow/views_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_FILE=$@ \
+		$(PICTURE_EXE) -exit -no_splash flow/views_picture.tcl
+
+picture: $(PICTURE)
