@@ -40,6 +40,14 @@ module control_registers
   logic [31:0] discarded;
   logic [31:0] saturations;
 
+  localparam int COUNTERS = 5;
+
+  logic [3:0]  count_step [COUNTERS];
+  logic [15:0] count_low [COUNTERS];
+  logic [15:0] count_high [COUNTERS];
+  logic        count_top [COUNTERS];
+  logic [4:0]  nibble_sum [COUNTERS];
+
   // decode
   assign correction = reg_address[14];
   assign correction_allowed = !enable & idle;
@@ -76,31 +84,45 @@ module control_registers
   end
 
   // counters
+  // Each counter is split at bits 4 and 16. count_top is kept equal to bits 15:4 being all
+  // ones, so a carry out of the low nibble alone decides both increments above it, and every
+  // part changes at the same edge. A read never sees half of an update.
+  assign count_step[0] = {3'd0, segment_drained};
+  assign count_step[1] = {3'd0, input_beat};
+  assign count_step[2] = {3'd0, output_beat};
+  assign count_step[3] = {3'd0, segment_discarded};
+  assign count_step[4] = saturation_events;
+
+  always_comb begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      nibble_sum[n] = {1'b0, count_low[n][3:0]} + {1'b0, count_step[n]};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      segments <= 32'd0;
-      input_beats <= 32'd0;
-      output_beats <= 32'd0;
-      discarded <= 32'd0;
-      saturations <= 32'd0;
-    end else begin
-      if (segment_drained) begin
-        segments <= segments + 32'd1;
-      end
-      if (input_beat) begin
-        input_beats <= input_beats + 32'd1;
-      end
-      if (output_beat) begin
-        output_beats <= output_beats + 32'd1;
-      end
-      if (segment_discarded) begin
-        discarded <= discarded + 32'd1;
-      end
-      if (saturation_events != 4'd0) begin
-        saturations <= saturations + 32'(saturation_events);
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (!rst_n) begin
+        count_low[n] <= 16'd0;
+        count_high[n] <= 16'd0;
+        count_top[n] <= 1'b0;
+      end else begin
+        count_low[n][3:0] <= nibble_sum[n][3:0];
+        if (nibble_sum[n][4]) begin
+          count_low[n][15:4] <= count_low[n][15:4] + 12'd1;
+          count_top[n] <= count_low[n][15:4] == 12'hffe;
+          if (count_top[n]) begin
+            count_high[n] <= count_high[n] + 16'd1;
+          end
+        end
       end
     end
   end
+
+  assign segments = {count_high[0], count_low[0]};
+  assign input_beats = {count_high[1], count_low[1]};
+  assign output_beats = {count_high[2], count_low[2]};
+  assign discarded = {count_high[3], count_low[3]};
+  assign saturations = {count_high[4], count_low[4]};
 
   // response
   always_ff @(posedge clk) begin
