@@ -412,7 +412,6 @@ module framer
 
   // overlap copy
   assign copy_pending = !waiting_sob & !copy_word[7];
-  assign copy_ready = copy_pending & (zero_overlap | (row_words != 2'd0));
   assign copy_active = copy_pending & (holds_buffer | (!zero_overlap & !copy_row[6]));
   assign copy_index = {3'b000, copy_word[6:0]};
   assign copy_data = zero_overlap ? 128'd0 : (copy_word[0] ? row_data[255:128] : row_data[127:0]);
@@ -447,6 +446,29 @@ module framer
   always_ff @(posedge gated_clk) begin
     if (read_in_flight) begin
       row_data <= store_read_data;
+    end
+  end
+
+  // copy_ready is a flop because it selects the candidate word for 138 bits of the fill queue.
+  // It follows waiting_sob, copy_word, zero_overlap and row_words exactly.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      copy_ready <= 1'b0;
+    end else if (restart) begin
+      copy_ready <= 1'b1;
+    end else if (complete) begin
+      copy_ready <= 1'b0;
+    end else if (push_copy) begin
+      copy_ready <= (copy_word[6:0] != 7'd127) & (zero_overlap | read_in_flight | (row_words == 2'd2));
+    end else if (read_in_flight) begin
+      copy_ready <= copy_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (copy_ready == (copy_pending & (zero_overlap | (row_words != 2'd0))))
+        else $error("framer copy_ready out of step with the copy state");
     end
   end
 
@@ -489,7 +511,7 @@ module framer
   assign push_new = holds_buffer & out_room & !copy_ready & new_valid & new_allowed;
   assign push = push_copy | push_new;
   assign push_word = copy_ready ? copy_index : new_word;
-  assign push_bank = word_bank(push_word);
+  assign push_bank = copy_ready ? word_bank(copy_index) : word_bank(new_word);
   assign push_data = copy_ready ? copy_data : new_data;
 
   // fill write queue
