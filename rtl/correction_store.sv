@@ -26,9 +26,11 @@ module correction_store
   logic              access_at_pins;
   logic              held_write;
   logic [1:0]        held_bank;
-  logic [1:0]        held_element;
   logic [7:0]        held_row;
   logic [31:0]       held_data;
+  logic [3:0][3:0]   merge_select;
+  logic [3:0][3:0]   answer_select;
+  logic [31:0]       answer_word;
   logic [3:0][127:0] merged_word;
   logic [3:0]        macro_enable;
   logic [3:0]        macro_write;
@@ -70,9 +72,22 @@ module correction_store
     if (access_valid) begin
       held_write <= access_write;
       held_bank <= word_bank(access_position[11:2]);
-      held_element <= access_position[1:0];
       held_row <= access_position[11:4];
       held_data <= access_write_data;
+    end
+  end
+
+  // one-hot selects, decoded with the request
+  // The element select is kept once for each bank and the answer select once for each word,
+  // so that no select flop drives more than 32 bits and no decode sits on the read or merge path.
+  always_ff @(posedge gated_clk) begin
+    if (access_valid) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int element = 0; element < 4; element++) begin
+          merge_select[bank][element] <= access_position[1:0] == 2'(element);
+          answer_select[bank][element] <= word_bank(access_position[11:2]) == 2'(bank) && access_position[1:0] == 2'(element);
+        end
+      end
     end
   end
 
@@ -92,16 +107,22 @@ module correction_store
   // each macro merges into its own read word, so that no read word crosses to another bank's pins
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      merged_word[bank] = read_word[bank];
       for (int element = 0; element < 4; element++) begin
-        if (held_element == 2'(element)) begin
-          merged_word[bank][32*element +: 32] = held_data;
-        end
+        merged_word[bank][32*element +: 32] = merge_select[bank][element] ? held_data : read_word[bank][32*element +: 32];
       end
     end
   end
 
-  assign access_read_data = read_word[held_bank][32*held_element +: 32];
+  always_comb begin
+    answer_word = 32'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int element = 0; element < 4; element++) begin
+        answer_word = answer_word | ({32{answer_select[bank][element]}} & read_word[bank][32*element +: 32]);
+      end
+    end
+  end
+
+  assign access_read_data = answer_word;
 
   // read register
   always_ff @(posedge gated_clk) begin
