@@ -12,6 +12,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # hold reads a few picoseconds worse once it is timed inside the chip.
 export HOLD_SLACK_MARGIN = 10
 
-# memory clock pins on the register tree
-export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export MEMORY_CLOCK_LEAF_UM = 15
+# memory clock pins ahead of their registers
+export MEMORY_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export MEMORY_CLOCK_BUFFER_PS = 25
+export MEMORY_CLOCK_LEAD_PS = 60
+export MEMORY_CLOCK_REACH_UM = 40

@@ -51,14 +51,58 @@ proc ::clock_net_driver_location {net} {
   return {0 0 0}
 }
 
-# Memories onto their own tree: a memory with a leaf buffer close by takes
-# that leaf, and one without gets a buffer of its own at its pin, fed from the
-# net above the nearest leaf, so that it is clocked about when the registers
-# are and not at the end of a long leaf wire.
+# arrivals on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The memories need 50 ps of hold on every input at both corners, since their
+# views are typical only. Each memory gets a buffer of its own at its clock
+# pin, fed from a net of its own domain close by whose arrival leads the mean
+# clock arrival of the registers driving its inputs by MEMORY_CLOCK_LEAD_PS,
+# so that hold at its pins is met without delay buffers. A memory found later
+# than that once its buffer is timed moves to the next earlier net.
+proc ::pin_early_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_min_rise]
+}
+
+proc ::memory_register_clock_pins {inst} {
+  set inputs {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] ne "clk"} {
+      lappend inputs [get_pins "[$inst getName]/[[$input getMTerm] getName]"]
+    }
+  }
+  set pins {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[regexp {/CLK$} [get_full_name $start]]} {
+      lappend pins $start
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "clock tree: no register drives the inputs of [$inst getName]"
+  }
+  return $pins
+}
+
+proc ::mean_early_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 set memory_buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
-set near_leaf [expr {$::env(MEMORY_CLOCK_LEAF_UM) * [$block getDbUnitsPerMicron]}]
-set attached 0
-set buffered 0
+set memory_lead $::env(MEMORY_CLOCK_LEAD_PS)
+set memory_buffer_delay $::env(MEMORY_CLOCK_BUFFER_PS)
+set memory_reach [expr {$::env(MEMORY_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]}]
+set memory_index 0
+array set memory_candidates {}
+array set memory_registers {}
+array set memory_buffer {}
 foreach {inst_name net_name} $::memory_clock_pins {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm clk]
@@ -70,60 +114,90 @@ foreach {inst_name net_name} $::memory_clock_pins {
   if {!$found} {
     error "clock tree: clock pin of $inst_name has no shape"
   }
-  set best ""
-  set best_distance 0
-  foreach entry [::clock_tree_nets $net 0] {
-    lassign $entry leaf_net parity leaf
-    if {!$leaf || $parity} {
-      continue
+  set memory_registers($inst_name) [::memory_register_clock_pins $inst]
+  set target [expr {[::mean_early_arrival $memory_registers($inst_name)] - $memory_lead - $memory_buffer_delay}]
+
+  # nets of the memory's own domain within reach, latest first
+  set reach $memory_reach
+  set candidates {}
+  while {[llength $candidates] == 0} {
+    foreach entry [::clock_tree_nets $net 0] {
+      lassign $entry candidate parity leaf
+      if {$parity} {
+        continue
+      }
+      lassign [::clock_net_driver_location $candidate] ok x y
+      if {!$ok || abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      set driver [$candidate getFirstOutput]
+      set arrival 0.0
+      if {$driver ne "NULL"} {
+        set arrival [::pin_early_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      }
+      lappend candidates [list [$candidate getName] $arrival]
     }
-    lassign [::clock_net_driver_location $leaf_net] ok x y
-    if {!$ok} {
-      continue
+    set reach [expr {$reach * 2}]
+  }
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  set choice [llength $candidates]
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    if {[lindex $candidates $index 1] <= $target} {
+      set choice $index
+      break
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_net
-      set best_distance $distance
-    }
   }
-  if {$best eq ""} {
-    error "clock tree: no leaf net of $net_name for $inst_name"
-  }
-  set leaf_driver [$best getFirstOutput]
-  set parent ""
-  if {$leaf_driver ne "NULL"} {
-    set parent [[[$leaf_driver getInst] findITerm A] getNet]
-  }
-  if {$best_distance <= $near_leaf || $parent eq "" || $parent eq "NULL"} {
-    $iterm connect $best
-    incr attached
-    puts [format "clock tree: %s on leaf %s, %.1f um from its driver" $inst_name [$best getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    continue
-  }
-  set buffer_name "clkbuf_memory_$buffered"
-  set buffer [odb::dbInst_create $block $memory_buffer_master $buffer_name]
-  set buffer_net [odb::dbNet_create $block "clknet_memory_$buffered"]
+  set choice [expr {min($choice, [llength $candidates] - 1)}]
+  set memory_candidates($inst_name) [list $choice $candidates]
+
+  set buffer [odb::dbInst_create $block $memory_buffer_master "clkbuf_memory_$memory_index"]
+  set buffer_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [$block findNet [lindex $candidates $choice 0]]
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
-  incr buffered
-  puts "clock tree: $inst_name on its own buffer $buffer_name below [$parent getName]"
+  set memory_buffer($inst_name) $buffer
+  incr memory_index
 }
-puts "clock tree: $attached memory clock pins on register leaf nets, $buffered on buffers of their own"
 detailed_placement
 
+# timed arrivals, and a step up where a memory comes too late
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach {inst_name net_name} $::memory_clock_pins {
+    set lead [expr {[::mean_early_arrival $memory_registers($inst_name)] - [::pin_early_arrival "$inst_name/clk"]}]
+    lassign $memory_candidates($inst_name) choice candidates
+    if {$lead >= $memory_lead - 10 || $choice + 1 >= [llength $candidates]} {
+      continue
+    }
+    incr choice
+    set input [$memory_buffer($inst_name) findITerm A]
+    $input disconnect
+    $input connect [$block findNet [lindex $candidates $choice 0]]
+    set memory_candidates($inst_name) [list $choice $candidates]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+
 # port budgets against the built tree
-set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+foreach {inst_name net_name} $::memory_clock_pins {
+  set register_mean [::mean_early_arrival $memory_registers($inst_name)]
+  set arrival [::pin_early_arrival "$inst_name/clk"]
+  lassign $memory_candidates($inst_name) choice candidates
+  puts [format "clock tree: %s below %s, clocked at %.1f ps, %.1f ps ahead of its registers' mean" \
+    $inst_name [lindex $candidates $choice 0] $arrival [expr {$register_mean - $arrival}]]
+}
 
 repair_timing_helper
 detailed_placement
@@ -145,6 +219,14 @@ foreach name {core_clk hclk} {
   }
 }
 puts "clock tree: $trunk_nets nets above the leaf buffers on the trunk rule"
+
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts "clock tree: [llength [$block getInsts]] instances, $hold_buffers hold buffers"
 
 report_clock_skew
 report_worst_slack -max
