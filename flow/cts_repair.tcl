@@ -123,7 +123,7 @@ foreach {inst_name net_name} $::memory_clock_pins {
   while {[llength $candidates] == 0} {
     foreach entry [::clock_tree_nets $net 0] {
       lassign $entry candidate parity leaf
-      if {$parity} {
+      if {$parity || [string match clknet_memory_* [$candidate getName]]} {
         continue
       }
       lassign [::clock_net_driver_location $candidate] ok x y
@@ -198,6 +198,9 @@ foreach {inst_name net_name} $::memory_clock_pins {
   puts [format "clock tree: %s below %s, clocked at %.1f ps, %.1f ps ahead of its registers' mean" \
     $inst_name [lindex $candidates $choice 0] $arrival [expr {$register_mean - $arrival}]]
 }
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
