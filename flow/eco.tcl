@@ -1,19 +1,31 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(ROUTE_CONSTRAINTS_TCL)
+set ::extraction_options {}
 if {[info exists ::env(STAGE_TOOL_TCL)]} {
   source $::env(STAGE_TOOL_TCL)
 }
 set block [ord::get_db_block]
 
-proc ::eco_write {} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+proc ::eco_router_violations {report} {
+  drt::check_drc -output_file $report
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# router violations of the routed layout
+# Violations that the router left are named and kept, so that the later
+# stages run and sign-off judges the layout as it stands.
+set violations_before [::eco_router_violations $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt]
+if {$violations_before > 0} {
+  puts "eco: warning: $violations_before router violations in the routed layout, listed in 5_4_eco_drc_before.rpt"
 }
 
 # misses on extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
@@ -21,8 +33,9 @@ set capacitance_misses [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses before" \
   [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $slew_misses $capacitance_misses]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
-  puts "eco: nothing misses, the routed layout goes on unchanged"
-  ::eco_write
+  puts "eco: nothing misses, the routed layout goes on unchanged with $violations_before router violations"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   return
 }
 
@@ -68,11 +81,15 @@ foreach inst $fixed {
 
 # wires of every net whose pins changed or moved
 set rewired 0
+set added 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]
+  if {![info exists before($name)]} {
+    incr added
+  }
   if {![info exists before($name)] || $before($name) ne [::eco_net_pins $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -81,15 +98,21 @@ foreach net [$block getNets] {
     incr rewired
   }
 }
-puts "eco: $rewired nets to route again"
+puts "eco: $rewired nets to route again, $added of them new"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set violations_after [::eco_router_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+puts "eco: $violations_after router violations after the repair, $violations_before before, listed in 5_4_eco_drc.rpt"
+
+# The extraction drops the router's patches, so the layout is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses after" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-::eco_write
