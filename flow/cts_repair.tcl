@@ -63,7 +63,9 @@ estimate_parasitics -placement
 # pin, fed from a net of its own domain close by whose arrival leads the mean
 # clock arrival of the registers driving its inputs by MEMORY_CLOCK_LEAD_PS,
 # so that hold at its pins is met without delay buffers. A memory found later
-# than that once its buffer is timed moves to the next earlier net.
+# than that once its buffer is timed moves to the next earlier net, and one
+# found far earlier to the next later net, since its read data then misses
+# hold at the read registers.
 proc ::pin_early_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_min_rise]
 }
@@ -140,14 +142,12 @@ foreach {inst_name net_name} $::memory_clock_pins {
     set reach [expr {$reach * 2}]
   }
   set candidates [lsort -real -decreasing -index 1 $candidates]
-  set choice [llength $candidates]
+  set choice 0
   for {set index 0} {$index < [llength $candidates]} {incr index} {
-    if {[lindex $candidates $index 1] <= $target} {
+    if {abs([lindex $candidates $index 1] - $target) < abs([lindex $candidates $choice 1] - $target)} {
       set choice $index
-      break
     }
   }
-  set choice [expr {min($choice, [llength $candidates] - 1)}]
   set memory_candidates($inst_name) [list $choice $candidates]
 
   set buffer [odb::dbInst_create $block $memory_buffer_master "clkbuf_memory_$memory_index"]
@@ -164,20 +164,26 @@ foreach {inst_name net_name} $::memory_clock_pins {
 }
 detailed_placement
 
-# timed arrivals, and a step up where a memory comes too late
+# timed arrivals, and a step where a memory comes too late or too early
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach {inst_name net_name} $::memory_clock_pins {
     set lead [expr {[::mean_early_arrival $memory_registers($inst_name)] - [::pin_early_arrival "$inst_name/clk"]}]
     lassign $memory_candidates($inst_name) choice candidates
-    if {$lead >= $memory_lead - 10 || $choice + 1 >= [llength $candidates]} {
+    if {$lead < $memory_lead - 10 && $choice + 1 < [llength $candidates]} {
+      incr choice
+    } elseif {$lead > $memory_lead + 30 && $choice > 0} {
+      incr choice -1
+    } else {
       continue
     }
-    incr choice
-    set input [$memory_buffer($inst_name) findITerm A]
+    set buffer $memory_buffer($inst_name)
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
     $input disconnect
     $input connect [$block findNet [lindex $candidates $choice 0]]
+    $buffer setDoNotTouch 1
     set memory_candidates($inst_name) [list $choice $candidates]
     incr moved
   }
