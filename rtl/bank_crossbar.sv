@@ -18,6 +18,7 @@ module bank_crossbar
   input  logic [1:0]             fill_target,
   input  logic [9:0]             fill_word,
   input  logic [1:0]             fill_bank,
+  input  logic [7:0]             fill_macros,
   input  logic [127:0]           fill_data,
   output logic                   fill_accept,
   input  logic                   drain_read_valid,
@@ -92,7 +93,7 @@ module bank_crossbar
         engine_read_hit[4*x + b] = engine_read_valid && engine_read_buffer == 2'(x);
         engine_write_hit[4*x + b] = engine_write_valid && engine_write_buffer == 2'(x) && engine_write_enables[b];
         drain_hit[4*x + b] = drain_read_valid && drain_read_buffer == 2'(x) && drain_bank == 2'(b);
-        fill_here[4*x + b] = fill_valid && fill_target == 2'(x) && fill_bank == 2'(b);
+        fill_here[4*x + b] = (x < 2) ? fill_macros[(4*x + b) % 8] : 1'b0;
         fill_hit[4*x + b] = fill_here[4*x + b] && fill_accept;
       end
     end
@@ -432,6 +433,8 @@ module bank_crossbar
         assert (engine_write_buffer == engine_buffer || engine_write_buffer == BUFFER_S)
           else $error("engine write of buffer %0d outside its segment", engine_write_buffer);
       end
+      assert (fill_macros == (fill_valid ? 8'd1 << {fill_target[0], fill_bank} : 8'd0))
+        else $error("framer fill_macros out of step with its head");
       if (fill_valid) begin
         assert (fill_granted && fill_target == fill_buffer && fill_target != BUFFER_S)
           else $error("framer write to buffer %0d, which it does not fill", fill_target);

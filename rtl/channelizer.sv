@@ -207,6 +207,7 @@ module channelizer
   logic [1:0]   fill_target;
   logic [9:0]   fill_word;
   logic [1:0]   fill_bank;
+  logic [7:0]   fill_macros;
   logic [127:0] fill_data;
   logic         fill_accept;
   logic         segment_done;
@@ -234,6 +235,7 @@ module channelizer
     .fill_target       (fill_target),
     .fill_word         (fill_word),
     .fill_bank         (fill_bank),
+    .fill_macros       (fill_macros),
     .fill_data         (fill_data),
     .fill_accept       (fill_accept),
     .segment_done      (segment_done),
@@ -450,6 +452,7 @@ module channelizer
     .fill_target            (fill_target),
     .fill_word              (fill_word),
     .fill_bank              (fill_bank),
+    .fill_macros            (fill_macros),
     .fill_data              (fill_data),
     .fill_accept            (fill_accept),
     .drain_read_valid       (drain_read_valid),

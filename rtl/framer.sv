@@ -21,6 +21,7 @@ module framer
   output logic [1:0]   fill_target,
   output logic [9:0]   fill_word,
   output logic [1:0]   fill_bank,
+  output logic [7:0]   fill_macros,
   output logic [127:0] fill_data,
   input  logic         fill_accept,
   output logic         segment_done,
@@ -105,6 +106,7 @@ module framer
   logic                  new_valid;
   logic                  new_fresh;
   logic [9:0]            new_word;
+  logic [1:0]            new_bank;
   logic [127:0]          new_data;
   logic                  tail_word;
   logic [127:0]          tail_low;
@@ -144,6 +146,7 @@ module framer
   logic [1:0]            push_bank;
   logic [127:0]          push_data;
   logic                  head_free;
+  logic [1:0]            next_bank;
   logic                  spare_valid;
   logic [9:0]            spare_word;
   logic [1:0]            spare_bank;
@@ -380,6 +383,7 @@ module framer
   always_ff @(posedge gated_clk) begin
     if (!new_valid) begin
       new_word <= 10'd128 + beat_index[10:1];
+      new_bank <= word_bank(10'd128 + beat_index[10:1]);
       new_data <= {head_data, low_half};
     end
   end
@@ -511,7 +515,7 @@ module framer
   assign push_new = holds_buffer & out_room & !copy_ready & new_valid & new_allowed;
   assign push = push_copy | push_new;
   assign push_word = copy_ready ? copy_index : new_word;
-  assign push_bank = copy_ready ? word_bank(copy_index) : word_bank(new_word);
+  assign push_bank = copy_ready ? word_bank(copy_index) : new_bank;
   assign push_data = copy_ready ? copy_data : new_data;
 
   // fill write queue
@@ -523,15 +527,23 @@ module framer
   assign fill_soon = fill_valid | (holds_buffer & (copy_ready | new_valid));
   assign head_free = !fill_valid | fill_accept;
 
+  // fill_macros is the valid bit decoded by target and bank, one flop for each macro of A and B
+  assign next_bank = spare_valid ? spare_bank : push_bank;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
+      fill_macros <= 8'd0;
       spare_valid <= 1'b0;
     end else if (restart) begin
       fill_valid <= 1'b0;
+      fill_macros <= 8'd0;
       spare_valid <= 1'b0;
     end else if (head_free) begin
       fill_valid <= spare_valid | push;
+      for (int m = 0; m < 8; m++) begin
+        fill_macros[m] <= (spare_valid | push) & ({target[0], next_bank} == 3'(m));
+      end
       spare_valid <= 1'b0;
     end else begin
       spare_valid <= spare_valid | push;
@@ -541,7 +553,7 @@ module framer
   always_ff @(posedge gated_clk) begin
     if (head_free) begin
       fill_word <= spare_valid ? spare_word : push_word;
-      fill_bank <= spare_valid ? spare_bank : push_bank;
+      fill_bank <= next_bank;
       fill_data <= spare_valid ? spare_data : push_data;
     end
   end
