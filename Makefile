@@ -110,4 +110,5 @@ $(KEYS)/place.done: $(KEYS)/place.key
 place: $(KEYS)/place.done
 
 include flow/stages.mk
+include flow/route_checks.mk
 include tests/test.mk

@@ -162,6 +162,7 @@ foreach {inst_name net_name} $::memory_clock_pins {
   set memory_buffer($inst_name) $buffer
   incr memory_index
 }
+global_connect
 detailed_placement
 
 # timed arrivals, and a step where a memory comes too late or too early

@@ -66,7 +66,7 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 foreach inst $fixed {
   if {![catch {$inst getName}]} {
     $inst setPlacementStatus LOCKED

@@ -21,7 +21,7 @@ DIE_MARGIN = 2.160
 # bands and channels
 PIN_CHANNEL = 8.0
 ROW_CORRIDOR = 8.64
-DRAIN_BAND = 16.0
+DRAIN_BAND = 8.0
 MINIMUM_ENGINE = 20.0
 MINIMUM_NORTH_BAND = 10.0
 
@@ -163,7 +163,7 @@ def main():
                   "  }\n"
                   "  set inst [lindex $found 0]\n"
                   "  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation\n"
-                  "  $inst setPlacementStatus FIRM\n"
+                  "  $inst setPlacementStatus FIXED\n"
                   "  puts \"floorplan: [$inst getName] at [$inst getLocation] [$inst getOrient]\"\n"
                   "}\n\n")
         for name, x, y, orientation in placements:

@@ -5,3 +5,7 @@ export ROUTE_CONSTRAINTS_TCL = $(CURDIR)/flow/route_constraints.tcl
 # antennas: the kit has no antenna rules, so both repairs find nothing to do
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Overflow that global routing leaves is handed to the detailed router, and
+# the router's violation count then gates the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

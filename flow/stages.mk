@@ -11,7 +11,7 @@ define stage_done
 endef
 
 # clock tree
-CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/cts.key: $(KEYS)/place.done FORCE
 	$(call write_key,$(KEYS)/place.done $(CTS_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
@@ -104,7 +104,7 @@ IDLE_IDLE_REPORT ?= build/signoff/$(DESIGN)-idle/report.json
 signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
-	scripts/scan_shift_check --work build/checks/scan_shift $(FINAL_DIR)/$(DESIGN).v $(RESULTS)/scan_chains.tsv || status=1; \
+	scripts/scan_shift_check --work build/checks/scan_shift $(FINAL_DIR)/$(DESIGN).v $(RESULTS)/4_scan_chains.tsv || status=1; \
 	scripts/four_state_check --work build/checks/four_state $(FINAL_DIR)/$(DESIGN).v || status=1; \
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_DIR)/$(DESIGN).def || status=1; \
 	$(PYTHON) scripts/idle_ratio.py --limit 15 $(IDLE_LOAD_REPORT) $(IDLE_IDLE_REPORT) || status=1; \
