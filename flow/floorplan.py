@@ -163,7 +163,7 @@ def main():
                   "  }\n"
                   "  set inst [lindex $found 0]\n"
                   "  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation\n"
-                  "  $inst setPlacementStatus FIXED\n"
+                  "  $inst setPlacementStatus FIRM\n"
                   "  puts \"floorplan: [$inst getName] at [$inst getLocation] [$inst getOrient]\"\n"
                   "}\n\n")
         for name, x, y, orientation in placements:

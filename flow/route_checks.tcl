@@ -127,8 +127,9 @@ section macros {
     set name [$inst getName]
     set box [$inst getBBox]
     set status [$inst getPlacementStatus]
-    if {$status ne "FIXED"} {
-      lappend problems "$name is $status, not FIXED"
+    # the database's FIRM and LOCKED are both FIXED in DEF
+    if {$status ni {FIRM LOCKED}} {
+      lappend problems "$name is $status, not fixed"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend problems "$name lies outside the core"

@@ -2,13 +2,13 @@
 
 SIGNOFF ?= signoff
 TEST_OUT ?= build/test
-TEST_LAST_STAGE ?= 3_place
+TEST_LAST_STAGE ?= 5_3_fillcell
 TEST_METRICS = $(BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 .PHONY: test test-model test-function test-layout test-early test-floorplan test-gate test-equivalence test-checks
 
 test: test-model test-function test-layout
-	@echo "test: 7 passed, 0 failed"
+	@echo "test: 8 passed, 0 failed"
 
 # reference model against floating point, and the bank mapping
 test-model:
@@ -18,9 +18,9 @@ test-model:
 test-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(TEST_OUT)/function
 
-# the flow at full size through placement, then the checks on it
-test-layout: place
-	$(MAKE) --no-print-directory test-early test-floorplan test-gate test-equivalence
+# the flow at full size through detailed routing, then the checks on it
+test-layout: route
+	$(MAKE) --no-print-directory test-early test-floorplan test-gate test-gate-cases test-equivalence
 
 test-early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(TEST_OUT)/early
@@ -29,11 +29,21 @@ test-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
 		--settings flow/config.mk --set FLOW_GENERATED=$(FLOW_GENERATED) --chains $(RESULTS)/scan_chains.tsv
 
+TEST_ROUTE_CHECKS = $(TEST_OUT)/route_checks.json
+
 test-gate:
 	@mkdir -p $(TEST_OUT)
-	$(PYTHON) scripts/flow_gate.py --metrics $(TEST_METRICS) --pending signoff/pending --last-stage 3_5_place_dp
-	@! $(PYTHON) scripts/flow_gate.py --metrics tests/cases/flow_gate --pending tests/cases/flow_gate/empty_pending \
-		> $(TEST_OUT)/flow_gate_bad.log 2>&1 || { echo "flow gate passed a bad input"; exit 1; }
+	rm -f $(TEST_ROUTE_CHECKS)
+	$(FLOW) run ROUTE_CHECKS_DB=5_3_fillcell.odb ROUTE_CHECKS_SDC=5_1_grt.sdc \
+		RUN_SCRIPT=$(CURDIR)/flow/route_checks.tcl RUN_LOG_NAME_STEM=5_5_route_checks \
+		ROUTE_CHECKS_JSON=$(CURDIR)/$(TEST_ROUTE_CHECKS) > $(TEST_OUT)/route_checks.log 2>&1 \
+		|| { tail -20 $(TEST_OUT)/route_checks.log; exit 1; }
+	$(PYTHON) scripts/flow_gate.py --metrics $(TEST_METRICS) --pending signoff/pending --last-stage 5_2_route \
+		--layout-checks $(TEST_ROUTE_CHECKS)
+
+# the gate on its bad inputs
+test-gate-cases:
+	$(PYTHON) tests/checks/flow_gate_cases.py
 
 test-equivalence:
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-layout STAGE=$(TEST_LAST_STAGE)

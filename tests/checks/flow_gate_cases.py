@@ -23,7 +23,7 @@ GATE_CASES = [
      r"^FAIL 1 constraints that match nothing, .*'in_frame' not found"),
     ("unconstrained", "unconstrained", "clean_metrics", "empty_pending", 1, r"^FAIL 1 unconstrained endpoints, .*out_start"),
     ("macro_not_fixed", "macro_not_fixed", "clean_metrics", "empty_pending", 1,
-     r"^FAIL 1 illegal macros or cell placement, .*not FIXED"),
+     r"^FAIL 1 illegal macros or cell placement, .*not fixed"),
     ("cell_placement", "cell_placement", "clean_metrics", "empty_pending", 1,
      r"^FAIL 1 illegal macros or cell placement, .*Site aligned check failed"),
     ("supplies", "supplies", "clean_metrics", "empty_pending", 1, r"^FAIL 1 supply pins off their nets, .*/VDD is unconnected"),
