@@ -11,3 +11,5 @@ place-4c,placement,-25.5,-125,-19.5,,,38179,108822,place-4.rst
 place-4d,placement,-102.3,-162,-19.3,,,38480,109631,place-4.rst
 place-4e,placement,-28.5,-217,-1.0,,,38144,99860,place-4.rst
 route-1,detailed routing,-324.2,-156450,-68.7,9964,207,41024,151725,route-1.rst
+route-2a,global routing,-251.5,,,63494,,,,route-2.rst
+route-2b,detailed routing,-185.3,-71739,-75.5,46,11806,,132878,route-2.rst
