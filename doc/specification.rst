@@ -141,6 +141,15 @@ component of the 4,096 samples. It is formed as the OR over the new samples and
 the OR over the overlap, which is the OR over the previous segment's words 896
 to 1,023, or 0 for a zero overlap.
 
+The framer's buffer writes leave through a queue of two entries. A head
+register drives the fill port, and the spare entry shifts into it when the
+head is written or empty. Each entry carries the bank of its word, computed
+when the word is queued, and the head also holds one flag for each macro of A
+and B, so every pin channel selects the fill from one flop. The drain's read
+word carries its bank in the same way. The fill is refused (``fill_accept`` at
+0) only when the drain reads the same bank of the same buffer in that cycle, and
+that compare starts from registers alone.
+
 Transform
 ---------
 
@@ -472,6 +481,25 @@ the oldest unfinished step depends only on the source and the sink, so no cycle
 of waits exists. A stream that stops in mid-segment leaves its partial segment
 in the fill buffer until more beats or a beat with ``in_sob`` arrive.
 
+Registers and correction store
+------------------------------
+
+The AHB-Lite slave passes each accepted transfer through the register bridge,
+and ``control_registers`` answers it on ``core_clk``. Each of the five
+statistics counters (SEGMENTS, INPUT_BEATS, OUTPUT_BEATS, DISCARDED and
+SATURATIONS) is split at bits 4 and 16. A flag is kept equal to bits 15:4 being
+all ones, so the carry out of the low nibble alone decides the increments of
+bits 15:4 and of bits 31:16. Every part changes at the same edge, and a read
+always sees the exact count.
+
+The correction store serves a register access in three steps on its own
+clock: a read of the macro word, the capture of the read word, and for a write
+the merged word at the macro pins. A write is therefore a read-modify-write of
+the whole word, and each macro merges into its own read word. The merge and the
+read answer select their 32-bit field with one-hot flops loaded with the
+request, one element select for each bank and one answer select for each field
+of the four read words, so no decode lies on the read or merge path.
+
 Pipeline and segment time
 -------------------------
 
@@ -534,10 +562,12 @@ pass has 1,024 butterflies and an inverse pass 896, so a segment takes
      - 10,164
      - 1.53 GS/s
 
-These are the counts of the schedule. The committed unit count is 2, and the
-requirement is at most 5,200 cycles at 2 units (10,400 cycles x units). The
-measured figure comes from the bench run ``test=workload`` (``FIGURE
-segment_cycles``), which is not run yet. Filling takes about 1,792 cycles plus
+These are the counts of the schedule. ``channelizer_pkg`` sets one unit, the
+count whose synthesis lies nearest the planned size (``runs/synthesis.rst``).
+The requirement is at most 10,400 cycles x units, which is 5,200 cycles at 2
+units. The bench run ``test=workload`` measures the figure (``FIGURE
+segment_cycles``) and fails when its product with the unit count exceeds
+10,400. Filling takes about 1,792 cycles plus
 the wait behind the drain and draining 1,568, so the transform sets the rate at
 every unit count.
 
@@ -550,8 +580,12 @@ half of the bridge. The two are asynchronous in every mode. The crossings are
 the bridge's four-phase request and acknowledge, each through a 2-stage
 ``bit_synchronizer``, the held address, data and write flag qualified by the
 synchronized request, the read data and error flag qualified by the
-synchronized acknowledge, the core reset state into ``hclk``, and ``hresetn``
-into ``core_clk``.
+synchronized acknowledge, the synchronized core reset into ``hclk``, and
+``hresetn`` into ``core_clk``. ``hresetn`` is first sampled on an ``hclk``
+flop (``u_register_bridge.fabric_reset_sample``), so that its crossing starts
+at a register and not at the pin with its 800 ps input delay. ``core_rst_n``
+enters three ``reset_synchronizer`` instances. The sign-off configuration
+lists every crossing (``[[crossing]]`` in ``signoff/channelizer.toml``).
 
 .. list-table:: Resets
    :header-rows: 1
@@ -563,24 +597,37 @@ into ``core_clk``.
      - minimum low time
    * - ``core_rst_n``
      - asserted asynchronously, released through ``reset_synchronizer``
-       (2 stages on ``core_clk``)
+       (2 stages on ``core_clk``), ``u_core_reset`` for the core and
+       ``u_input_reset`` and ``u_output_reset`` for the two port gates
      - framer (to WAIT_SOB), buffer roles, engine, drain, counters, CONTROL,
        STATUS
      - 16 ``core_clk`` cycles
    * - ``hresetn``
      - released on an ``hclk`` edge, used directly as a synchronous reset in
        the ``hclk`` domain
-     - AHB-Lite slave, bridge (the core half through a 2-stage
-       ``bit_synchronizer``)
+     - AHB-Lite slave, bridge (the core half through the ``hclk`` sample and
+       a 2-stage ``bit_synchronizer``)
      - 4 ``hclk`` cycles
 
 The core flops reset synchronously, from the synchronized core reset or, in the
 core half of the bridge, from the synchronized ``hresetn``, because ASAP7's
-scan flops have no reset pin. Only the synchronizer stages have no such reset.
-The synchronized reset also gates ``in_ready`` and ``out_valid`` at their pins,
-so both fall as soon as ``core_rst_n`` falls. Each clock gate ORs its domain's
-reset into its enable, so that the flops behind it see clock edges during the
-reset. ``test_mode`` = 1 bypasses the reset synchronizer for scan.
+scan flops have no reset pin. Only the synchronizer stages and the ``hclk``
+sample of ``hresetn`` have no such reset.
+
+``in_ready`` and ``out_valid`` are each ANDed at the pin with a reset copy of
+their own (``u_input_reset`` and ``u_output_reset``), which keeps the two pin
+gates off the core reset tree. The assertion of ``core_rst_n`` clears these
+synchronizers asynchronously, so both ports fall without a clock edge. The
+three synchronizers release in the same or in adjacent cycles. The
+framer and the drain count a beat only with the gated pin value, so this skew
+can neither lose nor add a beat.
+
+The enable of every clock gate is a flop, which is set one cycle ahead of the
+region's work and is also set while the synchronized reset is low. The first
+``core_clk`` edge of the reset sets it and opens the gate, and the second edge
+resets the flops behind the gate. The synchronizer always gives these two
+edges, because its output stays low until the second edge after ``core_rst_n``
+rises. ``test_mode`` = 1 bypasses the reset synchronizers for scan.
 
 A core reset alone leaves the fabric side running. The fabric sees the core
 reset through a synchronizer and answers every access to a core register with
@@ -593,9 +640,9 @@ write that a fabric reset interrupts is done whole or not at all.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-*Core reset.* The core flops need only one edge, which they always get because
-the synchronized reset stays low until the second ``core_clk`` edge after
-release. The length is set by the crossing. An access that the fabric accepts
+*Core reset.* The core flops need two edges of the synchronized reset, one to
+open the clock gates and one to reset the flops behind them, and the
+synchronizer always gives both. The length is set by the crossing. An access that the fabric accepts
 before it has seen the reset must still find the core half of the bridge in
 reset. The fabric sees the reset after at most 3 ``hclk`` edges (capture and
 two stages), it may start one more request in the next cycle, and that request
@@ -613,14 +660,16 @@ is in the first 2 ``hclk`` cycles after ``core_rst_n`` rises therefore gets
 ERROR, one from the fifth cycle on is served, and one in the third or fourth may
 get either.
 
-*Fabric reset.* The fabric half is cleared at the first ``hclk`` edge. The core
-half sees ``hresetn`` within 3 ``core_clk`` edges (2.07 ns) and clears its
-acknowledge at the next edge (2.76 ns). The cleared acknowledge is captured at
-the second ``hclk`` edge and leaves the second stage at the third, or at the
-fourth when the first stage resolves late, which is 8.0 ns or 4 ``hclk``
-cycles. With 4 cycles of reset, no stale acknowledge is left when the fabric
-starts its first request after the release. That request is held as a level, so
-it waits if the core half is still leaving its own reset.
+*Fabric reset.* The fabric half is cleared at the first ``hclk`` edge of the
+reset, which also samples ``hresetn`` for the core half. The core half sees the
+sample within 3 ``core_clk`` edges (2.07 ns) and clears its acknowledge at the
+next edge, 2.76 ns after the first ``hclk`` edge. The cleared acknowledge is
+captured at the third ``hclk`` edge (4.0 ns) and leaves the second stage at the
+fourth, or at the fifth when the first stage resolves late, which is 8.0 ns or
+4 ``hclk`` cycles after the first edge. With 4 cycles of reset the fabric takes
+its first transfer at the fifth edge and raises the request at the sixth, so no
+stale acknowledge is left. That request is held as a level, so it waits if the
+core half is still leaving its own reset.
 
 Both resets together need no more than each alone, in any order and overlap.
 
@@ -628,12 +677,23 @@ Clock gating and power
 ----------------------
 
 A clock gate sits near the root of each large region: each butterfly unit with
-its twiddle generators, the leg 0 multipliers, the framer, the drain, the
-pin-channel registers of each buffer and the correction store. Synthesis infers
-finer gates below them. Every macro has ``ce_in`` low when it is not accessed.
-When the input stops, the engine finishes, the drain empties and the gates
-close, so only the clock tree above the gates toggles. Every clock gate takes
-``scan_en`` on its test enable.
+its twiddle generators, the leg 0 multipliers, the engine lanes of the
+crossbar, the framer, the drain, the pin-channel registers of each buffer and
+the correction store. Synthesis infers finer gates below them. Every macro has
+``ce_in`` low when it is not accessed. Every clock gate takes ``scan_en`` on its
+test enable.
+
+Each gate's enable is a flop (two through an OR at the framer), set in the
+cycle before its region's work from the state that announces it: the issue and
+shift-choice flags for a unit, stage 5 of a correction for leg 0, the busy flag
+for the engine lanes, a copy of the drain's running flag for the drain, and the
+engine and register requests for the correction store. A gate therefore opens
+up to a cycle early and closes a cycle late. A pin channel's gate is open for
+the whole of a transform or a drain in its buffer, while the framer holds a
+word for that buffer, and while a pin register holds an access. A design
+assertion at each gate checks that no cycle of work meets a closed gate. When
+the input stops, the engine finishes, the drain empties and every gate closes,
+so only the clock tree above the gates toggles.
 
 Standard-cell power with no valid input and clocks running must stay within
 15% of full load. The ratio is taken on the final netlist with the activity of
@@ -673,10 +733,19 @@ on the pin side, and a tap is placed in every channel row by script, because the
 kit's tap placement skips rows under 14 um beside a macro. The macros block M1
 to M4 only, so each lane's buses run east and west on M6 over its row of macros.
 
-The fakeram_256x128 is 16.72 um by 84.0 um. Eight columns with their channels
-take 8 x (16.72 + 8) = 198 um of width, which leaves about 100 um of a 300 um
-core for the framer band, the engine and the drain. Two macros stack to 168 um
-of the height. The sixteen 256x128 macros and the 64x256 (33.25 um by 46.8 um)
+The fakeram_256x128 is 16.72 um by 84.0 um. ``flow/floorplan.py`` derives the
+bands from the macro sizes on the kit's grids of 0.432 um in x and 2.16 um in
+y. A column with its channel, 16.72 + 8 um, is rounded up to 25.056 um, so the
+eight columns take 200.448 um of width. The framer band is the 64x256 macro's
+width and a channel (41.472 um), and the drain band at the east edge, which
+holds the output port registers, is 8 um wide. The engine band takes the rest
+of the core width, about 50 um of a 300 um core. The south row starts at the
+core's lower edge and the north row follows a corridor of 8.64 um, which the
+grid rounds to 8.88 um, so the macros reach 176.88 um and the north band takes
+the rest of the height. The script stops
+when the engine band is under 20 um or the north band under 10 um. The macros
+are placed by the script and fixed, so placement and the later stages never
+move them (they are FIXED in the DEF). The sixteen 256x128 macros and the 64x256 (33.25 um by 46.8 um)
 cover 24,030 um2, about 40% of a 300 um by 200 um core. The core is sized from
 the cell area of the first synthesis at a starting utilization of 62% and an
 aspect of 1.5 : 1, near 300 um by 200 um, and the first placement fixes the
@@ -765,8 +834,57 @@ the block's meet at the same instant, and the delay for each clock is given in
 ``doc/integration.rst``. The registers on port paths must lie within the
 window around the mean arrival that the sign-off's clocks check allows.
 
-Crossings and ``core_rst_n`` have ``set_max_delay -ignore_clock_latency`` of at
-most 690 ps with ``set_false_path -hold``. The held data of the bridge reaches
-the core half within one ``core_clk`` period, while the request that qualifies
-it needs two edges of its synchronizer. The design needs no multicycle or false
-path inside one clock.
+Crossings have ``set_max_delay -ignore_clock_latency`` of at most 690 ps with
+``set_false_path -hold``. The held data of the bridge reaches the core half
+within one ``core_clk`` period, while the request that qualifies it needs two
+edges of its synchronizer.
+
+``core_rst_n`` is timed differently from the other ports. Its bound of 690 ps
+(``set_max_delay -ignore_clock_latency``, with ``set_false_path -hold``) ignores
+clock latency, so its input delay of 345 ps, the input budget of the ports,
+counts from the ideal clock edge and not from the mean arrival. Its assertion
+paths to register data inputs, clock-gate enables and outputs are false paths,
+with the reason written in ``constraints/resets.sdc``. Outside scan the
+assertion acts only through the synchronizers' clear pins, and from there it
+reaches the synchronous resets, the gate enables, ``in_ready`` and
+``out_valid`` without a clock. The reset is held for at least 16 cycles, so the
+edge at which each register takes it does not matter, and the two ports fall
+asynchronously by design. The release leaves the synchronizers' second stages
+and is timed as an ordinary ``core_clk`` path. The bench run
+``test=core_reset`` asserts the reset at random phases, including pulses
+shorter than a clock period, and checks that the registers, the counters,
+``in_ready`` and ``out_valid`` are cleared. Apart from this, the design needs no
+multicycle or false path inside one clock.
+
+Synthesis merges the test-mode bypass of each reset synchronizer into a
+hazard-free gate, whose consensus term keeps a structural path from
+``core_rst_n`` to the synchronized reset although ``test_mode`` = 0 holds the
+bypass off. The crossing list names this path with the scheme ``other``, which
+the sign-off does not verify.
+
+Sign-off checks
+---------------
+
+The installed sign-off command checks the block at the long-life settings.
+``make signoff`` runs it on a clean build and then the project's own checks of
+the targets that it does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - check
+     - target
+   * - ``scripts/scan_shift_check``
+     - scan shift simulation through every chain of the final netlist
+   * - ``scripts/four_state_check``
+     - no control output unknown after reset, in a four-state simulation
+   * - ``scripts/slvt_share.py``
+     - SLVT at most 32% of the cells
+   * - ``scripts/idle_ratio.py``
+     - idle power of the standard cells at most 15% of full load
+   * - ``scripts/clock_layers.py``
+     - no clock trunk wire below M5
+
+The block is one flat level, so no check of flat timing across a hierarchy
+applies.
