@@ -156,8 +156,9 @@ Both sample ports follow the same handshake:
   1.
 * The source keeps valid and the rest of the beat stable until the beat moves.
 * ``in_ready`` does not depend on ``in_valid``, and ``out_valid`` does not
-  depend on ``out_ready``. Both are registers gated only by the synchronized
-  core reset.
+  depend on ``out_ready``. Each is a register gated only by a synchronized copy
+  of the core reset, so both fall without a clock edge when ``core_rst_n`` is
+  asserted.
 * The block may lower ``in_ready`` in any cycle. The source must not rely on a
   pattern of ready cycles.
 * The sink may hold ``out_ready`` low for any time. No output is lost, and the
@@ -219,7 +220,7 @@ Register map
    * - 0x0008
      - PARAMETERS
      - ro
-     - 0x0000_0E02
+     - 0x0000_0E01
      - bits 3:0 butterfly units, bits 15:8 sub-bands (14)
    * - 0x0010
      - SEGMENTS
@@ -254,7 +255,7 @@ Register map
        imaginary part in bits 31:16, Q2.14
 
 Bits that the table does not name read 0, and writes to them are ignored.
-PARAMETERS is shown for the committed two butterfly units. The counters are
+PARAMETERS is shown for the committed one butterfly unit. The counters are
 32 bits and wrap. CORRECTION[256j + n] multiplies bin
 (2304 + 256j + (n XOR 128)) mod 4096 of sub-band j, and CONTROL.bypass = 1
 replaces every coefficient by 1.0.
@@ -280,8 +281,9 @@ A transfer gets ERROR when:
 Every other transfer gets OKAY. A write to PARAMETERS or to a counter is
 ignored and gets OKAY. A write that got OKAY has taken effect in the core before
 its response ends, and a read returns the value after every earlier OKAY write.
-A counter read returns the value of one ``core_clk`` cycle during the transfer,
-so two counters read in two transfers are not a snapshot of one instant.
+A counter read returns the exact count of one ``core_clk`` cycle during the
+transfer, so two counters read in two transfers are not a snapshot of one
+instant.
 
 Loading the correction
 ~~~~~~~~~~~~~~~~~~~~~~
