@@ -12,7 +12,8 @@ Figures that need a layout are to be measured.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout. None is built yet.
+The Makefile builds the views from a clean checkout (``make views``). The
+layout that they come from is not signed off yet.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +122,27 @@ may be asserted alone or both together. After a core reset the block accepts no
 beat until software sets CONTROL.enable, and then drops beats until ``in_sob``.
 
 ``in_ready`` and ``out_valid`` fall as soon as ``core_rst_n`` falls, without a
-clock edge. The source and the sink should therefore be reset with the block,
-or treat the handshake in the cycle of the assertion as void, because either
-signal may change close to their sampling edge.
+clock edge, because each is gated by a reset synchronizer of its own whose
+clear the assertion reaches directly. These paths are false in the block's
+constraints, so no timing covers the fall, and either signal may change close
+to the sampling edge of the source or the sink. The source and the sink should
+therefore be reset with the block, or treat the handshake in the cycle of the
+assertion as void. The false paths rest on the minimum low time of 16
+``core_clk`` cycles, and a shorter reset is outside the specification.
+
+``core_rst_n`` has an input delay of 345 ps, the input budget of the ports,
+but it counts from the ideal ``core_clk`` edge and not from the mean arrival
+like the other ports. The block bounds its own path to the three reset
+synchronizers so that both parts together stay within 690 ps. ``hresetn`` is an AHB-Lite input with the bus budget
+of 800 ps, and the block samples it on ``hclk`` before its crossing into
+``core_clk``.
+
+``test_mode`` must stay at 0 in function. Synthesis merges the test-mode bypass
+of the reset synchronizers into gates that keep a structural path from
+``core_rst_n`` to the synchronized resets, which is harmless only with the
+bypass off. The block's crossings are listed for the sign-off in
+``signoff/channelizer.toml``. That path is listed there with the scheme
+``other``, which the sign-off does not verify.
 
 AHB-Lite
 --------
@@ -138,7 +157,7 @@ Test
 
 In function ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks run at
 5.0 ns with ``scan_en`` and ``test_mode`` at 1, and both resets inactive. The
-block has ``SCAN_CHAINS`` chains, at present 16 in ``channelizer_pkg`` and set
+block has ``SCAN_CHAINS`` chains, at present 10 in ``channelizer_pkg`` and set
 from the first synthesis, each within one clock domain and at most 1,500 flops
 long. The order of the flops in each chain is to come with the final netlist.
 
