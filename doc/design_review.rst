@@ -9,7 +9,8 @@ and the bench run (``test=NAME``) or sign-off check that is to show the fix.
 Rows DR1 to DR12 come from the first reading and R2-1 to R2-4 from a second
 reading of the plan. R3-1 and R3-2 came up while the bounds of
 ``doc/specification.rst`` and the rules of ``doc/interface.rst`` were derived.
-"Not run yet" marks a run that has not happened so far.
+"Not run yet" marks a run that has not happened so far. A run named as passed
+is the one of its record in ``runs/``, on the commit that the record gives.
 
 .. list-table::
    :header-rows: 1
@@ -30,16 +31,21 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
      - A buffer is handed to the framer only after the transform in it is
        done.
      - Design assertion on every macro access against its buffer's role, in
-       every bench run. ``test=stalls`` and ``test=workload``. Not run yet.
+       every bench run. ``test=stalls`` and ``test=workload``. Passed in function-1 (commit 29eb19b).
    * - DR2
      - A root clock gate enabled by activity alone stays closed through a reset
        with no input, so the flops behind it keep their power-up state and
        gate-level runs from random or all-ones starts fail.
      - high
-     - Each clock gate ORs its domain's reset into its enable.
+     - The enable of each clock gate is a flop, set one cycle ahead of its
+       region's work and also set by the reset. The first edge of the
+       synchronized reset opens the gates and the second resets the flops
+       behind them. The synchronizer always gives these two edges.
      - Four-state simulation of the synthesized netlist
-       (``scripts/four_state_check``) and the sign-off's gate-level bench
-       runs. Not run yet.
+       (``scripts/four_state_check``), not run again since ``out_start`` got a
+       reset (``signoff/pending``). The sign-off's gate-level bench runs, not
+       run yet. A design assertion at each gate checks that no work meets a
+       closed gate.
    * - DR3
      - A synchronizer on ``hresetn`` held the slave in reset for two cycles
        after the master left reset, so a write in the first cycle got OKAY and
@@ -47,10 +53,14 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
        ``out_valid`` high until the next edge, so a beat moved into logic in
        reset.
      - high
-     - ``hresetn`` is used directly as the AHB-Lite reset. The synchronized
-       core reset gates ``in_ready`` and ``out_valid`` at the pins.
+     - ``hresetn`` is used directly as the AHB-Lite reset, and the bridge's
+       core half takes it through an ``hclk`` sample
+       (``u_register_bridge.fabric_reset_sample``) and a synchronizer.
+       ``in_ready`` and ``out_valid`` are gated at the pins by reset copies of
+       their own (``u_input_reset``, ``u_output_reset``), whose assertion
+       reaches them without a clock.
      - ``test=core_reset``, ``test=fabric_reset``, ``test=both_resets`` and
-       ``test=bridge_resets``. Not run yet.
+       ``test=bridge_resets``. Passed in function-1 (commit 29eb19b).
    * - DR4
      - M1 and M2 rails and M8 all run horizontally, and outside the macros no
        vertical layer joined them, so about 89% of the rails in the engine
@@ -76,7 +86,7 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
      - medium
      - Growth of 3 bits in the twiddle passes, 4 in pass 6 and 2 in pass 10,
        from the bounds in the specification.
-     - ``test=fullscale`` with SATURATIONS at 0, not run yet. The run of
+     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit 29eb19b). The run of
        ``model/check_model.py`` gave no saturation in any case.
    * - DR7
      - At one unit a group waits three cycles for its last butterfly, which
@@ -86,7 +96,8 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
        rotation rides with the write transport, which gives 14 cycles at one
        unit and 12 at two and three.
      - Design assertion on the read-to-write latency in every bench run at the
-       committed two units. Runs at one and three units. Not run yet.
+       committed one unit. Passed in function-1 (commit 29eb19b). Runs at two and three units, not run
+       yet.
    * - DR8
      - The plan assumed that the sign-off adds 10% to views that are typical
        only. It does not, so the constraints must derate them by at least 10%
@@ -103,15 +114,15 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
      - None. The ceiling is twice the planned size because synthesis settings
        alone move the count by half. The size is held by setting
        ``BUTTERFLY_UNITS`` from the count of the first synthesis.
-     - Cell counts at one, two and three units in ``runs/synthesis.rst``. Not
-       run yet.
+     - Cell counts at one, two and three units in ``runs/synthesis.rst``, from
+       which one unit is set.
    * - DR10
      - With only the twiddles conjugated, pass 10 turns a lone input on leg 1
        into (1, -j, -1, j) where the inverse needs (1, j, -1, -j), which
        exchanges output samples in every sub-band.
      - low
      - The inverse butterfly exchanges outputs 1 and 3.
-     - ``test=tones`` (single bins on legs 1 and 3), not run yet. The float
+     - ``test=tones`` (single bins on legs 1 and 3). Passed in function-1 (commit 29eb19b). The float
        comparison of ``model/check_model.py`` passed, and failed with the
        exchange undone (``--fault inverse-legs``).
    * - DR11
@@ -121,7 +132,7 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
      - low
      - Offset i is stored at i XOR 128, and the correction store uses the same
        order. The bank mapping still holds.
-     - ``test=tones`` (a tone at each sub-band centre). Not run yet.
+     - ``test=tones`` (a tone at each sub-band centre). Passed in function-1 (commit 29eb19b).
    * - DR12
      - Chains stitched by location end near the north edge, where the bridge
        and the reset synchronizers sit, and a chain that ends on a
@@ -135,7 +146,7 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
        component can grow by 4 x 4 = 16.
      - medium
      - Growth of 4 bits in pass 6, which raises the largest exponent to 30.
-     - ``test=fullscale`` with SATURATIONS at 0, not run yet. The run of
+     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit 29eb19b). The run of
        ``model/check_model.py`` gave 1 saturation in the fullscale case with
        3 bits in pass 6.
    * - R2-2
@@ -155,16 +166,16 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
      - medium
      - After a core reset the framer drops beats until ``in_sob``. These beats
        make no segment and are not counted as discarded.
-     - ``test=core_reset``. Not run yet.
+     - ``test=core_reset``. Passed in function-1 (commit 29eb19b).
    * - R2-4
      - A fabric reset during a register write could change the held address or
        data under the core half of the bridge, so a register could take a
        mixed value.
      - medium
      - The held address, data and write flag have no reset, and the core half
-       of the bridge is cleared through a 2-stage synchronizer of
-       ``hresetn``, so a write is done whole or not at all.
-     - ``test=bridge_resets`` and ``test=fabric_reset``. Not run yet.
+       of the bridge is cleared through an ``hclk`` sample and a 2-stage
+       synchronizer of ``hresetn``, so a write is done whole or not at all.
+     - ``test=bridge_resets`` and ``test=fabric_reset``. Passed in function-1 (commit 29eb19b).
    * - R3-1
      - In pass 6 a coefficient with a part of exactly -32,768, such as
        -32,768 + 32,767j, times a leg 0 sum of -8,192 - 8,192j gives 32,768,
