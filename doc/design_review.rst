@@ -31,7 +31,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - A buffer is handed to the framer only after the transform in it is
        done.
      - Design assertion on every macro access against its buffer's role, in
-       every bench run. ``test=stalls`` and ``test=workload``. Passed in function-1 (commit 29eb19b).
+       every bench run. ``test=stalls`` and ``test=workload``. Passed in
+       function-1 (commit 29eb19b).
    * - DR2
      - A root clock gate enabled by activity alone stays closed through a reset
        with no input, so the flops behind it keep their power-up state and
@@ -86,8 +87,9 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - medium
      - Growth of 3 bits in the twiddle passes, 4 in pass 6 and 2 in pass 10,
        from the bounds in the specification.
-     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit 29eb19b). The run of
-       ``model/check_model.py`` gave no saturation in any case.
+     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit
+       29eb19b). The run of ``model/check_model.py`` gave no saturation in any
+       case.
    * - DR7
      - At one unit a group waits three cycles for its last butterfly, which
        made 15 cycles from bank read to bank write.
@@ -96,8 +98,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
        rotation rides with the write transport, which gives 14 cycles at one
        unit and 12 at two and three.
      - Design assertion on the read-to-write latency in every bench run at the
-       committed one unit. Passed in function-1 (commit 29eb19b). Runs at two and three units, not run
-       yet.
+       committed one unit. Passed in function-1 (commit 29eb19b). Runs at two
+       and three units, not run yet.
    * - DR8
      - The plan assumed that the sign-off adds 10% to views that are typical
        only. It does not, so the constraints must derate them by at least 10%
@@ -122,9 +124,10 @@ is the one of its record in ``runs/``, on the commit that the record gives.
        exchanges output samples in every sub-band.
      - low
      - The inverse butterfly exchanges outputs 1 and 3.
-     - ``test=tones`` (single bins on legs 1 and 3). Passed in function-1 (commit 29eb19b). The float
-       comparison of ``model/check_model.py`` passed, and failed with the
-       exchange undone (``--fault inverse-legs``).
+     - ``test=tones`` (single bins on legs 1 and 3). Passed in function-1
+       (commit 29eb19b). The float comparison of ``model/check_model.py``
+       passed, and failed with the exchange undone (``--fault
+       inverse-legs``).
    * - DR11
      - Storing bin offset i at i put the lowest bin of each sub-band at the DC
        input of its inverse transform, so a tone at the sub-band centre came
@@ -132,7 +135,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - low
      - Offset i is stored at i XOR 128, and the correction store uses the same
        order. The bank mapping still holds.
-     - ``test=tones`` (a tone at each sub-band centre). Passed in function-1 (commit 29eb19b).
+     - ``test=tones`` (a tone at each sub-band centre). Passed in function-1
+       (commit 29eb19b).
    * - DR12
      - Chains stitched by location end near the north edge, where the bridge
        and the reset synchronizers sit, and a chain that ends on a
@@ -146,9 +150,9 @@ is the one of its record in ``runs/``, on the commit that the record gives.
        component can grow by 4 x 4 = 16.
      - medium
      - Growth of 4 bits in pass 6, which raises the largest exponent to 30.
-     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit 29eb19b). The run of
-       ``model/check_model.py`` gave 1 saturation in the fullscale case with
-       3 bits in pass 6.
+     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit
+       29eb19b). The run of ``model/check_model.py`` gave 1 saturation in the
+       fullscale case with 3 bits in pass 6.
    * - R2-2
      - Against a clock insertion of 300 ps, an output or ``in_ready`` path has
        690 - 20 - 310 = 360 ps after the clock edge at the pin, and the
@@ -175,7 +179,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - The held address, data and write flag have no reset, and the core half
        of the bridge is cleared through an ``hclk`` sample and a 2-stage
        synchronizer of ``hresetn``, so a write is done whole or not at all.
-     - ``test=bridge_resets`` and ``test=fabric_reset``. Passed in function-1 (commit 29eb19b).
+     - ``test=bridge_resets`` and ``test=fabric_reset``. Passed in function-1
+       (commit 29eb19b).
    * - R3-1
      - In pass 6 a coefficient with a part of exactly -32,768, such as
        -32,768 + 32,767j, times a leg 0 sum of -8,192 - 8,192j gives 32,768,
