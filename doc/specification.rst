@@ -642,11 +642,12 @@ Minimum lengths
 
 *Core reset.* The core flops need two edges of the synchronized reset, one to
 open the clock gates and one to reset the flops behind them, and the
-synchronizer always gives both. The length is set by the crossing. An access that the fabric accepts
-before it has seen the reset must still find the core half of the bridge in
-reset. The fabric sees the reset after at most 3 ``hclk`` edges (capture and
-two stages), it may start one more request in the next cycle, and that request
-passes two stages into ``core_clk`` in at most 3 cycles:
+synchronizer always gives both. The length is set by the crossing. An access
+that the fabric accepts before it has seen the reset must still find the core
+half of the bridge in reset. The fabric sees the reset after at most 3 ``hclk``
+edges (capture and two stages), it may start one more request in the next
+cycle, and that request passes two stages into ``core_clk`` in at most 3
+cycles:
 
     4 x 2.0 ns + 3 x 0.69 ns = 10.07 ns = 14.6 ``core_clk`` cycles.
 
@@ -654,11 +655,11 @@ A low time of 16 cycles at the pin keeps the synchronized reset low for at least
 17 cycles (11.7 ns), which covers this with a margin of 1.7 ns.
 
 *Core reset release.* The synchronized reset rises 1 to 2 ``core_clk`` cycles
-after ``core_rst_n`` and reaches the fabric 2 to 3 ``hclk`` edges later, with one
-more for a synchronizer stage that resolves late. An access whose address phase
-is in the first 2 ``hclk`` cycles after ``core_rst_n`` rises therefore gets
-ERROR, one from the fifth cycle on is served, and one in the third or fourth may
-get either.
+after ``core_rst_n`` and reaches the fabric 2 to 3 ``hclk`` edges later, with
+one more for a synchronizer stage that resolves late. An access whose address
+phase is in the first 2 ``hclk`` cycles after ``core_rst_n`` rises therefore
+gets ERROR, one from the fifth cycle on is served, and one in the third or
+fourth may get either.
 
 *Fabric reset.* The fabric half is cleared at the first ``hclk`` edge of the
 reset, which also samples ``hresetn`` for the core half. The core half sees the
@@ -742,14 +743,13 @@ holds the output port registers, is 8 um wide. The engine band takes the rest
 of the core width, about 50 um of a 300 um core. The south row starts at the
 core's lower edge and the north row follows a corridor of 8.64 um, which the
 grid rounds to 8.88 um, so the macros reach 176.88 um and the north band takes
-the rest of the height. The script stops
-when the engine band is under 20 um or the north band under 10 um. The macros
-are placed by the script and fixed, so placement and the later stages never
-move them (they are FIXED in the DEF). The sixteen 256x128 macros and the 64x256 (33.25 um by 46.8 um)
-cover 24,030 um2, about 40% of a 300 um by 200 um core. The core is sized from
-the cell area of the first synthesis at a starting utilization of 62% and an
-aspect of 1.5 : 1, near 300 um by 200 um, and the first placement fixes the
-outline.
+the rest of the height. The script stops when the engine band is under 20 um or
+the north band under 10 um. The macros are placed by the script and fixed, so
+placement and the later stages never move them (they are FIXED in the DEF). The
+sixteen 256x128 macros and the 64x256 (33.25 um by 46.8 um) cover 24,030 um2,
+about 40% of a 300 um by 200 um core. The core is sized from the cell area of
+the first synthesis at a starting utilization of 62% and an aspect of 1.5 : 1,
+near 300 um by 200 um, and the first placement fixes the outline.
 
 The clock enters at the middle of the north edge. Its trunk runs south along
 the engine's centre line on M7, and branches run east and west on M6 in the
