@@ -130,12 +130,12 @@ therefore be reset with the block, or treat the handshake in the cycle of the
 assertion as void. The false paths rest on the minimum low time of 16
 ``core_clk`` cycles, and a shorter reset is outside the specification.
 
-``core_rst_n`` has an input delay of 345 ps, the input budget of the ports,
-but it counts from the ideal ``core_clk`` edge and not from the mean arrival
-like the other ports. The block bounds its own path to the three reset
-synchronizers so that both parts together stay within 690 ps. ``hresetn`` is an AHB-Lite input with the bus budget
-of 800 ps, and the block samples it on ``hclk`` before its crossing into
-``core_clk``.
+``core_rst_n`` has an input delay of 345 ps, the input budget of the ports, but
+it counts from the ideal ``core_clk`` edge and not from the mean arrival like
+the other ports. The block bounds its own path to the three reset synchronizers
+so that both parts together stay within 690 ps. ``hresetn`` is an AHB-Lite
+input with the bus budget of 800 ps, and the block samples it on ``hclk``
+before its crossing into ``core_clk``.
 
 ``test_mode`` must stay at 0 in function. Synthesis merges the test-mode bypass
 of the reset synchronizers into gates that keep a structural path from
