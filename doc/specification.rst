@@ -622,8 +622,10 @@ three synchronizers release in the same or in adjacent cycles. The
 framer and the drain count a beat only with the gated pin value, so this skew
 can neither lose nor add a beat.
 
-The enable of every clock gate is a flop, which is set one cycle ahead of the
-region's work and is also set while the synchronized reset is low. The first
+The enable of every clock gate in the RTL comes from a flop (two at the
+framer), which is set one cycle ahead of the region's work and is also set
+while the synchronized reset is low. The gates that synthesis infers below
+them take the reset in their own enables. The first
 ``core_clk`` edge of the reset sets it and opens the gate, and the second edge
 resets the flops behind the gate. The synchronizer always gives these two
 edges, because its output stays low until the second edge after ``core_rst_n``
