@@ -38,15 +38,14 @@ module bank_crossbar
   output logic [511:0]           coefficient_window_new,
   output logic [511:0]           coefficient_window_old,
   input  logic [UNITS-1:0]       result_valid,
-  input  logic [2*UNITS-1:0]     result_element,
   input  logic [UNITS-1:0]       result_slot,
+  input  logic [16*UNITS-1:0]    result_enables,
+  input  logic [32*UNITS-1:0]    result_legs,
   input  logic [128*UNITS-1:0]   result_data,
   input  logic                   engine_write_valid,
   input  logic [1:0]             engine_write_buffer,
   input  logic [31:0]            engine_write_rows,
   input  logic [3:0]             engine_write_enables,
-  input  logic [1:0]             engine_write_rotation,
-  input  logic                   engine_write_transpose,
   input  logic                   engine_write_slot
 );
 
@@ -60,7 +59,7 @@ module bank_crossbar
   assign drain_bank = drain_read_bank;
   assign fill_accept = !(drain_read_valid && drain_read_buffer == fill_target && drain_bank == fill_bank);
 
-  // engine write words in bank order
+  // engine write words, collected in bank order
   logic [31:0]  collection [SLOTS][4][4];
   logic [127:0] write_word [4];
   logic         write_slot;
@@ -70,11 +69,7 @@ module bank_crossbar
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int e = 0; e < 4; e++) begin
-        if (engine_write_transpose) begin
-          write_word[b][32*e +: 32] = collection[write_slot][e][2'(b) - engine_write_rotation];
-        end else begin
-          write_word[b][32*e +: 32] = collection[write_slot][2'(b) - engine_write_rotation][e];
-        end
+        write_word[b][32*e +: 32] = collection[write_slot][b][e];
       end
     end
   end
@@ -400,11 +395,15 @@ module bank_crossbar
   end
 
   // collection register, one slot for each group in flight
+  // Each result goes straight to its bank and element, so the write word leaves a flop on
+  // its way to the pin channels.
   always_ff @(posedge engine_clk) begin
     for (int u = 0; u < UNITS; u++) begin
-      if (result_valid[u]) begin
-        for (int k = 0; k < 4; k++) begin
-          collection[SLOTS == 2 ? int'(result_slot[u]) : 0][k][result_element[2*u +: 2]] <= result_data[128*u + 32*k +: 32];
+      for (int b = 0; b < 4; b++) begin
+        for (int e = 0; e < 4; e++) begin
+          if (result_enables[16*u + 4*b + e]) begin
+            collection[SLOTS == 2 ? int'(result_slot[u]) : 0][b][e] <= result_data[128*u + 32*result_legs[32*u + 8*b + 2*e +: 2] +: 32];
+          end
         end
       end
     end

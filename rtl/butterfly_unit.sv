@@ -15,14 +15,17 @@ module butterfly_unit
   input  logic [3:0]               issue_stored,
   input  logic [15:0]              issue_subbands,
   input  logic                     issue_slot,
+  input  logic [1:0]               issue_rotation,
+  input  logic                     issue_transpose,
   input  logic                     maximum_clear,
   input  logic [511:0]             data_window_new,
   input  logic [511:0]             data_window_old,
   input  logic [511:0]             coefficient_window_new,
   input  logic [511:0]             coefficient_window_old,
   output logic                     result_valid,
-  output logic [1:0]               result_element,
   output logic                     result_slot,
+  output logic [15:0]              result_enables,
+  output logic [31:0]              result_legs,
   output logic [127:0]             result_data,
   output logic [SUBBANDS*15-1:0]   subband_maximum,
   output logic [2:0]               saturation_count
@@ -42,6 +45,8 @@ module butterfly_unit
     logic [3:0]  stored;
     logic [15:0] subbands;
     logic        slot;
+    logic [1:0]  rotation;
+    logic        transpose;
   } control_t;
 
   // control pipeline, stage n holds the butterfly issued n cycles ago
@@ -58,6 +63,8 @@ module butterfly_unit
   assign issued.stored = issue_stored;
   assign issued.subbands = issue_subbands;
   assign issued.slot = issue_slot;
+  assign issued.rotation = issue_rotation;
+  assign issued.transpose = issue_transpose;
 
   always_comb begin
     pipeline_busy = 1'b0;
@@ -302,8 +309,27 @@ module butterfly_unit
   end
 
   assign result_valid = control[10].valid;
-  assign result_element = control[10].element;
   assign result_slot = control[10].slot;
+
+  // collection slots of the results, decoded a stage ahead
+  // Element e of the write word for bank b takes leg b - rotation of butterfly e, or in a
+  // transposed pass leg e of butterfly b - rotation.
+  always_ff @(posedge unit_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (control[9].transpose) begin
+          result_enables[4*b + e] <= control[9].valid && 2'(b) == control[9].element + control[9].rotation;
+          result_legs[8*b + 2*e +: 2] <= 2'(e);
+        end else begin
+          result_enables[4*b + e] <= control[9].valid && 2'(e) == control[9].element;
+          result_legs[8*b + 2*e +: 2] <= 2'(b) - control[9].rotation;
+        end
+      end
+    end
+    if (!rst_n) begin
+      result_enables <= '0;
+    end
+  end
 
   function automatic logic overflow(input logic signed [18:0] value);
     overflow = (value[18:15] != 4'b0000) && (value[18:15] != 4'b1111);

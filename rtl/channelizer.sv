@@ -332,8 +332,6 @@ module channelizer
   logic [1:0]                  write_buffer;
   logic [31:0]                 write_rows;
   logic [3:0]                  write_enables;
-  logic [1:0]                  write_rotation;
-  logic                        write_transpose;
   logic                        write_slot;
   logic [UNITS-1:0]            issue_valid;
   logic [UNITS-1:0]            issue_wake;
@@ -346,6 +344,8 @@ module channelizer
   logic [4*UNITS-1:0]          issue_stored;
   logic [16*UNITS-1:0]         issue_subbands;
   logic [UNITS-1:0]            issue_slot;
+  logic [2*UNITS-1:0]          issue_rotation;
+  logic                        issue_transpose;
   logic                        maximum_clear;
   logic [15*SUBBANDS*UNITS-1:0] subband_maximum;
   logic [3*UNITS-1:0]          saturation_count;
@@ -376,8 +376,6 @@ module channelizer
     .write_buffer        (write_buffer),
     .write_rows          (write_rows),
     .write_enables       (write_enables),
-    .write_rotation      (write_rotation),
-    .write_transpose     (write_transpose),
     .write_slot          (write_slot),
     .issue_valid         (issue_valid),
     .issue_wake          (issue_wake),
@@ -390,6 +388,8 @@ module channelizer
     .issue_stored        (issue_stored),
     .issue_subbands      (issue_subbands),
     .issue_slot          (issue_slot),
+    .issue_rotation      (issue_rotation),
+    .issue_transpose     (issue_transpose),
     .maximum_clear       (maximum_clear),
     .subband_maximum     (subband_maximum),
     .saturation_count    (saturation_count)
@@ -400,8 +400,9 @@ module channelizer
   logic [511:0]         coefficient_window_new;
   logic [511:0]         coefficient_window_old;
   logic [UNITS-1:0]     result_valid;
-  logic [2*UNITS-1:0]   result_element;
   logic [UNITS-1:0]     result_slot;
+  logic [16*UNITS-1:0]  result_enables;
+  logic [32*UNITS-1:0]  result_legs;
   logic [128*UNITS-1:0] result_data;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
@@ -420,14 +421,17 @@ module channelizer
       .issue_stored           (issue_stored[4*u +: 4]),
       .issue_subbands         (issue_subbands[16*u +: 16]),
       .issue_slot             (issue_slot[u]),
+      .issue_rotation         (issue_rotation[2*u +: 2]),
+      .issue_transpose        (issue_transpose),
       .maximum_clear          (maximum_clear),
       .data_window_new        (data_window_new),
       .data_window_old        (data_window_old),
       .coefficient_window_new (coefficient_window_new),
       .coefficient_window_old (coefficient_window_old),
       .result_valid           (result_valid[u]),
-      .result_element         (result_element[2*u +: 2]),
       .result_slot            (result_slot[u]),
+      .result_enables         (result_enables[16*u +: 16]),
+      .result_legs            (result_legs[32*u +: 32]),
       .result_data            (result_data[128*u +: 128]),
       .subband_maximum        (subband_maximum[15*SUBBANDS*u +: 15*SUBBANDS]),
       .saturation_count       (saturation_count[3*u +: 3])
@@ -472,15 +476,14 @@ module channelizer
     .coefficient_window_new (coefficient_window_new),
     .coefficient_window_old (coefficient_window_old),
     .result_valid           (result_valid),
-    .result_element         (result_element),
     .result_slot            (result_slot),
+    .result_enables         (result_enables),
+    .result_legs            (result_legs),
     .result_data            (result_data),
     .engine_write_valid     (write_valid),
     .engine_write_buffer    (write_buffer),
     .engine_write_rows      (write_rows),
     .engine_write_enables   (write_enables),
-    .engine_write_rotation  (write_rotation),
-    .engine_write_transpose (write_transpose),
     .engine_write_slot      (write_slot)
   );
 

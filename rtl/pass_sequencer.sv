@@ -26,8 +26,6 @@ module pass_sequencer
   output logic [1:0]                    write_buffer,
   output logic [31:0]                   write_rows,
   output logic [3:0]                    write_enables,
-  output logic [1:0]                    write_rotation,
-  output logic                          write_transpose,
   output logic                          write_slot,
   output logic [UNITS-1:0]              issue_valid,
   output logic [UNITS-1:0]              issue_wake,
@@ -40,6 +38,8 @@ module pass_sequencer
   output logic [4*UNITS-1:0]            issue_stored,
   output logic [16*UNITS-1:0]           issue_subbands,
   output logic [UNITS-1:0]              issue_slot,
+  output logic [2*UNITS-1:0]            issue_rotation,
+  output logic                          issue_transpose,
   output logic                          maximum_clear,
   input  logic [15*SUBBANDS*UNITS-1:0]  subband_maximum,
   input  logic [3*UNITS-1:0]            saturation_count
@@ -325,6 +325,7 @@ module pass_sequencer
 
   always_ff @(posedge clk) begin
     issue_inverse <= !forward;
+    issue_transpose <= pass == 4'd1 || pass == 4'd7;
     if (pass == 4'd10 || (pass == 4'd6 && take_bypass)) begin
       issue_weight_mode <= WEIGHT_UNITY;
     end else if (pass == 4'd6) begin
@@ -338,6 +339,7 @@ module pass_sequencer
       issue_element[2*u +: 2] <= unit_element[u];
       issue_old[u] <= unit_old[u];
       issue_slot[u] <= unit_group[u][0];
+      issue_rotation[2*u +: 2] <= word_digit_sum(target_word(unit_group[u], 2'd0));
       issue_shift[3*u +: 3] <= forward ? shift[0] : subband_shift[unit_group[u][7:4]];
       issue_angles[36*u +: 12] <= unit_angle[u];
       issue_angles[36*u + 12 +: 12] <= unit_angle[u] << 1;
@@ -483,8 +485,6 @@ module pass_sequencer
   always_ff @(posedge clk) begin
     write_valid <= target_stage_valid;
     write_buffer <= target_buffer;
-    write_rotation <= word_digit_sum(target_words[0]);
-    write_transpose <= pass == 4'd1 || pass == 4'd7;
     write_slot <= target_stage_slot;
     for (int b = 0; b < 4; b++) begin
       write_enables[b] <= target_stage_valid && target_words_stored[2'(b) - word_digit_sum(target_words[0])];
