@@ -68,6 +68,9 @@ module pass_sequencer
   logic [10:0] position [UNITS];
   logic [10:0] butterflies;
   logic       issue_last;
+  logic       choice_first;
+  logic       choice_forward;
+  logic [4:0] growth;
 
   // pass properties
   logic       forward;
@@ -89,6 +92,9 @@ module pass_sequencer
         if (transform_start) begin
           state <= CHOOSE;
           pass <= 4'd1;
+          choice_first <= 1'b1;
+          choice_forward <= 1'b1;
+          growth <= 5'd3;
           segment_buffer <= transform_buffer;
           take_bypass <= bypass;
           first_maximum <= transform_max[14:0];
@@ -113,6 +119,9 @@ module pass_sequencer
           end else begin
             state <= CHOOSE;
             pass <= pass + 4'd1;
+            choice_first <= 1'b0;
+            choice_forward <= pass < 4'd6;
+            growth <= pass_growth(pass + 4'd1);
           end
         end
       end
@@ -142,10 +151,12 @@ module pass_sequencer
   end
 
   // block shift choice
+  // The choice flags and the growth are flops set with the pass, and the bit lengths of the
+  // candidate maxima are taken before the select, so the pass decode stays off the encoders.
   logic [14:0] unit_sum [SUBBANDS];
-  logic [14:0] choice_maximum [SUBBANDS];
+  logic [3:0]  first_length;
+  logic [3:0]  sum_length [SUBBANDS];
   logic [3:0]  bit_length [SUBBANDS];
-  logic [4:0]  growth;
   logic [2:0]  shift [SUBBANDS];
   logic [2:0]  shift_choice [SUBBANDS];
   logic [4:0]  exponent [SUBBANDS];
@@ -157,33 +168,27 @@ module pass_sequencer
         unit_sum[j] = unit_sum[j] | subband_maximum[15*(SUBBANDS*u + j) +: 15];
       end
     end
+    first_length = length(first_maximum);
     for (int j = 0; j < SUBBANDS; j++) begin
-      if (pass == 4'd1) begin
-        choice_maximum[j] = first_maximum;
-      end else if (forward) begin
-        choice_maximum[j] = unit_sum[0];
-      end else begin
-        choice_maximum[j] = unit_sum[j];
-      end
+      sum_length[j] = length(unit_sum[j]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == CHOOSE) begin
       for (int j = 0; j < SUBBANDS; j++) begin
-        bit_length[j] <= length(choice_maximum[j]);
+        if (choice_first) begin
+          bit_length[j] <= first_length;
+        end else if (choice_forward) begin
+          bit_length[j] <= sum_length[0];
+        end else begin
+          bit_length[j] <= sum_length[j];
+        end
       end
     end
   end
 
   always_comb begin
-    if (pass == 4'd6) begin
-      growth = 5'd4;
-    end else if (pass == 4'd10) begin
-      growth = 5'd2;
-    end else begin
-      growth = 5'd3;
-    end
     for (int j = 0; j < SUBBANDS; j++) begin
       if (5'(bit_length[j]) + growth > 5'd15) begin
         shift_choice[j] = 3'(5'(bit_length[j]) + growth - 5'd15);
@@ -192,6 +197,23 @@ module pass_sequencer
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == CHOOSE) begin
+      assert (choice_first == (pass == 4'd1) && choice_forward == forward && growth == pass_growth(pass))
+        else $error("shift choice flags out of step with pass %0d", pass);
+    end
+  end
+
+  function automatic logic [4:0] pass_growth(input logic [3:0] number);
+    if (number == 4'd6) begin
+      pass_growth = 5'd4;
+    end else if (number == 4'd10) begin
+      pass_growth = 5'd2;
+    end else begin
+      pass_growth = 5'd3;
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < SUBBANDS; j++) begin
