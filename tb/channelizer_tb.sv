@@ -465,9 +465,9 @@ module channelizer_tb;
 
   task automatic present_beat();
     in_valid = 1'b1;
-    in_data = input_words[drive_index][63:0];
-    in_tag = input_words[drive_index][73:64];
-    in_sob = input_words[drive_index][74] && !drive_strip_sob;
+    in_data = input_words[drive_index % input_count][63:0];
+    in_tag = input_words[drive_index % input_count][73:64];
+    in_sob = input_words[drive_index % input_count][74] && !drive_strip_sob;
   endtask
 
   // bursts with short gaps, now and then a long pause
@@ -1235,6 +1235,42 @@ module channelizer_tb;
     end
   endtask
 
+  // the counters carry from bit 3 into bit 4 and from bit 15 into bit 16
+  task automatic test_counters();
+    int stops [3];
+    int dropped;
+
+    stops[0] = 65535;
+    stops[1] = 1;
+    stops[2] = 17;
+    check_after_core_reset("after reset");
+    write_register(CONTROL, case_bypass ? 32'h3 : 32'h1);
+    output_policy = 0;
+    expect_block(0, 0);
+
+    // beats before a block are dropped and counted
+    dropped = 0;
+    foreach (stops[i]) begin
+      start_input(0, stops[i], 0, 1'b1);
+      wait_input_done();
+      dropped = dropped + stops[i];
+      wait_core_cycles(20);
+      check_counters(dropped, 0, 0, 0, 0, $sformatf("counters: after %0d dropped beats", dropped));
+      check_register(STATUS, 32'hffffffff, 32'h3, "counters: STATUS after the dropped beats");
+    end
+    $display("counters: %0d beats dropped, INPUT_BEATS %h", dropped, dropped);
+
+    // a block behind them counts on from there
+    configure_case();
+    expect_block(0, expected_count);
+    start_input(0, input_count, 0, 1'b0);
+    wait_input_done();
+    wait_output_done();
+    wait_core_cycles(300);
+    wait_idle("counters: after the block");
+    check_case_counters(dropped, "counters: after the block");
+  endtask
+
   task automatic test_core_reset();
     int interrupted_at;
     int dropped;
@@ -1734,8 +1770,8 @@ module channelizer_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("case=%s", case_name)) begin
-      if (test_name == "registers" || test_name == "core_reset" || test_name == "fabric_reset" ||
-          test_name == "both_resets" || test_name == "bridge_resets") begin
+      if (test_name == "registers" || test_name == "counters" || test_name == "core_reset" ||
+          test_name == "fabric_reset" || test_name == "both_resets" || test_name == "bridge_resets") begin
         case_name = "short";
       end else begin
         case_name = test_name;
@@ -1768,6 +1804,8 @@ module channelizer_tb;
       run_case(0, 0);
     end else if (test_name == "registers") begin
       test_registers();
+    end else if (test_name == "counters") begin
+      test_counters();
     end else if (test_name == "core_reset") begin
       test_core_reset();
     end else if (test_name == "fabric_reset") begin
