@@ -30,6 +30,7 @@ module bank_crossbar
   input  logic [1:0]             engine_read_buffer,
   input  logic [31:0]            engine_read_rows,
   input  logic [1:0]             engine_read_rotation,
+  input  logic                   engine_read_inverse,
   output logic [511:0]           data_window_new,
   output logic [511:0]           data_window_old,
   input  logic [3:0]             correction_read,
@@ -329,18 +330,31 @@ module bank_crossbar
   );
 
   // data windows, loaded when a group read leaves the read registers
+  // An inverse pass takes legs 1 and 3 exchanged, which turns the forward butterfly into the
+  // inverse one, so the butterfly needs no output exchange after its adders.
   logic       group_arrival [1:3];
   logic [1:0] group_buffer [1:3];
-  logic [1:0] group_rotation [1:3];
+  logic [1:0] group_rotation [1:2];
+  logic       group_inverse [1:2];
+  logic [1:0] group_lane [4];
 
   always_ff @(posedge engine_clk) begin
     group_arrival[1] <= engine_read_valid;
     group_buffer[1] <= engine_read_buffer;
     group_rotation[1] <= engine_read_rotation;
-    for (int n = 2; n <= 3; n++) begin
-      group_arrival[n] <= group_arrival[n-1];
-      group_buffer[n] <= group_buffer[n-1];
-      group_rotation[n] <= group_rotation[n-1];
+    group_inverse[1] <= engine_read_inverse;
+    group_arrival[2] <= group_arrival[1];
+    group_buffer[2] <= group_buffer[1];
+    group_rotation[2] <= group_rotation[1];
+    group_inverse[2] <= group_inverse[1];
+    group_arrival[3] <= group_arrival[2];
+    group_buffer[3] <= group_buffer[2];
+    for (int k = 0; k < 4; k++) begin
+      if (group_inverse[2] && k % 2 == 1) begin
+        group_lane[k] <= 2'(2'(k) + 2'd2 + group_rotation[2]);
+      end else begin
+        group_lane[k] <= 2'(2'(k) + group_rotation[2]);
+      end
     end
     if (!rst_n) begin
       for (int n = 1; n <= 3; n++) begin
@@ -352,7 +366,7 @@ module bank_crossbar
   always_ff @(posedge engine_clk) begin
     if (group_arrival[3]) begin
       for (int k = 0; k < 4; k++) begin
-        data_window_new[128*k +: 128] <= bank_read_data[{group_buffer[3], 2'(2'(k) + group_rotation[3])}];
+        data_window_new[128*k +: 128] <= bank_read_data[{group_buffer[3], group_lane[k]}];
       end
     end
   end

@@ -184,10 +184,10 @@ module butterfly_unit
     leg_im[0] <= sum_ac_im + sum_bd_im;
     leg_re[2] <= sum_ac_re - sum_bd_re;
     leg_im[2] <= sum_ac_im - sum_bd_im;
-    leg_re[1] <= control[6].inverse ? plus_j_re : minus_j_re;
-    leg_im[1] <= control[6].inverse ? plus_j_im : minus_j_im;
-    leg_re[3] <= control[6].inverse ? minus_j_re : plus_j_re;
-    leg_im[3] <= control[6].inverse ? minus_j_im : plus_j_im;
+    leg_re[1] <= minus_j_re;
+    leg_im[1] <= minus_j_im;
+    leg_re[3] <= plus_j_re;
+    leg_im[3] <= plus_j_im;
   end
 
   // coefficients

@@ -328,6 +328,7 @@ module channelizer
   logic [1:0]                  read_buffer;
   logic [31:0]                 read_rows;
   logic [1:0]                  read_rotation;
+  logic                        read_inverse;
   logic                        write_valid;
   logic [1:0]                  write_buffer;
   logic [31:0]                 write_rows;
@@ -372,6 +373,7 @@ module channelizer
     .read_buffer         (read_buffer),
     .read_rows           (read_rows),
     .read_rotation       (read_rotation),
+    .read_inverse        (read_inverse),
     .write_valid         (write_valid),
     .write_buffer        (write_buffer),
     .write_rows          (write_rows),
@@ -468,6 +470,7 @@ module channelizer
     .engine_read_buffer     (read_buffer),
     .engine_read_rows       (read_rows),
     .engine_read_rotation   (read_rotation),
+    .engine_read_inverse    (read_inverse),
     .data_window_new        (data_window_new),
     .data_window_old        (data_window_old),
     .correction_read        (correction_read),

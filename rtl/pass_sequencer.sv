@@ -22,6 +22,7 @@ module pass_sequencer
   output logic [1:0]                    read_buffer,
   output logic [31:0]                   read_rows,
   output logic [1:0]                    read_rotation,
+  output logic                          read_inverse,
   output logic                          write_valid,
   output logic [1:0]                    write_buffer,
   output logic [31:0]                   write_rows,
@@ -298,6 +299,7 @@ module pass_sequencer
     read_group <= group_read_index;
     read_buffer <= source_buffer;
     read_rotation <= digit_sum(group_read_index);
+    read_inverse <= !forward;
     for (int b = 0; b < 4; b++) begin
       read_rows[8*b +: 8] <= read_row(group_read_index, 2'(b) - digit_sum(group_read_index));
     end
