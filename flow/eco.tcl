@@ -7,6 +7,13 @@ if {[info exists ::env(STAGE_TOOL_TCL)]} {
 }
 set block [ord::get_db_block]
 
+# The timer reads an extraction through its SPEF.
+proc ::eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
 proc ::eco_router_violations {report} {
   drt::check_drc -output_file $report
   set channel [open $report]
@@ -25,7 +32,7 @@ if {$violations_before > 0} {
 
 # misses on extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
+::eco_extract 5_4_eco_before
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
@@ -62,11 +69,21 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
+# The incremental routing drops the parasitics, so the layout is extracted
+# again once it has started, and the repair works on the routed wires. Setup
+# is repaired only where it misses, since every change reroutes nets.
 remove_fillers
 global_route -start_incremental
+::eco_extract 5_4_eco_repair
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+if {$slew_misses > 0 || $capacitance_misses > 0} {
+  repair_design
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 foreach inst $fixed {
   if {![catch {$inst getName}]} {
     $inst setPlacementStatus LOCKED
@@ -112,7 +129,7 @@ puts "eco: $violations_after router violations after the repair, $violations_bef
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
+::eco_extract 5_4_eco_after
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses after" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

@@ -23,6 +23,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ transfers alike, so only htrans[1] tells a transfer from IDLE or BUSY"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
