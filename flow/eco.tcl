@@ -125,6 +125,15 @@ check_placement
 set violations_after [::eco_router_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 puts "eco: $violations_after router violations after the repair, $violations_before before, listed in 5_4_eco_drc.rpt"
 
+# A repair that leaves the router more violations than it found is taken
+# back, and the routed layout goes on as it was.
+if {$violations_after > $violations_before} {
+  puts "eco: warning: the repair is taken back, since it left $violations_after router violations for $violations_before"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  return
+}
+
 # The extraction drops the router's patches, so the layout is written first.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -25,11 +25,16 @@ cts: $(KEYS)/cts.done
 # global routing, with repair on its parasitics
 GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/route_constraints.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
+# The repair on the global routes keeps margins for what detailed routing
+# adds: route-3's routed layout read -36 ps of setup, -42 ps of hold and
+# 1,127 slew misses where its global routes had met all three.
+GRT_MARGINS = SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=25 SLEW_MARGIN=20
+
 $(KEYS)/grt.key: $(KEYS)/cts.done FORCE
-	$(call write_key,$(KEYS)/cts.done $(GRT_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
+	$(call write_key,$(KEYS)/cts.done $(GRT_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS) $(GRT_MARGINS))
 
 $(KEYS)/grt.done: $(KEYS)/grt.key
-	$(FLOW) $(STAGE_TOOL_SETTINGS) do-5_1_grt
+	$(FLOW) $(STAGE_TOOL_SETTINGS) $(GRT_MARGINS) do-5_1_grt
 	$(call stage_done,5_1_grt,5_1_grt)
 
 grt: $(KEYS)/grt.done
