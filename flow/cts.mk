@@ -4,6 +4,12 @@ export POST_CTS_TCL = $(CURDIR)/flow/cts_repair.tcl
 export CLOCK_TREE_SDC = $(FLOW_SDC)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# The port registers must sit within 34.5 ps of the mean arrival and every
+# clock pin under 40 ps of slew at the typical corner, and the first routed
+# layout missed both (55 ps and 81 ps), so the tree spends no skew on timing
+# and aims its sink slew at the limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 20 -max_sink_slew 40
+
 # Timing is repaired in the tree step's own hook, once the port budgets have
 # been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
