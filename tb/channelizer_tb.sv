@@ -290,6 +290,7 @@ module channelizer_tb;
   int drive_index;
   int drive_end;
   bit drive_strip_sob;
+  bit drive_force_sob;
   int input_policy;
   int input_burst_left;
   int input_gap_left;
@@ -467,7 +468,7 @@ module channelizer_tb;
     in_valid = 1'b1;
     in_data = input_words[drive_index % input_count][63:0];
     in_tag = input_words[drive_index % input_count][73:64];
-    in_sob = input_words[drive_index % input_count][74] && !drive_strip_sob;
+    in_sob = (input_words[drive_index % input_count][74] && !drive_strip_sob) || drive_force_sob;
   endtask
 
   // bursts with short gaps, now and then a long pause
@@ -1027,6 +1028,8 @@ module channelizer_tb;
     int position;
     int swap;
     int temporary;
+    int stops [5];
+    int flood;
     ahb_result_t result;
 
     // reset values and read-only registers
@@ -1226,49 +1229,38 @@ module channelizer_tb;
     check_register(correction_address(position), 32'hffffffff, correction_shadow[position],
                    "correction after a write while not idle");
     check_counters(SEGMENT_INPUT_BEATS, SEGMENT_OUTPUT_BEATS, 1, 0, 0, "after one segment");
-    check_register(CONTROL, 32'hffffffff, 32'h2, "CONTROL at the end");
+    check_register(CONTROL, 32'hffffffff, 32'h2, "CONTROL after the segment");
     foreach (words[i]) begin
       for (int e = 0; e < 4; e++) begin
         check_register(correction_address(4 * words[i] + e), 32'hffffffff,
-                       correction_shadow[4 * words[i] + e], "correction at the end");
+                       correction_shadow[4 * words[i] + e], "correction after the segment");
       end
     end
-  endtask
 
-  // the counters carry from bit 3 into bit 4 and from bit 15 into bit 16
-  task automatic test_counters();
-    int stops [3];
-    int dropped;
-
-    stops[0] = 65535;
+    // counter carries out of bits 3 and 15
+    // Every beat carries in_sob, so each one discards the segment of one beat before it, except
+    // the first, which follows a segment boundary. INPUT_BEATS and then DISCARDED pass 0xffff.
+    stops[0] = 65535 - SEGMENT_INPUT_BEATS;
     stops[1] = 1;
-    stops[2] = 17;
-    check_after_core_reset("after reset");
-    write_register(CONTROL, case_bypass ? 32'h3 : 32'h1);
-    output_policy = 0;
+    stops[2] = SEGMENT_INPUT_BEATS;
+    stops[3] = 1;
+    stops[4] = 17;
+    write_register(CONTROL, 32'h3);
     expect_block(0, 0);
-
-    // beats before a block are dropped and counted
-    dropped = 0;
+    flood = 0;
     foreach (stops[i]) begin
-      start_input(0, stops[i], 0, 1'b1);
+      drive_force_sob = 1'b1;
+      start_input(0, stops[i], 0, 1'b0);
       wait_input_done();
-      dropped = dropped + stops[i];
+      flood = flood + stops[i];
       wait_core_cycles(20);
-      check_counters(dropped, 0, 0, 0, 0, $sformatf("counters: after %0d dropped beats", dropped));
-      check_register(STATUS, 32'hffffffff, 32'h3, "counters: STATUS after the dropped beats");
+      check_counters(SEGMENT_INPUT_BEATS + flood, SEGMENT_OUTPUT_BEATS, 1, flood - 1, 0,
+                     $sformatf("after %0d beats with in_sob", flood));
     end
-    $display("counters: %0d beats dropped, INPUT_BEATS %h", dropped, dropped);
-
-    // a block behind them counts on from there
-    configure_case();
-    expect_block(0, expected_count);
-    start_input(0, input_count, 0, 1'b0);
-    wait_input_done();
-    wait_output_done();
-    wait_core_cycles(300);
-    wait_idle("counters: after the block");
-    check_case_counters(dropped, "counters: after the block");
+    drive_force_sob = 1'b0;
+    check_register(STATUS, 32'hffffffff, 32'h1, "STATUS after the beats with in_sob");
+    $display("registers: %0d beats with in_sob, INPUT_BEATS %h, DISCARDED %h", flood,
+             SEGMENT_INPUT_BEATS + flood, flood - 1);
   endtask
 
   task automatic test_core_reset();
@@ -1729,6 +1721,7 @@ module channelizer_tb;
     drive_index = 0;
     drive_end = 0;
     drive_strip_sob = 1'b0;
+    drive_force_sob = 1'b0;
     input_policy = 0;
     input_burst_left = 0;
     input_gap_left = 0;
@@ -1770,8 +1763,8 @@ module channelizer_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("case=%s", case_name)) begin
-      if (test_name == "registers" || test_name == "counters" || test_name == "core_reset" ||
-          test_name == "fabric_reset" || test_name == "both_resets" || test_name == "bridge_resets") begin
+      if (test_name == "registers" || test_name == "core_reset" || test_name == "fabric_reset" ||
+          test_name == "both_resets" || test_name == "bridge_resets") begin
         case_name = "short";
       end else begin
         case_name = test_name;
@@ -1804,8 +1797,6 @@ module channelizer_tb;
       run_case(0, 0);
     end else if (test_name == "registers") begin
       test_registers();
-    end else if (test_name == "counters") begin
-      test_counters();
     end else if (test_name == "core_reset") begin
       test_core_reset();
     end else if (test_name == "fabric_reset") begin
