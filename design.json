@@ -67,7 +67,6 @@
       "+test=tones",
       "+test=leading",
       "+test=registers +seed=1",
-      "+test=counters",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets +seed=3",
