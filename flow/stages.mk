@@ -108,7 +108,8 @@ IDLE_IDLE_REPORT ?= build/signoff/$(DESIGN)-idle/report.json
 
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --only power -D window=idle --out $(dir $(IDLE_IDLE_REPORT)) || status=1; \
 	scripts/scan_shift_check --work build/checks/scan_shift $(FINAL_DIR)/$(DESIGN).v $(RESULTS)/4_scan_chains.tsv || status=1; \
 	scripts/four_state_check --work build/checks/four_state $(FINAL_DIR)/$(DESIGN).v || status=1; \
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_DIR)/$(DESIGN).def || status=1; \

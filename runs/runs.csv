@@ -13,3 +13,5 @@ place-4e,placement,-28.5,-217,-1.0,,,38144,99860,place-4.rst
 route-1,detailed routing,-324.2,-156450,-68.7,9964,207,41024,151725,route-1.rst
 route-2a,global routing,-251.5,,,63494,,,,route-2.rst
 route-2b,detailed routing,-185.3,-71739,-75.5,46,11806,,132878,route-2.rst
+route-3,GDS,-70.2,,10.4,6822,41,15933,118857,route-3.rst
+signoff-1,sign-off,-108.8,,-268.7,,50,15842,,signoff-1.rst

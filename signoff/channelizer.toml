@@ -34,10 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after the first global placement"
 
+# the idle ratio takes a second power run with -D window=idle
+[vars]
+window = "load"
+
 [power]
 mode = "func"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"
