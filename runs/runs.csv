@@ -15,3 +15,4 @@ route-2a,global routing,-251.5,,,63494,,,,route-2.rst
 route-2b,detailed routing,-185.3,-71739,-75.5,46,11806,,132878,route-2.rst
 route-3,GDS,-70.2,,10.4,6822,41,15933,118857,route-3.rst
 signoff-1,sign-off,-108.8,,-268.7,,50,15842,,signoff-1.rst
+function-2,RTL checks,,,,,,,,function-2.rst
