@@ -234,7 +234,8 @@ After the block shift, with j the imaginary unit, the forward butterfly computes
    y2 = apc - bpd
    y3 = (amc.re - bmd.im) + j (amc.im + bmd.re)
 
-The inverse butterfly is the same with y1 and y3 exchanged. Each output is then
+The inverse butterfly is the same with y1 and y3 exchanged, which the engine
+obtains by taking inputs b and d exchanged. Each output is then
 multiplied by its coefficient w (Q2.14) and rounded:
 
 ::
@@ -523,9 +524,9 @@ stay within 14 cycles at every unit count (U = ``BUTTERFLY_UNITS``).
      - 2
    * - complex multiplier
      - 3
-   * - rounding, saturation and maximum, into the collection register
+   * - rounding, saturation and maximum, into the collection register in bank order
      - 1
-   * - lane rotation, transport and write register
+   * - lane transport and write register
      - 1
    * - wait for the last butterfly of the group
      - ceil(4 / U) - 1
