@@ -70,8 +70,9 @@ foreach inst [$block getInsts] {
   }
 }
 # The incremental routing drops the parasitics, so the layout is extracted
-# again once it has started, and the repair works on the routed wires. Setup
-# is repaired only where it misses, since every change reroutes nets.
+# again once it has started, and the repair works on the routed wires. The
+# slew repair buffers without regard to timing, so setup is repaired after
+# it too.
 remove_fillers
 global_route -start_incremental
 ::eco_extract 5_4_eco_repair
@@ -79,11 +80,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {$slew_misses > 0 || $capacitance_misses > 0} {
   repair_design
 }
-if {$setup_slack < 0} {
-  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
-} else {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-}
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 foreach inst $fixed {
   if {![catch {$inst getName}]} {
     $inst setPlacementStatus LOCKED
