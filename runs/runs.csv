@@ -16,3 +16,5 @@ route-2b,detailed routing,-185.3,-71739,-75.5,46,11806,,132878,route-2.rst
 route-3,GDS,-70.2,,10.4,6822,41,15933,118857,route-3.rst
 signoff-1,sign-off,-108.8,,-268.7,,50,15842,,signoff-1.rst
 function-2,RTL checks,,,,,,,,function-2.rst
+route-4,GDS,-96.8,,10.1,5848,0,15771,114991,route-4.rst
+route-4b,ECO,-63.5,,10.1,,0,,,route-4.rst
