@@ -69,7 +69,9 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - high
      - Vertical M5 straps about every 20 um over the standard cells, with
        stacked vias to M8.
-     - Sign-off grid and IR drop checks. Not run yet.
+     - Sign-off grid and IR drop checks. The grid check passed in signoff-1 and
+       signoff-2; the IR drop check failed in both (8.7% and 9.1% in signoff-2,
+       listed in ``signoff/pending``).
    * - DR5
      - Twelve of the sixteen pin channels lie between two macros. The kit's tap
        placement skips rows under 14 um beside a macro, and its 2 um halo left
@@ -77,7 +79,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - high
      - Pin channels of about 8 um with no halo on the pin side, and a tap in
        every channel row placed by script.
-     - Sign-off placement check (tap distance) and the floorplan check in CI
+     - Sign-off placement check (tap distance), passed in signoff-1 and
+       signoff-2, and the floorplan check in CI
        (``scripts/check_floorplan.py``). Not run yet.
    * - DR6
      - The shift allowed for the butterfly's growth of 4 only. In pass 2 an
@@ -107,7 +110,7 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - medium
      - Macro cells are derated 0.90 early and 1.10 x 1.06 = 1.166 late in the
        constraints.
-     - Sign-off sdc check in both modes. Not run yet.
+     - Sign-off sdc check in both modes, passed in signoff-1 and signoff-2.
    * - DR9
      - The locked cell ceiling of 160,000 lets a synthesized netlist of up to
        240,000 cells pass the size check, while about 110,000 cells in one
@@ -144,7 +147,7 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - low
      - The stitch never ends a chain on a synchronizer stage.
      - Chain rules of the floorplan check in CI and the sign-off crossings
-       check. Not run yet.
+       check, passed in signoff-1 and signoff-2.
    * - R2-1
      - Pass 6 needs 4 bits of growth, not 3. With correction parts up to 2.0 a
        component can grow by 4 x 4 = 16.

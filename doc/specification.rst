@@ -891,3 +891,12 @@ the targets that it does not measure:
 
 The block is one flat level, so no check of flat timing across a hierarchy
 applies.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bda2dcc. Its routed layout (route-4) has a die of
+290.736 x 196.560 um (57,147 um2) and a core of 286.416 x 192.240 um
+(55,061 um2), which the outline keeps from here on. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, given in
+its commit.
