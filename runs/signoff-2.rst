@@ -44,6 +44,11 @@ rules that stock blocks break too were not judged. Paths that touch the
 memories are estimates, since their timing views are typical only, and so
 are power and drop, which take the memories' power from the limits.
 
+A second power run over the idle window (``--only power -D window=idle``)
+gave 123.3 mW, of which 7.35 mW in the standard cells, against 64.18 mW in
+them over the load window, so ``scripts/idle_ratio.py`` reads 11.45% (at
+most 15%, pass). The same script read 11.06% on the layout of signoff-1.
+
 Diagnosis
 ---------
 
