@@ -9,12 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The M5 straps stand 10.08 um apart, so no rail runs more than 5 um to one:
-# at 20.16 um the static drop reached 8.7% in the engine. The M8 straps are
-# 0.544 um wide, because the stacked vias from M5 leave M6 and M7 shapes as
-# tall as the M8 strap is wide, and M6 allows 0.64 um at most.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.080 -offset 5.000
-add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 1.000 -pitch 10.080 -offset 5.000
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 20.160 -offset 10.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 20.160 -offset 5.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 20.160 -offset 5.000 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
