@@ -19,3 +19,4 @@ function-2,RTL checks,,,,,,,,function-2.rst
 route-4,GDS,-96.8,,10.1,5848,0,15771,114991,route-4.rst
 route-4b,ECO,-63.5,,10.1,,0,,,route-4.rst
 signoff-2,sign-off,-75.4,-1792,9.5,,0,15774,,signoff-2.rst
+route-5,detailed routing,-55.9,,-9.8,6452,720,,121638,route-5.rst
