@@ -1,9 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 132000
 
 [limits]
-ir_drop_pct = 3
 clock_slew_ps = 40
 
 [timing]
@@ -78,3 +77,7 @@ macro_mw.fakeram7_64x256 = 3.0
 figure = "segment_unit_cycles"
 value = "bench_segment_cycles * bench_butterfly_units"
 max = 10400
+
+[[goal]]
+figure = "die_area_um2"
+max = 57200
