@@ -75,3 +75,11 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "outside scan, core_rst_n reaches core registers only through the reset synchronizers' test-mode bypass, which test_mode = 0 holds off; synthesis writes that multiplexer as a hazard-free gate whose consensus term keeps a structural path from core_rst_n"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/channelizer/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/channelizer/views/*.lib"
