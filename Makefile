@@ -110,5 +110,6 @@ $(KEYS)/place.done: $(KEYS)/place.key
 place: $(KEYS)/place.done
 
 include flow/stages.mk
+include flow/views_check.mk
 include flow/route_checks.mk
 include tests/test.mk
