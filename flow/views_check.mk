@@ -1,6 +1,6 @@
 # checks of the hand-off views against the final layout, and their manifest
 
-.PHONY: views-check views-check-timing views-check-pins views-manifest
+.PHONY: views-check views-check-timing views-check-pins views-manifest test-views-cases
 
 VIEWS_CHECK_DIR = build/checks/views
 VIEW_TIMING_EXE ?= sta
@@ -45,3 +45,7 @@ views-check: $(VIEW_FIGURES) $(KEYS)/views.done
 
 views-manifest: $(KEYS)/views.done
 	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) --out $(VIEWS_MANIFEST)
+
+# the view checks on their bad inputs, with no layout
+test-views-cases:
+	$(PYTHON) tests/checks/views_cases.py
