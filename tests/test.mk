@@ -7,8 +7,8 @@ TEST_METRICS = $(BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 .PHONY: test test-model test-function test-layout test-early test-floorplan test-gate test-equivalence test-checks
 
-test: test-model test-function test-layout
-	@echo "test: 8 passed, 0 failed"
+test: test-model test-function test-views-cases test-layout
+	@echo "test: 9 passed, 0 failed"
 
 # reference model against floating point, and the bank mapping
 test-model:
