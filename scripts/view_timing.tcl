@@ -1,4 +1,4 @@
-foreach name {VIEW_LIBS VIEW_NETLIST VIEW_TOP VIEW_SPEF VIEW_SDC VIEW_FIGURES} {
+foreach name {VIEW_LIBS VIEW_NETLIST VIEW_TOP VIEW_SPEF VIEW_SDC VIEW_CORNER VIEW_FIGURES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "view_timing: $name is not set"
   }
