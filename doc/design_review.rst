@@ -5,12 +5,18 @@ Before design work the plan was checked by working concrete cases through it:
 budgets across boundaries and corners, the floorplan, the clock and power plans
 and the design's own hazards. Each row below is a case that failed, with its
 severity, the fix that the specification now carries or the reason for none,
-and the bench run (``test=NAME``) or sign-off check that is to show the fix.
+and the bench run (``test=NAME``) or check that covers it, with its outcome.
 Rows DR1 to DR12 come from the first reading and R2-1 to R2-4 from a second
 reading of the plan. R3-1 and R3-2 came up while the bounds of
 ``doc/specification.rst`` and the rules of ``doc/interface.rst`` were derived.
-"Not run yet" marks a run that has not happened so far. A run named as passed
-is the one of its record in ``runs/``, on the commit that the record gives.
+
+A run named here is the one of its record in ``runs/``, on the commit that the
+record gives: function-2 (the twelve bench runs, coverage and mutants on the
+frozen RTL, commit 136a1fe), route-4 (the layout) and signoff-2 (the whole
+sign-off run on route-4). The test command's pass on commit f979374 and the
+project's own checks on route-4 are those that the README reports, since no
+record in ``runs/`` holds their lines. "Not run" gives the reason that no run
+covers a case.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +37,9 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - A buffer is handed to the framer only after the transform in it is
        done.
      - Design assertion on every macro access against its buffer's role, in
-       every bench run. ``test=stalls`` and ``test=workload``. Passed in
-       function-1 (commit 29eb19b).
+       every bench run, and ``test=stalls`` and ``test=workload``. Passed in
+       function-2, and on the synthesized and final netlists of route-4 in
+       the gate-level runs of signoff-2.
    * - DR2
      - A root clock gate enabled by activity alone stays closed through a reset
        with no input, so the flops behind it keep their power-up state and
@@ -42,11 +49,12 @@ is the one of its record in ``runs/``, on the commit that the record gives.
        region's work and also set by the reset. The first edge of the
        synchronized reset opens the gates and the second resets the flops
        behind them. The synchronizer always gives these two edges.
-     - Four-state simulation of the synthesized netlist
-       (``scripts/four_state_check``), not run again since ``out_start`` got a
-       reset (``signoff/pending``). The sign-off's gate-level bench runs, not
-       run yet. A design assertion at each gate checks that no work meets a
-       closed gate.
+     - Gate-level runs of every bench run on the synthesized and final
+       netlists, from three random starts and from all ones, passed in
+       signoff-2. Four-state simulation of the final netlist of route-4
+       (``scripts/four_state_check``), passed as the README reports. A design
+       assertion at each gate checks that no work meets a closed gate, passed
+       in function-2.
    * - DR3
      - A synchronizer on ``hresetn`` held the slave in reset for two cycles
        after the master left reset, so a write in the first cycle got OKAY and
@@ -61,7 +69,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
        their own (``u_input_reset``, ``u_output_reset``), whose assertion
        reaches them without a clock.
      - ``test=core_reset``, ``test=fabric_reset``, ``test=both_resets`` and
-       ``test=bridge_resets``. Passed in function-1 (commit 29eb19b).
+       ``test=bridge_resets``. Passed in function-2, and on the netlists in
+       the gate-level runs of signoff-2.
    * - DR4
      - M1 and M2 rails and M8 all run horizontally, and outside the macros no
        vertical layer joined them, so about 89% of the rails in the engine
@@ -69,9 +78,11 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - high
      - Vertical M5 straps about every 20 um over the standard cells, with
        stacked vias to M8.
-     - Sign-off grid and IR drop checks. The grid check passed in signoff-1 and
-       signoff-2; the IR drop check failed in both (8.7% and 9.1% in signoff-2,
-       listed in ``signoff/pending``).
+     - Sign-off grid and IR drop checks. The grid check passed in signoff-2.
+       The IR drop check failed there with 8.7% on VDD and 9.1% on VSS,
+       against the sign-off's 5% and the specification's 3%, both listed in
+       ``signoff/pending``. A denser grid (route-5) left 720 router violations
+       and was taken back, with no sign-off run on it.
    * - DR5
      - Twelve of the sixteen pin channels lie between two macros. The kit's tap
        placement skips rows under 14 um beside a macro, and its 2 um halo left
@@ -79,9 +90,9 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - high
      - Pin channels of about 8 um with no halo on the pin side, and a tap in
        every channel row placed by script.
-     - Sign-off placement check (tap distance), passed in signoff-1 and
-       signoff-2, and the floorplan check in CI
-       (``scripts/check_floorplan.py``). Not run yet.
+     - Sign-off placement check (tap distance), passed in signoff-2. The
+       floorplan check (``scripts/check_floorplan.py``) on the placed design,
+       passed in the test command on commit f979374.
    * - DR6
      - The shift allowed for the butterfly's growth of 4 only. In pass 2 an
        input of 8,191 per component gives a leg output of 32,764 (1 + j), whose
@@ -90,9 +101,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - medium
      - Growth of 3 bits in the twiddle passes, 4 in pass 6 and 2 in pass 10,
        from the bounds in the specification.
-     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit
-       29eb19b). The run of ``model/check_model.py`` gave no saturation in any
-       case.
+     - ``test=fullscale`` with SATURATIONS at 0, passed in function-2. The
+       run of ``model/check_model.py`` gave no saturation in any case.
    * - DR7
      - At one unit a group waits three cycles for its last butterfly, which
        made 15 cycles from bank read to bank write.
@@ -100,9 +110,10 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - The rounding stage writes straight into the output word and the lane
        rotation rides with the write transport, which gives 14 cycles at one
        unit and 12 at two and three.
-     - Design assertion on the read-to-write latency in every bench run at the
-       committed one unit. Passed in function-1 (commit 29eb19b). Runs at two
-       and three units, not run yet.
+     - Design assertion on the read-to-write latency in every bench run at
+       the committed one unit, passed in function-2 (14 cycles). Not run at
+       two and three units, because the package sets one unit and no bench
+       run has been made with another count.
    * - DR8
      - The plan assumed that the sign-off adds 10% to views that are typical
        only. It does not, so the constraints must derate them by at least 10%
@@ -110,7 +121,7 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - medium
      - Macro cells are derated 0.90 early and 1.10 x 1.06 = 1.166 late in the
        constraints.
-     - Sign-off sdc check in both modes, passed in signoff-1 and signoff-2.
+     - Sign-off sdc check in both modes, passed in signoff-2.
    * - DR9
      - The locked cell ceiling of 160,000 lets a synthesized netlist of up to
        240,000 cells pass the size check, while about 110,000 cells in one
@@ -119,18 +130,19 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - None. The ceiling is twice the planned size because synthesis settings
        alone move the count by half. The size is held by setting
        ``BUTTERFLY_UNITS`` from the count of the first synthesis.
-     - Cell counts at one, two and three units in ``runs/synthesis.rst``, from
-       which one unit is set.
+     - Cell counts at one, two and three units in ``runs/synthesis.rst``,
+       from which one unit is set. The size check passed in signoff-2 with
+       65,270 cells, against the ceiling of 160,000 then locked. The limits
+       now lock 132,000, which still lets a netlist above 110,000 cells pass.
    * - DR10
      - With only the twiddles conjugated, pass 10 turns a lone input on leg 1
        into (1, -j, -1, j) where the inverse needs (1, j, -1, -j), which
        exchanges output samples in every sub-band.
      - low
      - The inverse butterfly exchanges outputs 1 and 3.
-     - ``test=tones`` (single bins on legs 1 and 3). Passed in function-1
-       (commit 29eb19b). The float comparison of ``model/check_model.py``
-       passed, and failed with the exchange undone (``--fault
-       inverse-legs``).
+     - ``test=tones`` (single bins on legs 1 and 3), passed in function-2.
+       The float comparison of ``model/check_model.py`` passed, and failed
+       with the exchange undone (``--fault inverse-legs``).
    * - DR11
      - Storing bin offset i at i put the lowest bin of each sub-band at the DC
        input of its inverse transform, so a tone at the sub-band centre came
@@ -138,24 +150,26 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - low
      - Offset i is stored at i XOR 128, and the correction store uses the same
        order. The bank mapping still holds.
-     - ``test=tones`` (a tone at each sub-band centre). Passed in function-1
-       (commit 29eb19b).
+     - ``test=tones`` (a tone at each sub-band centre), passed in
+       function-2.
    * - DR12
      - Chains stitched by location end near the north edge, where the bridge
        and the reset synchronizers sit, and a chain that ends on a
        synchronizer's first stage fails the sign-off crossings check.
      - low
      - The stitch never ends a chain on a synchronizer stage.
-     - Chain rules of the floorplan check in CI and the sign-off crossings
-       check, passed in signoff-1 and signoff-2.
+     - Chain rules of the floorplan check, passed in the test command on
+       commit f979374. Sign-off crossings check, passed in signoff-2. Scan
+       shift through all 10 chains of the final netlist of route-4
+       (``scripts/scan_shift_check``), passed as the README reports.
    * - R2-1
      - Pass 6 needs 4 bits of growth, not 3. With correction parts up to 2.0 a
        component can grow by 4 x 4 = 16.
      - medium
      - Growth of 4 bits in pass 6, which raises the largest exponent to 30.
-     - ``test=fullscale`` with SATURATIONS at 0. Passed in function-1 (commit
-       29eb19b). The run of ``model/check_model.py`` gave 1 saturation in the
-       fullscale case with 3 bits in pass 6.
+     - ``test=fullscale`` with SATURATIONS at 0, passed in function-2. The
+       run of ``model/check_model.py`` gave 1 saturation in the fullscale case
+       with 3 bits in pass 6.
    * - R2-2
      - Against a clock insertion of 300 ps, an output or ``in_ready`` path has
        690 - 20 - 310 = 360 ps after the clock edge at the pin, and the
@@ -166,14 +180,18 @@ is the one of its record in ``runs/``, on the commit that the record gives.
        chip top delivers the block's clock early by the insertion delay, which
        ``doc/integration.rst`` gives. The port registers are held within the
        skew window around the mean arrival.
-     - Sign-off timing and clocks checks after the clock tree. Not run yet.
+     - Sign-off clocks check, passed in signoff-2, with the port registers
+       within 18.9 ps of the mean arrival at SS (limit 34.5 ps). The slack
+       check failed in signoff-2 on setup at SS, -75.4 ps at 87 endpoints with
+       the worst path inside the butterfly unit (``signoff/pending``). The
+       record does not say whether a port path is among the 87.
    * - R2-3
      - A core reset in mid-block joined a zero overlap to data from the middle
        of the block and gave output under the old tag.
      - medium
      - After a core reset the framer drops beats until ``in_sob``. These beats
        make no segment and are not counted as discarded.
-     - ``test=core_reset``. Passed in function-1 (commit 29eb19b).
+     - ``test=core_reset``, passed in function-2.
    * - R2-4
      - A fabric reset during a register write could change the held address or
        data under the core half of the bridge, so a register could take a
@@ -182,8 +200,8 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - The held address, data and write flag have no reset, and the core half
        of the bridge is cleared through an ``hclk`` sample and a 2-stage
        synchronizer of ``hresetn``, so a write is done whole or not at all.
-     - ``test=bridge_resets`` and ``test=fabric_reset``. Passed in function-1
-       (commit 29eb19b).
+     - ``test=bridge_resets`` and ``test=fabric_reset``, passed in
+       function-2.
    * - R3-1
      - In pass 6 a coefficient with a part of exactly -32,768, such as
        -32,768 + 32,767j, times a leg 0 sum of -8,192 - 8,192j gives 32,768,
@@ -193,8 +211,9 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - None in the design. The result is clamped and counted in SATURATIONS,
        and the model computes the same. A correction table that keeps its parts
        within -32,767 to 32,767 never saturates.
-     - No bench case reaches it. The fullscale case has coefficients at -2.0
-       but no leg 0 sum at its limit (0 saturations in the model run).
+     - Not run. No bench case reaches it, because the fullscale case has
+       coefficients at -2.0 but no leg 0 sum at its limit (0 saturations in
+       the model run).
    * - R3-2
      - Clearing CONTROL.enable while segments still arrive can leave a complete
        segment waiting for its transform, which holds STATUS.idle at 0, so the
@@ -203,4 +222,5 @@ is the one of its record in ``runs/``, on the commit that the record gives.
      - None in the design, since a transform must not start while disabled.
        ``doc/interface.rst`` gives the loading order that stops the input
        first.
-     - No bench run checks it.
+     - Not run. No bench run clears CONTROL.enable while segments arrive,
+       since the loading order of ``doc/interface.rst`` avoids it.
