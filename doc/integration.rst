@@ -7,13 +7,19 @@ coarse-channel group, and each instance stands alone with its own clocks,
 resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
-Figures that need a layout are to be measured.
+
+The block is not signed off. Every figure below names the run that made it:
+the layout route-4, its whole sign-off run signoff-2 and the function run
+function-2, each recorded in ``runs/``. The release run will replace them
+figure by figure. "Not measured yet" marks a figure that no run record gives,
+and "constraints" or "specification" marks a value that the design sets rather
+than measures.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from a clean checkout (``make views``). The
-layout that they come from is not signed off yet.
+layout that they come from is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -40,27 +46,112 @@ layout that they come from is not signed off yet.
 Outline and pins
 ----------------
 
-The core is planned near 300 um by 200 um (1.5 : 1), and its final outline is to
-be measured. Pins stand on three edges:
+The outline is frozen with the RTL. The core lies 2.16 um inside the die on
+every side, so no cell of the block comes nearer than that to its edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 45 25
+
+   * - figure
+     - value
+     - run
+   * - die
+     - 290.736 x 196.560 um (57,147 um2)
+     - route-4
+   * - core
+     - 286.416 x 192.240 um (55,061 um2)
+     - route-4
+   * - starting utilization
+     - 61.4%
+     - route-4
+
+``flow/floorplan.py`` places the pins of each row at equal steps along its
+span, in dictionary order of their names, from south to north on the west and
+east edges and from west to east on the north edge. The positions below are
+those of the frozen die. The LEF from ``make views`` gives each pin exactly,
+after the snap to the routing tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 8 20 12
 
    * - edge
+     - layer
      - pins
+     - count
+     - span (um)
+     - pitch (um)
    * - west
+     - M4
      - ``in_valid``, ``in_ready``, ``in_data``, ``in_sob``, ``in_tag``
+     - 77
+     - y = 52.960 to 179.040
+     - 1.637
    * - east
+     - M4
      - ``out_valid``, ``out_ready``, ``out_data``, ``out_subband``,
        ``out_exponent``, ``out_tag``, ``out_start``
+     - 86
+     - y = 10.160 to 179.040
+     - 1.964
    * - north
-     - AHB-Lite pins, ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - AHB-Lite pins and ``hresetn``
+     - 91
+     - x = 45.584 to 133.584
+     - 0.967
+   * - north
+     - M5
+     - ``hclk`` and ``core_clk``
+     - 2
+     - x = 139.584 and 145.584
+     -
+   * - north
+     - M5
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 23
+     - x = 157.584 to 217.584
+     - 2.609
 
-The supply pins are on M9 and are fed by the top's grid. The block's static IR
-drop limit of 3% per rail is its own share. The drop of the top's grid up to the
-block's M9 pins adds to it and must fit the top's share.
+The supply pins are the M9 straps of the block's grid (``flow/pdn.tcl``).
+VDD and VSS straps are 1.6 um wide and 1.0 um apart, repeat every 20.16 um and
+run over the whole height of the die. The top's grid feeds them from above.
+
+The block's keep-out is its whole die. Its signal wiring uses M1 to M7 anywhere
+in the core and its M8 and M9 straps run across it, so the top places no cell
+and routes no wire over the block, and reaches M9 only at the supply pins. The
+LEF of route-4 was not kept, so its obstructions have not been read against
+this.
+
+.. list-table:: Sixteen instances side by side
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - figure
+     - value
+     - run
+   * - area of sixteen dies
+     - 914,354 um2 (16 x 57,147 um2)
+     - route-4
+   * - row of sixteen, abutted
+     - 4,651.8 x 196.6 um
+     - route-4
+   * - array of four by four, abutted
+     - 1,162.9 x 786.2 um
+     - route-4
+   * - channel between two instances
+     - set by the top's routing
+     -
+   * - design rules at an abutted edge
+     - not measured yet
+     -
+
+Side by side, the east pin row of one instance faces the west pin row of the
+next. Both rows are on M4 and both reach the top, so the top must leave a
+channel for 163 sample wires between each pair, or place the instances so that
+those edges face its own logic. No layout with two instances has been checked
+against the design rules.
 
 Clocks
 ------
@@ -70,33 +161,203 @@ is on a divided or generated clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 24 24
+   :widths: 34 24 24 18
 
-   * - clock
-     - ``func``
-     - ``shift``
-     - insertion delay
-     - skew at port registers
-   * - ``core_clk``
+   * - figure
+     - ``core_clk``
+     - ``hclk``
+     - run
+   * - period in ``func``
      - 690 ps
-     - 5.0 ns
-     - to be measured
-     - to be measured
-   * - ``hclk``
      - 2.0 ns
+     - constraints
+   * - period in ``shift``
      - 5.0 ns
-     - to be measured
-     - to be measured
+     - 5.0 ns
+     - constraints
+   * - setup and hold uncertainty
+     - 20 ps, 8 ps
+     - 60 ps, 8 ps
+     - constraints
+   * - insertion delay after the clock tree stage
+     - 396.9 to 412.7 ps
+     - not measured yet
+     - route-4
+   * - skew after the clock tree stage
+     - 15.8 ps
+     - not measured yet
+     - route-4
+   * - mean arrival at the registers, extracted
+     - not measured yet
+     - not measured yet
+     - signoff-2
+   * - port registers from the mean arrival, SS
+     - 18.9 ps (limit 34.5 ps)
+     - not measured yet
+     - signoff-2
 
-The port budgets count from the mean arrival of the clock at the block's
+The port budgets count from the mean arrival of each clock at the block's
 registers. The top must therefore deliver each clock to the block's pin early by
-the block's insertion delay, so that the block's port registers and the top's
-registers on the same paths see the edge at the same instant. In the top's clock
-tree the block's clock pin is a sink with that insertion delay. The figures
-above come from the timing run after the block's clock tree.
+the block's mean insertion delay, so that the block's port registers and the
+top's registers on the same paths see the edge at the same instant. In the top's
+clock tree the block's clock pin is a sink with that insertion delay. The
+extracted mean arrival that the sign-off times against is the figure to use,
+and the release run must record it for both clocks.
 
-The budgets assume that each input is driven by a ``BUFx4_ASAP7_75t_R`` and that
-each output drives 5 fF.
+The spread of the block's own port registers around the mean arrival is inside
+its budgets. The budgets hold no allowance for skew between the top's
+registers and an instance, or between instances, because the uncertainty is
+spent inside the block. Any skew between a top register's clock and the mean
+arrival of an instance comes out of the top's outside budget for setup, and out
+of its own hold margin over the minimum delay of 0 ps. A top register that
+serves several instances, as the AHB-Lite master does, must meet the budget of
+each instance with the skew between them inside it.
+
+Port budgets
+------------
+
+The budgets come from ``constraints/channelizer.sdc`` and the limits in
+``signoff/channelizer.limits.toml``. Outside delays count from the mean clock
+arrival at the block's registers. The top's path from its register to an input
+pin may take at most the input delay, and its path from an output pin to its
+register at most the output delay, each including the top's own skew and
+setup. The minimum delays of 0 ps mean that the same paths must cover the top's
+own hold requirement and skew. Every input is modelled as driven by a
+``BUFx4_ASAP7_75t_R``, and every output as driving 5 fF.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 40 14 16 14 16
+
+   * - ports
+     - clock
+     - input, max and min
+     - output, max and min
+     - run
+   * - ``in_valid``, ``in_data``, ``in_sob``, ``in_tag``, ``out_ready``
+     - ``core_clk``
+     - 345 ps, 0 ps
+     -
+     - constraints
+   * - ``in_ready``, ``out_valid``, ``out_data``, ``out_subband``,
+       ``out_exponent``, ``out_tag``, ``out_start``
+     - ``core_clk``
+     -
+     - 310 ps, 0 ps
+     - constraints
+   * - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``haddr``, ``hwdata``,
+       ``hready``, ``hresetn``
+     - ``hclk``
+     - 800 ps, 0 ps
+     -
+     - constraints
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - 800 ps, 0 ps
+     - constraints
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 345 ps, 0 ps
+     -
+     - constraints
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 345 ps, 0 ps
+     - 310 ps, 0 ps
+     - constraints
+   * - ``core_rst_n``
+     - ``core_clk``, ideal edge
+     - 345 ps, 0 ps
+     -
+     - constraints
+
+In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
+sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
+AHB-Lite path 1,140 ps. Signoff-2 failed setup at SS by 75.4 ps at 87
+endpoints, the worst inside the butterfly unit, and its record does not say
+whether a port path is among them.
+
+``core_rst_n`` is the exception. Its input delay counts from the ideal
+``core_clk`` edge and not from the mean arrival, and the block bounds its own
+path to the three reset synchronizers so that both parts together stay within
+690 ps. ``hresetn`` is an AHB-Lite input with the bus budget of 800 ps, and the
+block samples it on ``hclk`` before its crossing into ``core_clk``.
+
+Power and supply
+----------------
+
+Power was taken on the final netlist of route-4 with the activity of the bench
+run ``test=workload``, over its load window (inputs at full rate) and its idle
+window (no valid input, clocks running). The memories' views are typical only,
+and the sign-off adds the specification's estimate of 4 mW for each 256x128
+macro and 3 mW for the 64x256 to the power of each memory, so every figure that
+includes the memories is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 22 18
+
+   * - figure
+     - one instance
+     - sixteen instances
+     - run
+   * - standard cells under load
+     - 64.18 mW
+     - 1,026.9 mW
+     - signoff-2
+   * - standard cells idle
+     - 7.35 mW
+     - 117.6 mW
+     - signoff-2
+   * - idle over load, standard cells
+     - 11.45% (limit 15%)
+     - the same
+     - signoff-2
+   * - memories under load, estimate
+     - 67 mW (16 x 4 mW + 3 mW)
+     - 1,072 mW
+     - specification
+   * - memories idle
+     - not measured yet
+     - not measured yet
+     -
+   * - whole instance under load, estimate
+     - 185.6 mW
+     - 2,969.9 mW
+     - signoff-2
+   * - whole instance idle, estimate
+     - 123.3 mW
+     - 1,972.8 mW
+     - signoff-2
+   * - supply current under load
+     - not measured yet
+     - not measured yet
+     -
+
+The whole-instance figures are the sign-off's total of the standard cells, the
+memories' own views and the added 4 mW and 3 mW. The record does not split the
+part above the standard cells between the memories' views and the estimate. The
+sixteen-instance figures are sixteen times those of one instance.
+
+The static drop is measured from the block's M9 pins to the cells, at the
+power of the load window. The drop of the top's grid up to the M9 pins adds to
+it, so the top must keep its own share. The specification holds each rail to
+3% and the sign-off to 5%, and both are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - rail
+     - worst static drop inside the block
+     - run
+   * - VDD
+     - 8.7% (61.1 mV), in the engine band
+     - signoff-2
+   * - VSS
+     - 9.1% (63.8 mV), in the engine band
+     - signoff-2
 
 Resets
 ------
@@ -118,8 +379,22 @@ Resets
      - 4 ``hclk`` cycles
 
 Both minimum lengths assume that both clocks run during the reset. Either reset
-may be asserted alone or both together. After a core reset the block accepts no
-beat until software sets CONTROL.enable, and then drops beats until ``in_sob``.
+may be asserted alone or both together, in any order and with any overlap, and
+neither has to be released first. A start from power-up runs as follows:
+
+#. Start both clocks with ``core_rst_n`` and ``hresetn`` low and with
+   ``test_mode`` and ``scan_en`` at 0.
+#. Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and ``hresetn``
+   for at least 4 ``hclk`` cycles.
+#. Release ``hresetn`` on an ``hclk`` edge and ``core_rst_n`` at any time.
+#. Make the first register access at least 5 ``hclk`` cycles after
+   ``core_rst_n`` rises. An access in the first 2 cycles gets ERROR, and one in
+   the third or fourth may get either response.
+#. Load CORRECTION, which is not reset, unless every segment runs with
+   CONTROL.bypass. After the reset CONTROL.enable is 0 and STATUS.idle is 1, as
+   the loading order asks.
+#. Write CONTROL.enable = 1 and start the input with a beat that has
+   ``in_sob``. The framer drops every beat before it.
 
 ``in_ready`` and ``out_valid`` fall as soon as ``core_rst_n`` falls, without a
 clock edge, because each is gated by a reset synchronizer of its own whose
@@ -130,57 +405,125 @@ therefore be reset with the block, or treat the handshake in the cycle of the
 assertion as void. The false paths rest on the minimum low time of 16
 ``core_clk`` cycles, and a shorter reset is outside the specification.
 
-``core_rst_n`` has an input delay of 345 ps, the input budget of the ports, but
-it counts from the ideal ``core_clk`` edge and not from the mean arrival like
-the other ports. The block bounds its own path to the three reset synchronizers
-so that both parts together stay within 690 ps. ``hresetn`` is an AHB-Lite
-input with the bus budget of 800 ps, and the block samples it on ``hclk``
-before its crossing into ``core_clk``.
-
-``test_mode`` must stay at 0 in function. Synthesis merges the test-mode bypass
-of the reset synchronizers into gates that keep a structural path from
-``core_rst_n`` to the synchronized resets, which is harmless only with the
-bypass off. The block's crossings are listed for the sign-off in
-``signoff/channelizer.toml``. That path is listed there with the scheme
-``other``, which the sign-off does not verify.
-
-AHB-Lite
---------
-
-The slave decodes ``haddr[15:0]`` and takes word transfers only. The top's
-decoder drives ``hsel`` and the bus gives ``hready``. HBURST, HPROT and
-HMASTLOCK are not used. The correction store is not reset and must be loaded
-after power-up unless every segment runs with bypass.
-
 Test
 ----
 
-In function ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks run at
-5.0 ns with ``scan_en`` and ``test_mode`` at 1, and both resets inactive. The
-block has ``SCAN_CHAINS`` chains, at present 10 in ``channelizer_pkg`` and set
-from the first synthesis, each within one clock domain and at most 1,500 flops
-long. The order of the flops in each chain is to come with the final netlist.
+In function ``scan_en`` and ``test_mode`` must both be 0. ``test_mode`` must
+stay at 0, because synthesis merges the test-mode bypass of the reset
+synchronizers into gates that keep a structural path from ``core_rst_n`` to
+the synchronized resets, which is harmless only with the bypass off. That
+path is listed in ``signoff/channelizer.toml`` with the crossing scheme
+``other``, which the sign-off does not verify.
 
-Figures to come
----------------
+In ``shift`` both clocks run at 5.0 ns with ``scan_en`` and ``test_mode`` at 1
+and both resets held inactive. Each chain runs on one clock, takes its input
+at ``scan_in`` and gives its output at ``scan_out`` of the same index.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - figure
+     - value
+     - run
+   * - chains (``SCAN_CHAINS`` in ``channelizer_pkg``)
+     - 10
+     - route-4
+   * - flops on the chains
+     - 13,062
+     - route-4
+   * - length and clock of each chain
+     - not measured yet (at most 1,500 flops by the stitch)
+     -
+   * - shift through every chain of the final netlist
+     - passed
+     - route-4
+
+The chain and shift figures of route-4 are those that the README reports. The
+order of the flops in each chain comes with the final netlist.
+
+.. list-table:: Flops on no chain
+   :header-rows: 1
+   :widths: 45 55
+
+   * - flops
+     - reason
+   * - ``u_core_reset.first``, ``u_core_reset.second``
+     - Stages of the core reset synchronizer. They keep their asynchronous
+       clear, and no scan flop of the kit has one. ``test_mode`` = 1 bypasses
+       them in scan.
+   * - ``u_input_reset.first``, ``u_input_reset.second``
+     - Stages of the reset synchronizer that gates ``in_ready``, kept for the
+       same reason.
+   * - ``u_output_reset.first``, ``u_output_reset.second``
+     - Stages of the reset synchronizer that gates ``out_valid``, kept for the
+       same reason.
+
+Throughput and registers
+------------------------
+
+One instance has one butterfly unit. A segment of 3,584 new input samples
+(1,792 beats) gives 3,136 output samples (1,568 beats).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 45 35 20
 
    * - figure
-     - status
-   * - core outline and pin positions
-     - to be measured
-   * - standard cells and SLVT share
-     - to be measured
-   * - setup and hold slack at each corner
-     - to be measured
-   * - clock insertion delay and skew at port registers
-     - to be measured
-   * - power at full load and the idle ratio
-     - to be measured
-   * - static IR drop per rail
-     - to be measured
-   * - segment time in cycles
-     - to be measured by ``test=workload``
+     - value
+     - run
+   * - segment time at one unit
+     - 9,871 cycles (limit 10,400 x units)
+     - function-2, signoff-2
+   * - input samples per second per instance at 1.45 GHz
+     - 525 MS/s
+     - signoff-2
+   * - bank read to bank write
+     - 14 cycles (limit 14)
+     - function-2
+
+The rate is the bench's figure from ``test=workload``. The slave decodes
+``haddr[15:0]`` and takes word transfers only. The top's decoder drives
+``hsel`` and the bus gives ``hready``. HBURST, HPROT and HMASTLOCK are not used.
+The register map and the responses are given in ``doc/interface.rst``
+(Register map).
+
+Open items
+----------
+
+The release leaves these open, each listed in ``signoff/pending`` with its
+figure and cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - item
+     - figure
+     - run
+   * - setup at the slow corner
+     - -75.4 ps at 87 endpoints
+     - signoff-2
+   * - signal slew
+     - 104 pins over 70 ps at SS
+     - signoff-2
+   * - static drop
+     - 8.7% on VDD and 9.1% on VSS
+     - signoff-2
+   * - power grid design rules
+     - M6.W.2 (124 markers) and V7.M7.EN.1 (42 markers) at the stacked vias
+     - signoff-2
+   * - instances against about 80,000 planned
+     - 114,991 at global route
+     - route-4
+   * - clock wires above the leaf buffers below M5
+     - 463 um on M2 to M4
+     - route-4
+   * - router violations before the ECO
+     - 43, none after it
+     - route-4
+
+The figures marked "not measured yet" above are also open, and the release run
+must record them: the insertion delay and mean arrival of both clocks, the skew
+at the ``hclk`` port registers, the supply current, the memories' idle power,
+and each chain's length and clock.
