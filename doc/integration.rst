@@ -190,7 +190,7 @@ is on a divided or generated clock.
    * - mean arrival at the registers, extracted
      - not measured yet
      - not measured yet
-     - signoff-2
+     -
    * - port registers from the mean arrival, SS
      - 18.9 ps (limit 34.5 ps)
      - not measured yet

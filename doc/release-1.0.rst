@@ -58,7 +58,7 @@ The results are those of the README's table, with the run that made each.
      - release run
    * - core clock at SS, aged
      - 690 ps, setup slack >= 0
-     - -75.4 ps at 87 endpoints (open); +92.4 ps at TT, +145.6 ps at FF
+     - -75.4 ps at 87 endpoints (open), +92.4 ps at TT and +145.6 ps at FF
      - signoff-2
      - to be filled from the release run
    * - hold, every mode and corner
