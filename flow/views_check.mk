@@ -27,9 +27,13 @@ $(VIEWS_CHECK_DIR)/flat_%.tsv: $(KEYS)/views.done scripts/view_timing.tcl
 # and layers of the LEF abstract; every check runs and the target fails if any
 # of them did
 VIEW_FIGURES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+
+# The top applies the long-life cell delay derates to the model's
+# clock-to-output arcs, so the comparison takes them from the constraints.
+VIEW_DERATES = constraints/long_life.sdc
 CHECK_VIEW_ARCS = for corner in $(VIEW_CORNERS); do \
 		$(PYTHON) scripts/view_arcs.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(VIEWS_CHECK_DIR)/flat_$$corner.tsv \
-			--corner $$corner || status=1; \
+			--corner $$corner --derates $(VIEW_DERATES) || status=1; \
 	done
 CHECK_VIEW_PINS = $(PYTHON) scripts/lef_pins.py $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
 	|| status=1

@@ -14,6 +14,7 @@ TOLERANCE_SHARE = 0.02
 
 CHECK_TYPES = {"setup_rising", "hold_rising", "recovery_rising", "removal_rising"}
 EDGE_TYPES = {"rising_edge"}
+DERATE_OPTIONS = {"-early", "-late", "-rise", "-fall", "-clock", "-data", "-cell_delay", "-net_delay", "-cell_check"}
 TOKEN = re.compile(r'\s*(?:("(?:[^"\\]|\\.)*")|([(){}:;,])|([^\s(){}:;,"]+))', re.S)
 
 
@@ -244,6 +245,78 @@ def model_arcs(path, clock_ports, input_slews, output_loads):
     return library.arguments[0] if library.arguments else "", arcs, others
 
 
+def tcl_words(line):
+    words = []
+    word = ""
+    depth = 0
+    for character in line:
+        if character in "[{":
+            depth += 1
+        elif character in "]}":
+            depth -= 1
+        if character.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += character
+    if depth != 0:
+        raise ValueError("unbalanced brackets")
+    if word:
+        words.append(word)
+    return words
+
+
+def read_derates(path):
+    # The top applies the derates of every cell delay to the block's model,
+    # so only those are taken. Derates on named cells (the memories) do not
+    # reach the block, and one limited to rise, fall, clock or data paths is
+    # not read and fails.
+    if not Path(path).exists():
+        raise CheckError(f"derates {path} not found")
+    statements = []
+    pending = ""
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        statements.append((number, (pending + line).strip()))
+        pending = ""
+    derates = {}
+    for number, line in statements:
+        if line.startswith("#") or "set_timing_derate" not in line:
+            continue
+        try:
+            words = tcl_words(line)
+        except ValueError as error:
+            raise CheckError(f"{path}: line {number} unparsed ({error}): {line[:100]}")
+        if words[0] != "set_timing_derate":
+            raise CheckError(f"{path}: line {number} unparsed: {line[:100]}")
+        options = {word for word in words[1:] if word.startswith("-")}
+        rest = [word for word in words[1:] if not word.startswith("-")]
+        if options - DERATE_OPTIONS or not rest:
+            raise CheckError(f"{path}: line {number} unparsed: {line[:100]}")
+        try:
+            value = float(rest[0])
+        except ValueError:
+            raise CheckError(f"{path}: line {number} unparsed, derate {rest[0]} is not a number")
+        if len(rest) > 1:
+            continue
+        types = options & {"-cell_delay", "-net_delay", "-cell_check"} or {"-cell_delay", "-net_delay", "-cell_check"}
+        if "-cell_delay" not in types:
+            continue
+        if options & {"-rise", "-fall", "-clock", "-data"}:
+            raise CheckError(f"{path}: line {number} derates part of the cell delays only, which is not read")
+        for edge in sorted(options & {"-early", "-late"} or {"-early", "-late"}):
+            if edge[1:] in derates:
+                raise CheckError(f"{path}: line {number} sets the {edge[1:]} cell delay derate a second time")
+            derates[edge[1:]] = value
+    for edge in ("late", "early"):
+        if edge not in derates:
+            raise CheckError(f"{path}: no set_timing_derate -{edge} -cell_delay for every cell")
+    return derates
+
+
 def read_figures(path, corner):
     if not Path(path).exists():
         raise CheckError(f"flat timing figures {path} not found")
@@ -298,46 +371,69 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("figures", help="figures of the flat timing session (scripts/view_timing.tcl)")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--derates", required=True, help="constraints whose set_timing_derate lines the top applies to the model")
     parser.add_argument("--list", type=int, default=10, help="misses listed")
     arguments = parser.parse_args()
 
+    derates = read_derates(arguments.derates)
     clock_ports, input_slews, output_loads, figures, flat_others = read_figures(arguments.figures, arguments.corner)
     library, arcs, model_others = model_arcs(arguments.liberty, clock_ports, input_slews, output_loads)
     if not library.endswith(arguments.corner):
         raise CheckError(f"{arguments.liberty}: library {library} is not of the {arguments.corner} corner")
 
     print(f"view_arcs: {arguments.liberty} ({library}) against {arguments.figures}")
+    print(f"view_arcs: clock-to-output arcs derated by the cell delay derates of {arguments.derates} "
+          f"(late {derates['late']:g}, early {derates['early']:g}), setup and hold arcs as written")
     misses = []
     rows = {}
-    for key in sorted(set(arcs) | set(figures)):
-        pin, kind, delay, clock, transition = key
-        label = f"{kind} {delay}"
-        row = rows.setdefault(label, {"compared": 0, "missed": 0, "worst": 0.0, "ratios": []})
-        if key not in figures:
-            misses.append((float("inf"), f"{pin} {kind} {delay} {transition} from {clock}: model {arcs[key]:.2f} ps, no flat path"))
-            continue
-        flat, slack, other = figures[key]
-        if key not in arcs:
-            misses.append((float("inf"), f"{pin} {kind} {delay} {transition} from {clock}: flat {flat:.2f} ps "
-                                         f"(through {other}), no arc in the model"))
-            continue
-        model = arcs[key]
+
+    def compare(row, model, flat):
         difference = model - flat
-        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat))
-        row["compared"] += 1
         if abs(difference) > abs(row["worst"]):
             row["worst"] = difference
         if abs(flat) >= 20:
             row["ratios"].append(model / flat)
-        if abs(difference) > allowed:
-            row["missed"] += 1
-            misses.append((abs(difference), f"{pin} {kind} {delay} {transition} from {clock}: model {model:.2f} ps, "
-                                             f"flat {flat:.2f} ps (through {other}), {difference:+.2f} ps, allowed {allowed:.2f}"))
+        missed = abs(difference) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat))
+        row["missed"] += missed
+        return missed
 
-    print(f"view_arcs: {'arc':22s} {'compared':>8s} {'missed':>7s} {'worst ps':>9s} {'model/flat':>10s}")
+    for key in sorted(set(arcs) | set(figures)):
+        pin, kind, delay, clock, transition = key
+        name = f"{pin} {kind} {delay} {transition} from {clock}"
+        derate = derates["late" if delay == "max" else "early"] if kind in EDGE_TYPES else None
+        if key in arcs:
+            written = arcs[key]
+            model = written * derate if derate else written
+            model_text = f"model {written:.2f} ps x {derate:g} = {model:.2f} ps" if derate else f"model {model:.2f} ps"
+        if key not in figures:
+            misses.append((float("inf"), f"{name}: {model_text}, no flat path"))
+            continue
+        flat, slack, other = figures[key]
+        if key not in arcs:
+            misses.append((float("inf"), f"{name}: flat {flat:.2f} ps (through {other}), no arc in the model"))
+            continue
+        label = f"{kind} {delay}"
+        row = rows.setdefault(label, {"compared": 0, "derate": derate,
+                                      "derated": {"missed": 0, "worst": 0.0, "ratios": []},
+                                      "written": {"missed": 0, "worst": 0.0, "ratios": []}})
+        row["compared"] += 1
+        compare(row["written"], written, flat)
+        if compare(row["derated"], model, flat):
+            difference = model - flat
+            allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat))
+            misses.append((abs(difference), f"{name}: {model_text}, flat {flat:.2f} ps (through {other}), "
+                                            f"{difference:+.2f} ps, allowed {allowed:.2f}"))
+
+    def figures_text(figures):
+        ratio = f"{statistics.median(figures['ratios']):.3f}" if figures["ratios"] else "-"
+        return f"{figures['missed']:7d} {figures['worst']:+9.2f} {ratio:>10s}"
+
+    print(f"view_arcs: {'arc':18s} {'compared':>8s} {'derate':>7s} {'missed':>7s} {'worst ps':>9s} {'model/flat':>10s}"
+          f"   as written: {'missed':>7s} {'worst ps':>9s} {'model/flat':>10s}")
     for label, row in sorted(rows.items()):
-        ratio = f"{statistics.median(row['ratios']):.3f}" if row["ratios"] else "-"
-        print(f"view_arcs: {label:22s} {row['compared']:8d} {row['missed']:7d} {row['worst']:+9.2f} {ratio:>10s}")
+        derate = f"{row['derate']:g}" if row["derate"] else "-"
+        print(f"view_arcs: {label:18s} {row['compared']:8d} {derate:>7s} {figures_text(row['derated'])}"
+              f"               {figures_text(row['written'])}")
     for kind, items in sorted(model_others.items()):
         print(f"view_arcs: not compared, model {kind}: {len(items)}, such as {items[0]}")
     for kind, items in sorted(flat_others.items()):
@@ -348,7 +444,9 @@ def main():
             print(f"view_arcs:   {text}")
         print("view_arcs: FAIL")
         return 1
-    print(f"view_arcs: PASS, {sum(row['compared'] for row in rows.values())} arcs within {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}")
+    compared = sum(row["compared"] for row in rows.values())
+    print(f"view_arcs: PASS, {compared} arcs within {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%} with the clock-to-output arcs "
+          "derated")
     return 0
 
 

@@ -17,6 +17,10 @@ MANIFEST = SCRIPTS / "views_manifest.py"
 VIEW_TIMING = SCRIPTS / "view_timing.tcl"
 TIMER = "sta"
 
+# the project's derates, which the clean figures assume
+DERATES = REPOSITORY / "constraints" / "long_life.sdc"
+TABLES = ["--derates", DERATES]
+
 # name, command, expected exit code, line that the output must hold
 CASES_RUN = [
     ("pins_clean", [LEF_PINS, "channelizer.lef", "--netlist", "ports.v"], 0, r"^lef_pins: PASS"),
@@ -27,25 +31,35 @@ CASES_RUN = [
     ("pins_port_without_pin", [LEF_PINS, "channelizer.lef", "--netlist", "ports_extra.v"], 1, r"^lef_pins:   in_sob has no pin$"),
     ("pins_unparsed", [LEF_PINS, "unparsed.lef"], 1, r"^lef_pins: unparsed\.lef: unparsed statement in PIN hresetn"),
     ("pins_missing", [LEF_PINS, "absent.lef"], 1, r"^lef_pins: LEF absent\.lef not found$"),
-    ("arcs_clean", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow"], 0, r"^view_arcs: PASS, 16 arcs"),
-    ("arcs_clock_to_output_5pct", [VIEW_ARCS, "clock_to_output_5pct.lib", "flat_slow.tsv", "--corner", "slow"], 1,
-     r"^view_arcs:   out_valid rising_edge max rise from core_clk: model 651\.00 ps, flat 625\.00 ps"),
-    ("arcs_hold_5pct", [VIEW_ARCS, "hold_5pct.lib", "flat_slow.tsv", "--corner", "slow"], 1,
+    ("arcs_clean", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 0,
+     r"^view_arcs: PASS, 16 arcs .* derated$"),
+    ("arcs_clock_to_output_5pct", [VIEW_ARCS, "clock_to_output_5pct.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
+     r"^view_arcs:   out_valid rising_edge max rise from core_clk: model 651\.00 ps x 1\.113 = 724\.56 ps, flat 692\.00 ps"),
+    ("arcs_hold_5pct", [VIEW_ARCS, "hold_5pct.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs:   in_data\[0\] hold_rising min rise from core_clk: model 307\.34 ps, flat 294\.00 ps"),
-    ("arcs_missing_in_model", [VIEW_ARCS, "arc_missing.lib", "flat_slow.tsv", "--corner", "slow"], 1,
+    ("arcs_missing_in_model", [VIEW_ARCS, "arc_missing.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs:   in_valid hold_rising min rise from core_clk: flat 5\.00 ps .*no arc in the model$"),
-    ("arcs_missing_in_flat", [VIEW_ARCS, "model_slow.lib", "flat_missing_figure.tsv", "--corner", "slow"], 1,
-     r"^view_arcs:   out_data\[0\] rising_edge min fall from core_clk: model 310\.00 ps, no flat path$"),
-    ("arcs_empty_table", [VIEW_ARCS, "empty_table.lib", "flat_slow.tsv", "--corner", "slow"], 1,
+    ("arcs_missing_in_flat", [VIEW_ARCS, "model_slow.lib", "flat_missing_figure.tsv", "--corner", "slow", *TABLES], 1,
+     r"^view_arcs:   out_data\[0\] rising_edge min fall from core_clk: model 310\.00 ps x 0\.95 = 294\.50 ps, no flat path$"),
+    ("arcs_empty_table", [VIEW_ARCS, "empty_table.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs: empty_table\.lib: values of fall_constraint of hold_rising in_valid is empty$"),
-    ("arcs_unparsed", [VIEW_ARCS, "unparsed.lib", "flat_slow.tsv", "--corner", "slow"], 1,
+    ("arcs_unparsed", [VIEW_ARCS, "unparsed.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs: unparsed\.lib: expected '\(' at 'setup_rising', line 73$"),
-    ("arcs_session_cut_off", [VIEW_ARCS, "model_slow.lib", "flat_truncated.tsv", "--corner", "slow"], 1,
+    ("arcs_session_cut_off", [VIEW_ARCS, "model_slow.lib", "flat_truncated.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs: flat_truncated\.tsv: no end row"),
-    ("arcs_other_corner", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "fast"], 1,
+    ("arcs_other_corner", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "fast", *TABLES], 1,
      r"^view_arcs: flat_slow\.tsv: corner slow, expected fast$"),
-    ("arcs_model_missing", [VIEW_ARCS, "absent.lib", "flat_slow.tsv", "--corner", "slow"], 1,
+    ("arcs_model_missing", [VIEW_ARCS, "absent.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs: Liberty absent\.lib not found$"),
+    ("arcs_derates_missing", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
+                              "--derates", "derates_missing.sdc"], 1,
+     r"^view_arcs: derates_missing\.sdc: no set_timing_derate -late -cell_delay for every cell$"),
+    ("arcs_derates_unparsed", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
+                               "--derates", "derates_unparsed.sdc"], 1,
+     r"^view_arcs: derates_unparsed\.sdc: line 2 unparsed, derate \$late_cell_derate is not a number$"),
+    ("arcs_derates_file_missing", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
+                                   "--derates", "absent.sdc"], 1,
+     r"^view_arcs: derates absent\.sdc not found$"),
     ("timing_spef_missing", [TIMER, "-no_init", "-exit", VIEW_TIMING], 1, r"view_timing: absent\.spef not found"),
     ("manifest_missing", [MANIFEST, ".", "--out", "{work}/manifest.sha256"], 1, r"^views_manifest: channelizer\.gds not found$"),
 ]
