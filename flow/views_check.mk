@@ -30,10 +30,13 @@ VIEW_FIGURES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner
 
 # The top applies the long-life cell delay derates to the model's
 # clock-to-output arcs, so the comparison takes them from the constraints.
+# An arc without a flat path passes only on a port and arc type of the table,
+# each with its reason.
 VIEW_DERATES = constraints/long_life.sdc
+VIEW_UNMATCHED = flow/views_unmatched_ports.tsv
 CHECK_VIEW_ARCS = for corner in $(VIEW_CORNERS); do \
 		$(PYTHON) scripts/view_arcs.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(VIEWS_CHECK_DIR)/flat_$$corner.tsv \
-			--corner $$corner --derates $(VIEW_DERATES) || status=1; \
+			--corner $$corner --derates $(VIEW_DERATES) --unmatched $(VIEW_UNMATCHED) || status=1; \
 	done
 CHECK_VIEW_PINS = $(PYTHON) scripts/lef_pins.py $(VIEWS_DIR)/$(DESIGN).lef --macro $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
 	|| status=1

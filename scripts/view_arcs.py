@@ -14,7 +14,9 @@ TOLERANCE_SHARE = 0.02
 
 CHECK_TYPES = {"setup_rising", "hold_rising", "recovery_rising", "removal_rising"}
 EDGE_TYPES = {"rising_edge"}
+PASS_TYPES = {"combinational"}
 DERATE_OPTIONS = {"-early", "-late", "-rise", "-fall", "-clock", "-data", "-cell_delay", "-net_delay", "-cell_check"}
+UNMATCHED_HEADER = ["port", "arcs", "reason"]
 TOKEN = re.compile(r'\s*(?:("(?:[^"\\]|\\.)*")|([(){}:;,])|([^\s(){}:;,"]+))', re.S)
 
 
@@ -195,6 +197,7 @@ def model_arcs(path, clock_ports, input_slews, output_loads):
     if len(cells) != 1:
         raise CheckError(f"{path}: {len(cells)} cells, expected one")
     arcs = {}
+    passes = set()
     others = {}
     if cells[0].find("bundle"):
         raise CheckError(f"{path}: bundle groups are not read")
@@ -206,6 +209,12 @@ def model_arcs(path, clock_ports, input_slews, output_loads):
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             related = timing.attributes.get("related_pin")
+            if kind in PASS_TYPES:
+                if related not in input_slews or name not in output_loads:
+                    raise CheckError(f"{path}: {kind} arc of {name} from {related}, which are no output and input "
+                                     "of the flat timing")
+                passes.add((name, kind, related))
+                continue
             if kind not in CHECK_TYPES | EDGE_TYPES:
                 others.setdefault(kind, []).append(f"{name} from {related}" if related else name)
                 continue
@@ -242,7 +251,7 @@ def model_arcs(path, clock_ports, input_slews, output_loads):
                         arcs[key] = pick(arcs.get(key, value), value)
     if not arcs:
         raise CheckError(f"{path}: no setup, hold or clock-to-output arc")
-    return library.arguments[0] if library.arguments else "", arcs, others
+    return library.arguments[0] if library.arguments else "", arcs, passes, others
 
 
 def tcl_words(line):
@@ -317,6 +326,28 @@ def read_derates(path):
     return derates
 
 
+def read_unmatched(path):
+    if not Path(path).exists():
+        raise CheckError(f"list of ports without flat timing {path} not found")
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != UNMATCHED_HEADER:
+        raise CheckError(f"{path}: first line is not {' '.join(UNMATCHED_HEADER)}, tab-separated")
+    ports = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(field.strip() for field in fields):
+            raise CheckError(f"{path}: line {number} does not give a port, its arcs and a reason")
+        port, kinds, reason = (field.strip() for field in fields)
+        kinds = set(kinds.split(","))
+        unknown = kinds - CHECK_TYPES - EDGE_TYPES - PASS_TYPES
+        if unknown:
+            raise CheckError(f"{path}: line {number} names arc types {', '.join(sorted(unknown))}, which are not checked")
+        if port in ports:
+            raise CheckError(f"{path}: port {port} given twice")
+        ports[port] = (kinds, reason)
+    return ports
+
+
 def read_figures(path, corner):
     if not Path(path).exists():
         raise CheckError(f"flat timing figures {path} not found")
@@ -325,6 +356,7 @@ def read_figures(path, corner):
     input_slews = {}
     output_loads = {}
     figures = {}
+    throughs = set()
     others = {}
     ended = False
     seen_corner = None
@@ -349,6 +381,8 @@ def read_figures(path, corner):
                     if key in figures:
                         raise ValueError("figure given twice")
                     figures[key] = (float(value), float(slack), other)
+                elif kind == "through":
+                    throughs.add((pin, other))
                 else:
                     others.setdefault(kind, []).append(f"{pin} {transition} {delay} to {other}")
             elif fields[0] == "end" and len(fields) == 1:
@@ -363,7 +397,7 @@ def read_figures(path, corner):
         raise CheckError(f"{path}: corner {seen_corner}, expected {corner}")
     if not clocks or not figures:
         raise CheckError(f"{path}: no clock or no port figure")
-    return clock_ports, input_slews, output_loads, figures, others
+    return clock_ports, input_slews, output_loads, figures, throughs, others
 
 
 def main():
@@ -372,12 +406,15 @@ def main():
     parser.add_argument("figures", help="figures of the flat timing session (scripts/view_timing.tcl)")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--derates", required=True, help="constraints whose set_timing_derate lines the top applies to the model")
+    parser.add_argument("--unmatched", required=True,
+                        help="ports whose model arcs may have no flat path, with their arc types and reason (tab-separated)")
     parser.add_argument("--list", type=int, default=10, help="misses listed")
     arguments = parser.parse_args()
 
     derates = read_derates(arguments.derates)
-    clock_ports, input_slews, output_loads, figures, flat_others = read_figures(arguments.figures, arguments.corner)
-    library, arcs, model_others = model_arcs(arguments.liberty, clock_ports, input_slews, output_loads)
+    listed = read_unmatched(arguments.unmatched)
+    clock_ports, input_slews, output_loads, figures, throughs, flat_others = read_figures(arguments.figures, arguments.corner)
+    library, arcs, passes, model_others = model_arcs(arguments.liberty, clock_ports, input_slews, output_loads)
     if not library.endswith(arguments.corner):
         raise CheckError(f"{arguments.liberty}: library {library} is not of the {arguments.corner} corner")
 
@@ -385,7 +422,17 @@ def main():
     print(f"view_arcs: clock-to-output arcs derated by the cell delay derates of {arguments.derates} "
           f"(late {derates['late']:g}, early {derates['early']:g}), setup and hold arcs as written")
     misses = []
+    unmatched = {}
+    unlisted = []
     rows = {}
+
+    # An arc without a flat path passes only on a listed port and arc type.
+    def without_flat_path(port, kind, text):
+        if port in listed and kind in listed[port][0]:
+            unmatched.setdefault(port, []).append((kind, text))
+        else:
+            unlisted.append(text)
+            misses.append((float("inf"), f"{text}, no flat path and no listed reason"))
 
     def compare(row, model, flat):
         difference = model - flat
@@ -406,7 +453,7 @@ def main():
             model = written * derate if derate else written
             model_text = f"model {written:.2f} ps x {derate:g} = {model:.2f} ps" if derate else f"model {model:.2f} ps"
         if key not in figures:
-            misses.append((float("inf"), f"{name}: {model_text}, no flat path"))
+            without_flat_path(pin, kind, f"{name}: {model_text}")
             continue
         flat, slack, other = figures[key]
         if key not in arcs:
@@ -424,6 +471,17 @@ def main():
             misses.append((abs(difference), f"{name}: {model_text}, flat {flat:.2f} ps (through {other}), "
                                             f"{difference:+.2f} ps, allowed {allowed:.2f}"))
 
+    # combinational arcs, which flat timing gives only from an input with a clocked delay
+    matched_passes = 0
+    for pin, kind, related in sorted(passes):
+        if (pin, related) in throughs:
+            matched_passes += 1
+        else:
+            without_flat_path(related, kind, f"{pin} {kind} from {related}")
+    for pin, start in sorted(throughs):
+        if not any((pin, kind, start) in passes for kind in PASS_TYPES):
+            misses.append((float("inf"), f"{pin} from {start}: flat path, no combinational arc in the model"))
+
     def figures_text(figures):
         ratio = f"{statistics.median(figures['ratios']):.3f}" if figures["ratios"] else "-"
         return f"{figures['missed']:7d} {figures['worst']:+9.2f} {ratio:>10s}"
@@ -434,19 +492,32 @@ def main():
         derate = f"{row['derate']:g}" if row["derate"] else "-"
         print(f"view_arcs: {label:18s} {row['compared']:8d} {derate:>7s} {figures_text(row['derated'])}"
               f"               {figures_text(row['written'])}")
+    if matched_passes:
+        print(f"view_arcs: not compared, model combinational with a flat path: {matched_passes}")
     for kind, items in sorted(model_others.items()):
         print(f"view_arcs: not compared, model {kind}: {len(items)}, such as {items[0]}")
     for kind, items in sorted(flat_others.items()):
         print(f"view_arcs: not compared, flat {kind}: {len(items)}, such as {items[0]}")
+    listed_count = sum(len(items) for items in unmatched.values())
+    print(f"view_arcs: arcs without a flat path: {listed_count} on listed ports, {len(unlisted)} elsewhere")
+    for port, items in sorted(unmatched.items()):
+        kinds = sorted({kind for kind, text in items})
+        print(f"view_arcs: no flat path, listed in {arguments.unmatched}: {len(items)} arcs of {port} ({', '.join(kinds)}), "
+              f"{listed[port][1]}")
+        for kind, text in items[:arguments.list]:
+            print(f"view_arcs:   {text}")
+    for port in sorted(set(listed) - set(unmatched)):
+        print(f"view_arcs: listed port {port} has no arc without a flat path")
     if misses:
-        print(f"view_arcs: {len(misses)} misses, beyond {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}, largest first")
+        print(f"view_arcs: {len(misses)} misses, beyond {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%} or without a flat path, "
+              "largest first")
         for size, text in sorted(misses, key=lambda item: -item[0])[:arguments.list]:
             print(f"view_arcs:   {text}")
         print("view_arcs: FAIL")
         return 1
     compared = sum(row["compared"] for row in rows.values())
     print(f"view_arcs: PASS, {compared} arcs within {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%} with the clock-to-output arcs "
-          "derated")
+          f"derated, {listed_count} arcs of listed ports without a flat path")
     return 0
 
 

@@ -17,9 +17,10 @@ MANIFEST = SCRIPTS / "views_manifest.py"
 VIEW_TIMING = SCRIPTS / "view_timing.tcl"
 TIMER = "sta"
 
-# the project's derates, which the clean figures assume
+# the project's derates and list of ports without flat timing, which the clean figures assume
 DERATES = REPOSITORY / "constraints" / "long_life.sdc"
-TABLES = ["--derates", DERATES]
+UNMATCHED = REPOSITORY / "flow" / "views_unmatched_ports.tsv"
+TABLES = ["--derates", DERATES, "--unmatched", UNMATCHED]
 
 # name, command, expected exit code, line that the output must hold
 CASES_RUN = [
@@ -32,7 +33,7 @@ CASES_RUN = [
     ("pins_unparsed", [LEF_PINS, "unparsed.lef"], 1, r"^lef_pins: unparsed\.lef: unparsed statement in PIN hresetn"),
     ("pins_missing", [LEF_PINS, "absent.lef"], 1, r"^lef_pins: LEF absent\.lef not found$"),
     ("arcs_clean", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 0,
-     r"^view_arcs: PASS, 16 arcs .* derated$"),
+     r"^view_arcs: PASS, 16 arcs .*, 3 arcs of listed ports without a flat path$"),
     ("arcs_clock_to_output_5pct", [VIEW_ARCS, "clock_to_output_5pct.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs:   out_valid rising_edge max rise from core_clk: model 651\.00 ps x 1\.113 = 724\.56 ps, flat 692\.00 ps"),
     ("arcs_hold_5pct", [VIEW_ARCS, "hold_5pct.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
@@ -40,7 +41,14 @@ CASES_RUN = [
     ("arcs_missing_in_model", [VIEW_ARCS, "arc_missing.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs:   in_valid hold_rising min rise from core_clk: flat 5\.00 ps .*no arc in the model$"),
     ("arcs_missing_in_flat", [VIEW_ARCS, "model_slow.lib", "flat_missing_figure.tsv", "--corner", "slow", *TABLES], 1,
-     r"^view_arcs:   out_data\[0\] rising_edge min fall from core_clk: model 310\.00 ps x 0\.95 = 294\.50 ps, no flat path$"),
+     r"^view_arcs:   out_data\[0\] rising_edge min fall from core_clk: model 310\.00 ps x 0\.95 = 294\.50 ps, "
+     r"no flat path and no listed reason$"),
+    ("arcs_unlisted_port", [VIEW_ARCS, "arc_unlisted.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
+     r"^view_arcs:   out_data\[0\] combinational from in_valid, no flat path and no listed reason$"),
+    ("arcs_unlisted_type", [VIEW_ARCS, "arc_type_unlisted.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
+     r"^view_arcs:   core_rst_n hold_rising min rise from core_clk: model -40\.00 ps, no flat path and no listed reason$"),
+    ("arcs_flat_through", [VIEW_ARCS, "model_slow.lib", "flat_through.tsv", "--corner", "slow", *TABLES], 1,
+     r"^view_arcs:   out_data\[0\] from in_valid: flat path, no combinational arc in the model$"),
     ("arcs_empty_table", [VIEW_ARCS, "empty_table.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs: empty_table\.lib: values of fall_constraint of hold_rising in_valid is empty$"),
     ("arcs_unparsed", [VIEW_ARCS, "unparsed.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
@@ -52,14 +60,20 @@ CASES_RUN = [
     ("arcs_model_missing", [VIEW_ARCS, "absent.lib", "flat_slow.tsv", "--corner", "slow", *TABLES], 1,
      r"^view_arcs: Liberty absent\.lib not found$"),
     ("arcs_derates_missing", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
-                              "--derates", "derates_missing.sdc"], 1,
+                              "--derates", "derates_missing.sdc", "--unmatched", UNMATCHED], 1,
      r"^view_arcs: derates_missing\.sdc: no set_timing_derate -late -cell_delay for every cell$"),
     ("arcs_derates_unparsed", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
-                               "--derates", "derates_unparsed.sdc"], 1,
+                               "--derates", "derates_unparsed.sdc", "--unmatched", UNMATCHED], 1,
      r"^view_arcs: derates_unparsed\.sdc: line 2 unparsed, derate \$late_cell_derate is not a number$"),
     ("arcs_derates_file_missing", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
-                                   "--derates", "absent.sdc"], 1,
+                                   "--derates", "absent.sdc", "--unmatched", UNMATCHED], 1,
      r"^view_arcs: derates absent\.sdc not found$"),
+    ("arcs_list_without_reason", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
+                                  "--derates", DERATES, "--unmatched", "unmatched_no_reason.tsv"], 1,
+     r"^view_arcs: unmatched_no_reason\.tsv: line 2 does not give a port, its arcs and a reason$"),
+    ("arcs_list_missing", [VIEW_ARCS, "model_slow.lib", "flat_slow.tsv", "--corner", "slow",
+                           "--derates", DERATES, "--unmatched", "absent.tsv"], 1,
+     r"^view_arcs: list of ports without flat timing absent\.tsv not found$"),
     ("timing_spef_missing", [TIMER, "-no_init", "-exit", VIEW_TIMING], 1, r"view_timing: absent\.spef not found"),
     ("manifest_missing", [MANIFEST, ".", "--out", "{work}/manifest.sha256"], 1, r"^views_manifest: channelizer\.gds not found$"),
 ]

@@ -113,9 +113,38 @@ library (channelizer_slow) {
         }
       }
     }
+    pin("core_rst_n") {
+      direction : input;
+      capacitance : 0.9;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+        rise_constraint(constraint_2x2) {
+          values("205.0,209.0", \
+                 "207.0,211.0");
+        }
+        fall_constraint(constraint_2x2) {
+          values("236.0,240.0", \
+                 "238.0,242.0");
+        }
+      }
+    }
     pin("out_valid") {
       direction : output;
       capacitance : 0.0;
+      timing() {
+        related_pin : "core_rst_n";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_fall(delay_2x2) {
+          values("140.0,180.0", \
+                 "144.0,184.0");
+        }
+        fall_transition(delay_2x2) {
+          values("10.0,40.0", \
+                 "11.0,41.0");
+        }
+      }
       timing() {
         related_pin : "core_clk";
         timing_type : rising_edge;
