@@ -32,7 +32,7 @@ layout that they come from is not signed off.
    * - LEF
      - outline, pins and obstructions for the top's placement and routing
    * - Liberty
-     - timing model for each corner, the slow one with the aging derate
+     - timing model for the slow and the fast corner (see Timing models)
    * - netlist
      - the final gate-level netlist, with the scan chains stitched
    * - SPEF
@@ -283,6 +283,113 @@ whether a port path is among them.
 path to the three reset synchronizers so that both parts together stay within
 690 ps. ``hresetn`` is an AHB-Lite input with the bus budget of 800 ps, and the
 block samples it on ``hclk`` before its crossing into ``core_clk``.
+
+Timing models
+-------------
+
+The Liberty model of each corner describes the block as one cell at its
+ports. The top times each instance under the long-life set-up like any other
+cell, with ``set_timing_derate -late -cell_delay 1.113`` and
+``set_timing_derate -early -cell_delay 0.95`` on its cell delays. The models'
+clock-to-output arcs are written without these derates and give the block's
+timing only with them applied. The setup and hold arcs already carry the
+derates, so the top must not derate them again (a ``-cell_check`` derate on
+the instances would).
+
+``make views-check`` compares each model, with its clock-to-output arcs
+derated in this way, against flat timing of the final netlist with the same
+parasitics and constraints, and allows 2 ps or 2% for each arc. The table gives
+the median of model over flat and the worst difference of the model.
+
+.. list-table:: Models against flat timing, ``make views-check`` on the final layout of commit 53be7dd
+   :header-rows: 1
+   :widths: 24 10 10 14 14 14 14
+
+   * - arcs
+     - corner
+     - arcs
+     - as written
+     - as the top uses them
+     - worst difference
+     - beyond 2 ps or 2%
+   * - clock to output, late
+     - slow
+     - 260
+     - 0.898
+     - 1.000
+     - -9.6 ps
+     - 0
+   * - clock to output, early
+     - slow
+     - 260
+     - 1.044
+     - 0.992
+     - -19.1 ps
+     - 30
+   * - setup
+     - slow
+     - 286
+     - 0.976
+     - 0.976
+     - +7.9 ps
+     - 151
+   * - hold
+     - slow
+     - 290
+     - 1.018
+     - 1.018
+     - +17.9 ps
+     - 116
+   * - clock to output, late
+     - fast
+     - 260
+     - 0.902
+     - 1.003
+     - +6.0 ps
+     - 0
+   * - clock to output, early
+     - fast
+     - 260
+     - 1.046
+     - 0.993
+     - -9.8 ps
+     - 18
+   * - setup
+     - fast
+     - 286
+     - 0.979
+     - 0.979
+     - +4.1 ps
+     - 142
+   * - hold
+     - fast
+     - 290
+     - 1.019
+     - 1.019
+     - +8.8 ps
+     - 119
+
+The check fails at both corners. Each arc beyond the tolerance errs to the
+safe side for the top, since the early clock-to-output times read low and the
+setup and hold arcs read high. All but three of them at each corner are timed
+against ``core_clk``.
+
+The models also keep arcs of ``core_rst_n`` that flat timing does not have.
+These are a setup arc to ``core_clk`` and one to ``hclk``, each for rise and
+fall, and combinational arcs to ``in_ready`` and ``out_valid``. They come from
+the paths that the block's constraints declare false, from ``core_rst_n`` to
+the register data pins, the clock gate enables and the outputs. The bound that
+the constraints do apply, the delay to the reset synchronizers counted from
+the ideal ``core_clk`` edge, is not in the models. The check passes these arcs
+because ``flow/views_unmatched_ports.tsv`` lists them with this reason, and it
+fails on any other arc without a flat path.
+
+The top must therefore treat ``core_rst_n`` as an asynchronous reset. It
+declares the models' arcs of ``core_rst_n`` false, including the paths through
+``in_ready`` and ``out_valid`` (see Resets), and bounds its own path to the pin
+by the input delay of 345 ps from the ideal ``core_clk`` edge (see Port
+budgets). Timed through the setup arcs, the reset would be taken for a
+synchronous input of both clocks, which it is not.
 
 Power and supply
 ----------------
