@@ -106,7 +106,7 @@ SIGNOFF_OUT = build/signoff/$(DESIGN)
 IDLE_LOAD_REPORT ?= $(SIGNOFF_OUT)/report.json
 IDLE_IDLE_REPORT ?= build/signoff/$(DESIGN)-idle/report.json
 
-signoff: final
+signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 8 --only power -D window=idle --out $(dir $(IDLE_IDLE_REPORT)) || status=1; \

@@ -20,3 +20,9 @@ route-4,GDS,-96.8,,10.1,5848,0,15771,114991,route-4.rst
 route-4b,ECO,-63.5,,10.1,,0,,,route-4.rst
 signoff-2,sign-off,-75.4,-1792,9.5,,0,15774,,signoff-2.rst
 route-5,detailed routing,-55.9,,-9.8,6452,720,,121638,route-5.rst
+route-6-base,global routing,9.4,,-4.7,5848,43,,,route-6.rst
+route-6,global routing,40.0,,-21.7,2455,,,,route-6.rst
+route-6-7a,detailed routing,24.5,,-5.5,2873,0,,,route-6.rst
+route-6-7b,detailed routing,29.6,,6.4,5894,87,,,route-6.rst
+route-6-8a,detailed routing,26.3,,9.1,2659,0,,,route-6.rst
+route-6-8b,detailed routing,-25.5,,10.3,2046,0,,,route-6.rst
