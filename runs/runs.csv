@@ -24,5 +24,5 @@ route-6-base,global routing,9.4,,-4.7,5848,43,,,route-6.rst
 route-6,global routing,40.0,,-21.7,2455,,,,route-6.rst
 route-6-7a,detailed routing,24.5,,-5.5,2873,0,,,route-6.rst
 route-6-7b,detailed routing,29.6,,6.4,5894,87,,,route-6.rst
-route-6-8a,detailed routing,26.3,,9.1,2659,0,,,route-6.rst
-route-6-8b,detailed routing,-25.5,,10.3,2046,0,,,route-6.rst
+route-6-8a,global routing,26.3,,9.1,2659,0,,,route-6.rst
+route-6-8b,global routing,-25.5,,10.3,2046,0,,,route-6.rst
