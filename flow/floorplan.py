@@ -21,6 +21,7 @@ DIE_MARGIN = 2.160
 # bands and channels
 PIN_CHANNEL = 8.0
 ROW_CORRIDOR = 8.64
+INPUT_BAND = 8.0
 DRAIN_BAND = 8.0
 MINIMUM_ENGINE = 20.0
 MINIMUM_NORTH_BAND = 10.0
@@ -97,23 +98,29 @@ def main():
 
     # columns
     bank_width, bank_height = sizes[BANK_MACRO]
-    overlap_width, overlap_height = sizes[OVERLAP_MACRO]
-    framer_band = snap_up(overlap_width + PIN_CHANNEL, X_GRID)
+    overlap_width = sizes[OVERLAP_MACRO][0]
+    input_band = snap_up(INPUT_BAND, X_GRID)
     column_pitch = snap_up(bank_width + PIN_CHANNEL, X_GRID)
     south_y = core_y
     north_y = snap_up(south_y + bank_height + ROW_CORRIDOR, Y_GRID)
     macro_top = north_y + bank_height
-    west_start = core_x + framer_band
+    west_start = core_x + input_band
     engine_start = west_start + 4 * column_pitch
     east_start = snap_up(core_x + core_width - DRAIN_BAND - 4 * column_pitch, X_GRID)
     engine_width = east_start - engine_start
     north_band = core_y + core_height - macro_top
-    if engine_width < MINIMUM_ENGINE:
-        sys.exit(f"floorplan: engine band {engine_width:.2f} um is under {MINIMUM_ENGINE} um")
+    # The overlap store stands at the south end of the engine band, against the
+    # pin channel of buffer s1, with its own channel on its east side, so that
+    # its width goes to the engine and not to a band of its own.
+    overlap_x = engine_start
+    overlap_channel_end = snap_up(overlap_x + overlap_width + PIN_CHANNEL, X_GRID)
+    if east_start - overlap_channel_end < MINIMUM_ENGINE:
+        sys.exit(f"floorplan: engine band beside the overlap store {east_start - overlap_channel_end:.2f} um "
+                 f"is under {MINIMUM_ENGINE} um")
     if north_band < MINIMUM_NORTH_BAND:
         sys.exit(f"floorplan: north band {north_band:.2f} um is under {MINIMUM_NORTH_BAND} um")
 
-    placements = [("u_overlap", core_x, core_y, "MY")]
+    placements = [("u_overlap", overlap_x, core_y, "MY")]
     for index, (north, south) in enumerate(WEST_COLUMNS):
         x = west_start + index * column_pitch
         placements.append((f"u_{north}", x, north_y, "MY"))
@@ -126,7 +133,7 @@ def main():
     # pin rows, each from one point of the die edge to another
     centre = snap_up(die_width / 2, X_GRID)
     pin_rows = [
-        ("in_*", "M4", (0, core_y + overlap_height + 4.0), (0, macro_top)),
+        ("in_*", "M4", (0, core_y + 8.0), (0, macro_top)),
         ("out_*", "M4", (die_width, core_y + 8.0), (die_width, macro_top)),
         ("hresetn hsel htrans* hwrite hsize* haddr* hwdata* hready hreadyout hresp hrdata*", "M5",
          (centre - 100.0, die_height), (centre - 12.0, die_height)),
@@ -137,7 +144,7 @@ def main():
 
     # bands that hold the registers at the sample ports
     port_bands = [
-        ("in_*", (core_x, core_x + framer_band, core_y + overlap_height + Y_GRID, core_y + core_height)),
+        ("in_*", (core_x, core_x + input_band, core_y, core_y + core_height)),
         ("out_*", (core_x + core_width - DRAIN_BAND, core_x + core_width, core_y, core_y + core_height)),
     ]
 
