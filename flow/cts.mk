@@ -2,7 +2,11 @@
 export PRE_CTS_TCL = $(CURDIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(CURDIR)/flow/cts_repair.tcl
 export CLOCK_TREE_SDC = $(FLOW_SDC)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree is built of SLVT buffers: with LVT ones (route-4) it took 12 to 13
+# levels and 397 to 413 ps on core_clk, since each region gate sits at the
+# leaves of the tree above it and has a tree of its own below. The faster
+# cells take 301 to 311 ps on the same placement and 1,800 fewer hold buffers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # The port registers must sit within 34.5 ps of the mean arrival and every
 # clock pin under 40 ps of slew at the typical corner, and the first routed
