@@ -8,3 +8,4 @@ source $::env(ROUTE_CONSTRAINTS_TCL)
 # Clock nets above the leaf buffers stay on M5 to M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M5-$::env(MAX_ROUTING_LAYER)
+source $::env(CLOCK_TRUNK_NETS_TCL)
