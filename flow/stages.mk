@@ -23,12 +23,14 @@ $(KEYS)/cts.done: $(KEYS)/cts.key
 cts: $(KEYS)/cts.done
 
 # global routing, with repair on its parasitics
-GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/route_constraints.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 # The repair on the global routes keeps margins for what detailed routing
-# adds: route-3's routed layout read -36 ps of setup, -42 ps of hold and
-# 1,127 slew misses where its global routes had met all three.
-GRT_MARGINS = SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=25 SLEW_MARGIN=20
+# adds: route-3's routed layout read -36 ps of setup and 1,127 slew misses
+# where its global routes had met both. Hold keeps the tree's 10 ps, since
+# route-4's routed hold read 4 ps better than its global routes, and 25 ps
+# took 6,860 to 8,191 hold buffers in route-6.
+GRT_MARGINS = SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20
 
 $(KEYS)/grt.key: $(KEYS)/cts.done FORCE
 	$(call write_key,$(KEYS)/cts.done $(GRT_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS) $(GRT_MARGINS))
@@ -40,7 +42,7 @@ $(KEYS)/grt.done: $(KEYS)/grt.key
 grt: $(KEYS)/grt.done
 
 # detailed routing and fill cells
-ROUTE_INPUTS = flow/config.mk flow/route.mk $(STAGE_TOOL_INPUTS)
+ROUTE_INPUTS = flow/config.mk flow/route.mk flow/clock_trunk_nets.tcl $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/route.key: $(KEYS)/grt.done FORCE
 	$(call write_key,$(KEYS)/grt.done $(ROUTE_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
@@ -52,7 +54,7 @@ $(KEYS)/route.done: $(KEYS)/route.key
 route: $(KEYS)/route.done
 
 # ECO on the routed layout, which copies it unchanged when nothing misses
-ECO_INPUTS = flow/eco.tcl flow/route_constraints.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+ECO_INPUTS = flow/eco.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/eco.key: $(KEYS)/route.done FORCE
 	$(call write_key,$(KEYS)/route.done $(ECO_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
