@@ -6,6 +6,7 @@ if {[info exists ::env(STAGE_TOOL_TCL)]} {
   source $::env(STAGE_TOOL_TCL)
 }
 set block [ord::get_db_block]
+source $::env(CLOCK_TRUNK_NETS_TCL)
 
 # The timer reads an extraction through its SPEF.
 proc ::eco_extract {name} {
@@ -45,75 +46,84 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 } else {
 
-  # connections of every net before the repair
-  proc ::eco_net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
-    }
-    return [lsort $pins]
-  }
-  array set before {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      set before([$net getName]) [::eco_net_pins $net]
-    }
-  }
-
-  # repair, with unchanged cells held in place
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend fixed $inst
-    }
-  }
-  # The incremental routing drops the parasitics, so the layout is extracted
-  # again once it has started, and the repair works on the routed wires. The
-  # slew repair buffers without regard to timing, so setup is repaired after
-  # it too.
-  remove_fillers
-  global_route -start_incremental
-  ::eco_extract 5_4_eco_repair
-  set_dont_use $::env(DONT_USE_CELLS)
-  if {$slew_misses > 0 || $capacitance_misses > 0} {
-    repair_design
-  }
-  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
-  foreach inst $fixed {
-    if {![catch {$inst getName}]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst $fixed {
-    if {![catch {$inst getName}]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # wires of every net whose pins changed or moved
-  set rewired 0
-  set added 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set name [$net getName]
-    if {![info exists before($name)]} {
-      incr added
-    }
-    if {![info exists before($name)] || $before($name) ne [::eco_net_pins $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+  if {[info exists ::env(ECO_REPAIR_TCL)]} {
+    # The layout tool repairs on its own extraction of the routed wires,
+    # routes each round again and takes back a round that loses a check that
+    # had been met, so slew buffers cannot cost setup as they did in route-4.
+    remove_fillers
+    set_dont_use $::env(DONT_USE_CELLS)
+    source $::env(ECO_REPAIR_TCL)
+  } else {
+    # connections of every net before the repair
+    proc ::eco_net_pins {net} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
       }
-      incr rewired
+      return [lsort $pins]
     }
+    array set before {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        set before([$net getName]) [::eco_net_pins $net]
+      }
+    }
+
+    # repair, with unchanged cells held in place
+    set fixed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend fixed $inst
+      }
+    }
+    # The incremental routing drops the parasitics, so the layout is extracted
+    # again once it has started, and the repair works on the routed wires. The
+    # slew repair buffers without regard to timing, so setup is repaired after
+    # it too.
+    remove_fillers
+    global_route -start_incremental
+    ::eco_extract 5_4_eco_repair
+    set_dont_use $::env(DONT_USE_CELLS)
+    if {$slew_misses > 0 || $capacitance_misses > 0} {
+      repair_design
+    }
+    repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+    foreach inst $fixed {
+      if {![catch {$inst getName}]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst $fixed {
+      if {![catch {$inst getName}]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+
+    # wires of every net whose pins changed or moved
+    set rewired 0
+    set added 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set name [$net getName]
+      if {![info exists before($name)]} {
+        incr added
+      }
+      if {![info exists before($name)] || $before($name) ne [::eco_net_pins $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr rewired
+      }
+    }
+    puts "eco: $rewired nets to route again, $added of them new"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   }
-  puts "eco: $rewired nets to route again, $added of them new"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
