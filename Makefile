@@ -97,6 +97,7 @@ $(KEYS)/floorplan.done: $(KEYS)/floorplan.key
 floorplan: $(KEYS)/floorplan.done
 
 PLACE_INPUTS = flow/config.mk flow/place.mk flow/first_placement.tcl flow/place_repair.tcl flow/read_constraints.tcl flow/scan_stitch.tcl \
+	flow/place_resize.tcl flow/scan_enable_tree.tcl \
 	$(LAYOUT_TOOL_INPUTS)
 
 $(KEYS)/place.key: $(KEYS)/floorplan.done FORCE

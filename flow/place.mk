@@ -6,7 +6,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/first_placement.tcl
 
 # constraints on the stitched netlist
 export PRE_GLOBAL_PLACE_TCL = $(CURDIR)/flow/read_constraints.tcl
-export PRE_RESIZE_TCL = $(CURDIR)/flow/read_constraints.tcl
+export PRE_RESIZE_TCL = $(CURDIR)/flow/place_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(CURDIR)/flow/read_constraints.tcl
 
 # setup repair before legalization
