@@ -124,10 +124,17 @@ proc add_pairs {layer width spacing pitch low high origin} {
 }
 
 # vertical M5 straps
+# The engine band between the two innermost pin channels draws as much
+# current per area as the channels, so its straps stand at half the pitch.
 set strap_pitch 20.16
-foreach strip $strips {
-  lassign $strip low high role
-  set count [add_pairs M5 0.120 0.072 $strap_pitch $low $high $core_x0]
+for {set index 0} {$index < [llength $strips]} {incr index} {
+  lassign [lindex $strips $index] low high role
+  set pitch $strap_pitch
+  if {$role eq "band" && [lindex $strips $index-1 2] eq "channel" && [lindex $strips $index+1 2] eq "channel"} {
+    set role engine
+    set pitch [expr {$strap_pitch / 2}]
+  }
+  set count [add_pairs M5 0.120 0.072 $pitch $low $high $core_x0]
   puts [format "pdn: M5 %s %.3f to %.3f, %d pairs" $role $low $high $count]
 }
 
