@@ -20,3 +20,6 @@ route-4,GDS,-96.8,,10.1,5848,0,15771,114991,route-4.rst
 route-4b,ECO,-63.5,,10.1,,0,,,route-4.rst
 signoff-2,sign-off,-75.4,-1792,9.5,,0,15774,,signoff-2.rst
 route-5,detailed routing,-55.9,,-9.8,6452,720,,121638,route-5.rst
+grid-1a,global routing,-34.9,-307,-24.8,5371,,15919,118214,grid-1.rst
+grid-1b,global routing,-82.5,-83,3.8,6083,,16368,121378,grid-1.rst
+grid-1c,GDS,-111.5,,10.8,5974,0,16314,121231,grid-1.rst
