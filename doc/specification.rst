@@ -761,11 +761,17 @@ M5 to M7 with double width and spacing, and the router's layer settings keep the
 crossbar off the trunk corridors. Max transition is 40 ps on clock nets and
 70 ps on data nets.
 
-The power grid consists of M1 and M2 rails, vertical M5 straps about every
-20 um over the standard cells and over each macro column, where they reach the
-macros' M4 pins, and an M8 and M9 mesh fed at the block's M9 pins, with stacked
-vias from M5 to M8. The M5 straps are needed because M1, M2 and M8 all run
-horizontally. Signals use M1 to M7. Static IR drop is held to 3% per rail with
+The power grid consists of M1 and M2 rails, vertical M5 straps that bring them
+up, and an M8 and M9 mesh fed at the block's M9 pins, with stacked vias from M5
+to M8. The M5 straps are needed because M1, M2 and M8 all run horizontally. The
+grid script lays the straps out from the placed macros. Each pin channel has a
+pair of M5 straps in its middle, the engine band has pairs about 10 um apart,
+and every other strip of the core has pairs at most 20.16 um apart, which over
+a macro column stand only in the corridor and the north band. Over each macro,
+M5 straps 4.032 um apart reach its M4 pins. M8 pairs lie at most 20.16 um apart
+over each macro row, and one pair lies over the corridor and one over the north
+band. A via stack takes at most eight rows of cuts, so that its M6 and M7
+pieces stay within the 0.64 um M6 width limit. Signals use M1 to M7. Static IR drop is held to 3% per rail with
 4 mW for every 256x128 macro and 3 mW for the 64x256.
 
 Scan and test
