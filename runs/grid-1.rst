@@ -132,6 +132,9 @@ the 3% target were removed too::
 The worst drop now lies in the pin channel of ``buffer_s2``, north of the
 corridor. The memories' power is the limits' estimate, so these figures are
 estimates as well.
+``signoff run --only grid,macros,routing,placement`` passed on the same
+layout, so every supply net is in one piece, every macro's supply pins reach
+the grid, and the straps short no signal wire.
 
 Not checked
 -----------
@@ -142,3 +145,4 @@ Not checked
 * The 480 DRC windows that the sample left out.
 * Timing and slew after the ECO, which this grid did not aim at. The setup
   lost by the ECO was not traced.
+* LVS and the other sign-off checks, which were not run on this layout.
