@@ -26,3 +26,6 @@ route-6-7a,detailed routing,24.5,,-5.5,2873,0,,,route-6.rst
 route-6-7b,detailed routing,29.6,,6.4,5894,87,,,route-6.rst
 route-6-8a,global routing,26.3,,9.1,2659,0,,,route-6.rst
 route-6-8b,global routing,-25.5,,10.3,2046,0,,,route-6.rst
+grid-1a,global routing,-34.9,-307,-24.8,5371,,15919,118214,grid-1.rst
+grid-1b,global routing,-82.5,-83,3.8,6083,,16368,121378,grid-1.rst
+grid-1c,GDS,-111.5,,10.8,5974,0,16314,121231,grid-1.rst
