@@ -708,23 +708,24 @@ the idle window. It is to be measured.
 Floorplan and clocking
 ----------------------
 
-Data flows west to east. The framer band with the input registers and the
-overlap store is at the west edge, the drain and the output registers at the
-east edge, and the engine with the crossbar in the middle. The north band holds
-the AHB-Lite slave, the bridge, the control registers, the reset synchronizers,
-the clock entry and the test pins.
+Data flows west to east. The input registers of the sample port stand in a
+narrow input band at the west edge, the drain and the output registers in the
+drain band at the east edge, and the engine with the crossbar, the framer and
+the overlap store in the middle. The north band holds the AHB-Lite slave, the
+bridge, the control registers, the reset synchronizers, the clock entry and the
+test pins.
 
 ::
 
                    north band: AHB-Lite, bridge, registers,
                    reset synchronizers, clock entry, test pins
-   +---------+------------------+----------+------------------+---------+
-   | framer  | C0: B0: A0: S0:  |          |  :S2 :A2 :B2 :C2 |  drain  |
-   |         |   lane 0, MY     |  engine  |   lane 2, R0     |         |
-   | input   |.... M6 branch ...|... M7 ...|... M6 branch ....| output  |
-   | regs    | C1: B1: A1: S1:  |  trunk   |  :S3 :A3 :B3 :C3 |  regs   |
-   | overlap |   lane 1, MY     |          |   lane 3, R0     |         |
-   +---------+------------------+----------+------------------+---------+
+   +--+------------------+-------------------+------------------+-------+
+   |in| C0: B0: A0: S0:  |                   |  :S2 :A2 :B2 :C2 | drain |
+   |  |   lane 0, MY     |  engine, framer   |   lane 2, R0     |       |
+   |re|.... M6 branch ...|....... M7 ........|... M6 branch ....| output|
+   |gs| C1: B1: A1: S1:  |  trunk  +---------+  :S3 :A3 :B3 :C3 | regs  |
+   |  |   lane 1, MY     |         | overlap:|   lane 3, R0     |       |
+   +--+------------------+---------+---------+------------------+-------+
    west: in_*           ':' pin channel of a column            east: out_*
 
 Each macro column holds two upright macros, lane 0 or 2 in the north row and
@@ -736,30 +737,41 @@ buffers and the column's step of the lane multiplexer. The channel has no halo
 on the pin side, and a tap is placed in every channel row by script, because the
 kit's tap placement skips rows under 14 um beside a macro. The macros block M1
 to M4 only, so each lane's buses run east and west on M6 over its row of macros.
+The overlap store (MY) stands at the south end of the engine band against the
+pin channel of buffer s1, with its own pin channel on its east side.
 
 The fakeram_256x128 is 16.72 um by 84.0 um. ``flow/floorplan.py`` derives the
 bands from the macro sizes on the kit's grids of 0.432 um in x and 2.16 um in
 y. A column with its channel, 16.72 + 8 um, is rounded up to 25.056 um, so the
-eight columns take 200.448 um of width. The framer band is the 64x256 macro's
-width and a channel (41.472 um), and the drain band at the east edge, which
-holds the output port registers, is 8 um wide. The engine band takes the rest
-of the core width, about 50 um of a 300 um core. The south row starts at the
-core's lower edge and the north row follows a corridor of 8.64 um, which the
-grid rounds to 8.88 um, so the macros reach 176.88 um and the north band takes
-the rest of the height. The script stops when the engine band is under 20 um or
-the north band under 10 um. The macros are placed by the script and fixed, so
-placement and the later stages never move them (they are FIXED in the DEF). The
-sixteen 256x128 macros and the 64x256 (33.25 um by 46.8 um) cover 24,030 um2,
-about 40% of a 300 um by 200 um core. The core is sized from the cell area of
-the first synthesis at a starting utilization of 62% and an aspect of 1.5 : 1,
-near 300 um by 200 um, and the first placement fixes the outline.
+eight columns take 200.448 um of width. The input band at the west edge is
+8.208 um wide and the drain band at the east edge about 8 um. The engine band
+takes the rest of the core width, 69.984 um of the 286.416 um core, and holds
+the 64x256 (33.25 um by 46.8 um) with its 8 um channel at its south end. The
+south row starts at the core's lower edge and the north row follows a corridor
+of 8.64 um, which the grid rounds to 8.88 um, so the macros reach 176.88 um and
+the north band takes the rest of the height. The script stops when the engine
+band beside the overlap store is under 20 um or the north band under 10 um. The
+macros are placed by the script and fixed, so placement and the later stages
+never move them (they are FIXED in the DEF). The sixteen 256x128 macros and the
+64x256 cover 24,030 um2. The core is sized from the cell area of the first
+synthesis at a starting utilization of 62% and an aspect of 1.5 : 1, and the
+outline of the RTL freeze (die 290.736 um by 196.560 um) is kept.
+
+An earlier floorplan gave the overlap store a band of its own at the west edge,
+41.5 um wide, beside the input registers. That band held 467 um2 of cells while
+the engine band, 37 um wide, held 5,009 um2 and all the global-route overflow
+(runs/route-6.rst).
 
 The clock enters at the middle of the north edge. Its trunk runs south along
 the engine's centre line on M7, and branches run east and west on M6 in the
 corridor between the two macro rows. Clock wires above the leaf buffers stay on
-M5 to M7 with double width and spacing, and the router's layer settings keep the
-crossbar off the trunk corridors. Max transition is 40 ps on clock nets and
-70 ps on data nets.
+M5 to M7: global routing keeps them there by its clock layer range, and
+detailed routing by a layer range given to each trunk net. The tree is built of
+SLVT buffers, since with LVT ones it took 12 to 13 levels and about 400 ps on
+core_clk (runs/route-6.rst). Each memory is clocked through a buffer of its own
+from a tree net that leads its registers. Max transition is 40 ps on clock nets
+and 70 ps on data nets, and a planned buffer tree of boxes of at most 40 scan
+enables carries scan_en.
 
 The power grid consists of M1 and M2 rails, vertical M5 straps that bring them
 up, and an M8 and M9 mesh fed at the block's M9 pins, with stacked vias from M5
