@@ -105,12 +105,14 @@ views: $(KEYS)/views.done
 # sign-off from a clean build, then the project's own checks; every step runs
 # and the target fails if any of them did
 SIGNOFF_OUT = build/signoff/$(DESIGN)
+# SIGNOFF_FLAGS=--release runs the release bars
+SIGNOFF_FLAGS ?=
 IDLE_LOAD_REPORT ?= $(SIGNOFF_OUT)/report.json
 IDLE_IDLE_REPORT ?= build/signoff/$(DESIGN)-idle/report.json
 
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 8 --only power -D window=idle --out $(dir $(IDLE_IDLE_REPORT)) || status=1; \
 	scripts/scan_shift_check --work build/checks/scan_shift $(FINAL_DIR)/$(DESIGN).v $(RESULTS)/4_scan_chains.tsv || status=1; \
 	scripts/four_state_check --work build/checks/four_state $(FINAL_DIR)/$(DESIGN).v || status=1; \
