@@ -224,3 +224,32 @@ covers a case.
        first.
      - Not run. No bench run clears CONTROL.enable while segments arrive,
        since the loading order of ``doc/interface.rst`` avoids it.
+   * - R4-1
+     - The overlap store's band at the west edge set the band's width at
+       41.5 um and held 467 um2 of cells, while the engine band, 37 um wide,
+       held 5,009 um2, the global-route overflow and the router's 43
+       violations (route-4).
+     - medium
+     - The overlap store stands at the south end of the engine band, which
+       grows to 70 um, and the sample port's registers keep an 8.2 um input
+       band at the west edge.
+     - Floorplan check in ``make test``; route-6 (trial 7a: overflow
+       halved, no router violation) and route-7.
+   * - R4-2
+     - With the input band 140 um from the tree's root, the sample port's
+       registers are clocked through the tree's longest branch, and the
+       input budget counts from the mean arrival, so hold at those registers
+       can fail and their clock can leave the port skew bound of 34.5 ps.
+     - medium
+     - None in the floorplan. The tree is balanced to 20 ps and hold is
+       repaired at both corners.
+     - Sign-off's clocks check (port registers within 34.5 ps of the mean)
+       and hold at every corner; route-7 and the release run.
+   * - R4-3
+     - The M8 strap pair that fell in the row corridor, with its stacks from
+       every M5 strap there, took 3.1 um of the corridor's 8.9 um of M6 at
+       the columns of buffers s, where the lanes' east-west wires meet.
+     - medium
+     - A via stack takes at most eight rows of cuts (M6 pieces 0.60 um tall)
+       and the memories' stacks stay as the grid gives them.
+     - Global-route overflow in route-7 and the release run.
