@@ -4,56 +4,158 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# core and macros
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / $unit}]
+set core_x1 [expr {[$core xMax] / $unit}]
+set core_y0 [expr {[$core yMin] / $unit}]
+set core_y1 [expr {[$core yMax] / $unit}]
+
+# A macro's pin channel lies on the side that its signal pins face.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_x 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr pins
+  }
+  set side [expr {$pin_x / $pins > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+  lappend macros [list [expr {[$box xMin] / $unit}] [expr {[$box xMax] / $unit}] \
+    [expr {[$box yMin] / $unit}] [expr {[$box yMax] / $unit}] $side]
+}
+if {[llength $macros] == 0} {
+  error "pdn: no macros found"
+}
+
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+# Bands that no macro, channel or macro column takes fill the rest of a span.
+proc fill_gaps {pieces low high role} {
+  set filled $pieces
+  set edge $low
+  foreach span [merge_spans [lmap piece $pieces {lrange $piece 0 1}]] {
+    if {[lindex $span 0] > $edge + 0.01} {
+      lappend filled [list $edge [lindex $span 0] $role]
+    }
+    set edge [lindex $span 1]
+  }
+  if {$high > $edge + 0.01} {
+    lappend filled [list $edge $high $role]
+  }
+  return [lsort -real -index 0 $filled]
+}
+
+# columns, west to east, each with its pin side
+set columns {}
+foreach span [merge_spans [lmap macro $macros {lrange $macro 0 1}]] {
+  lassign $span low high
+  set sides [lsort -unique [lmap macro $macros {
+    expr {[lindex $macro 0] >= $low && [lindex $macro 1] <= $high ? [lindex $macro 4] : [continue]}
+  }]]
+  if {[llength $sides] != 1} {
+    error "pdn: the macros of column $low to $high face both ways"
+  }
+  lappend columns [list $low $high $sides]
+}
+
+# A pin channel is as wide as the gap to the next column on the pin side.
+# Where a column faces a band instead, the channel is as wide as the one
+# behind the column.
+set strips {}
+for {set index 0} {$index < [llength $columns]} {incr index} {
+  lassign [lindex $columns $index] low high side
+  set west_gap [expr {$index > 0 ? $low - [lindex $columns $index-1 1] : $low - $core_x0}]
+  set east_gap [expr {$index + 1 < [llength $columns] ? [lindex $columns $index+1 0] - $high : $core_x1 - $high}]
+  lappend strips [list $low $high column]
+  if {$side eq "east"} {
+    set width [expr {$east_gap <= $high - $low ? $east_gap : $west_gap}]
+    lappend strips [list $high [expr {min($high + $width, $core_x1)}] channel]
+  } else {
+    set width [expr {$west_gap <= $high - $low ? $west_gap : $east_gap}]
+    lappend strips [list [expr {max($low - $width, $core_x0)}] $low channel]
+  }
+}
+set strips [fill_gaps $strips $core_x0 $core_x1 band]
+
+# macro rows, the corridor between them and the bands beyond them
+set levels [fill_gaps [lmap row [merge_spans [lmap macro $macros {lrange $macro 2 3}]] {list {*}$row row}] \
+  $core_y0 $core_y1 band]
+for {set index 1} {$index + 1 < [llength $levels]} {incr index} {
+  if {[lindex $levels $index 2] eq "band"} {
+    lset levels $index 2 corridor
+  }
+}
+
 # Standard cells: M1 and M2 rails, M5 straps to bring them up, and an M8 and
 # M9 mesh that is fed at the block's M9 pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 20.160 -offset 10.000
 
-# The M8 straps keep out of the row corridor between the macro rows. With the
-# corridor on a strap pair (route-4), the stacks from the M5 straps there took
-# 3.1 of its 8.9 um of M6 at the columns of buffers s, where the east-west
-# wires of the lanes and the engine meet, and global routing overflowed there.
-set block [ord::get_db_block]
-set core_y [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
-set south_top $core_y
-set macro_bottoms {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+# Each strip of the core gets pairs of straps, ground first, spread evenly and
+# at most a pitch apart: one in every pin channel, in the corridor and in each
+# narrow band.
+proc add_pairs {layer width spacing pitch low high origin} {
+  set count [expr {max(1, int(ceil(($high - $low) / $pitch - 0.001)))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set centre [expr {$low + ($k + 0.5) * ($high - $low) / $count}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset [expr {$centre - $origin - ($width + $spacing) / 2.0}] -number_of_straps 1 -snap_to_grid
   }
-  set box [$inst getBBox]
-  set bottom [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]
-  set top [expr {[$box yMax] / double([$block getDbUnitsPerMicron])}]
-  if {abs($bottom - $core_y) < 0.01} {
-    set south_top [expr {max($south_top, $top)}]
+  return $count
+}
+
+# vertical M5 straps
+# The engine band between the two innermost pin channels draws as much
+# current per area as the channels, so its straps stand at half the pitch.
+set strap_pitch 20.16
+for {set index 0} {$index < [llength $strips]} {incr index} {
+  lassign [lindex $strips $index] low high role
+  set pitch $strap_pitch
+  if {$role eq "band" && [lindex $strips $index-1 2] eq "channel" && [lindex $strips $index+1 2] eq "channel"} {
+    set role engine
+    set pitch [expr {$strap_pitch / 2}]
   }
-  lappend macro_bottoms $bottom
+  set count [add_pairs M5 0.120 0.072 $pitch $low $high $core_x0]
+  puts [format "pdn: M5 %s %.3f to %.3f, %d pairs" $role $low $high $count]
 }
-set north_bottom {}
-foreach bottom $macro_bottoms {
-  if {$bottom > $south_top && ($north_bottom eq "" || $bottom < $north_bottom)} {
-    set north_bottom $bottom
-  }
+
+# horizontal M8 straps, which also join the M5 straps of the corridor and the bands
+foreach level $levels {
+  lassign $level low high role
+  set count [add_pairs M8 1.600 1.000 $strap_pitch $low $high $core_y0]
+  puts [format "pdn: M8 %s %.3f to %.3f, %d pairs" $role $low $high $count]
 }
-if {$north_bottom eq ""} {
-  error "pdn: no macro row above the south row"
-}
-set corridor_centre [expr {($south_top + $north_bottom) / 2.0}]
-set m8_width 1.600
-set m8_spacing 1.000
-set m8_pitch 20.160
-set m8_offset [expr {fmod($corridor_centre - $core_y - $m8_pitch / 2 - $m8_width / 2 - $m8_spacing / 2 + 10 * $m8_pitch, $m8_pitch)}]
-puts [format "pdn: corridor %.3f to %.3f um, M8 straps from offset %.3f um" $south_top $north_bottom $m8_offset]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 20.160 -offset 5.000 \
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch $strap_pitch -offset 5.000 \
   -extend_to_boundary
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacked V5 to V7 cuts and the V8 cuts are spread to the spacing that the
-# design rules ask for, which is wider than the technology LEF's.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# design rules ask for, which is wider than the technology LEF's. A stack
+# takes at most eight rows of cuts, so that its M6 and M7 pieces are 0.60 um
+# tall, within the 0.64 um M6 width limit, and reach 11 nm past the end cuts
+# as the V7 enclosure rule asks; across the whole 1.6 um M8 strap they were
+# 1.5 um tall and ended flush with the cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories: their supply pins run across them on M4, and M5 straps over each
@@ -61,8 +163,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {0 0 0 0}
 add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 4.032 -offset 1.000
 add_pdn_connect -grid memories -layers {M4 M5}
-# Two rows of cuts are enough for a memory's few milliamperes, and keep the
-# stacks' M6 and M7 landings short: at the M8 straps' full 1.6 um they took
-# 14.6% of the M6 tracks over every macro, on which alone the lanes cross the
-# macro columns.
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
