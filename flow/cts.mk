@@ -12,7 +12,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 # clock pin under 40 ps of slew at the typical corner, and the first routed
 # layout missed both (55 ps and 81 ps), so the tree spends no skew on timing
 # and aims its sink slew at the limit.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 20 -max_sink_slew 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 20 -max_sink_slew 40 -sink_clustering_max_diameter 20
 
 # Timing is repaired in the tree step's own hook, once the port budgets have
 # been read again against the built tree.
