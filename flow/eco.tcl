@@ -46,83 +46,88 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 } else {
 
+  # connections of every net before the repair
+  proc ::eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    }
+    return [lsort $pins]
+  }
+  array set before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      set before([$net getName]) [::eco_net_pins $net]
+    }
+  }
+
+  # repair, with unchanged cells held in place
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend fixed $inst
+    }
+  }
+  # The incremental routing drops the parasitics, so the layout is extracted
+  # again once it has started, and the repair works on the routed wires. The
+  # slew repair buffers without regard to timing, so setup is repaired after
+  # it too.
+  remove_fillers
+  global_route -start_incremental
+  ::eco_extract 5_4_eco_repair
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$slew_misses > 0 || $capacitance_misses > 0} {
+    repair_design
+  }
+  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+  foreach inst $fixed {
+    if {![catch {$inst getName}]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    if {![catch {$inst getName}]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # wires of every net whose pins changed or moved
+  set rewired 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists before($name)]} {
+      incr added
+    }
+    if {![info exists before($name)] || $before($name) ne [::eco_net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rewired
+    }
+  }
+  puts "eco: $rewired nets to route again, $added of them new"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+  # The layout tool then repairs setup and hold on its own extraction, routes
+  # each round again and takes back a round that loses a check that had been
+  # met. Its own slew rounds are not relied on: on route-7's successors they
+  # cost 80 ps of setup and were taken back, where the repair above met all
+  # but 32 slew limits for 17 ps of setup, which this one recovered.
   if {[info exists ::env(ECO_REPAIR_TCL)]} {
-    # The layout tool repairs on its own extraction of the routed wires,
-    # routes each round again and takes back a round that loses a check that
-    # had been met, so slew buffers cannot cost setup as they did in route-4.
+    ::eco_extract 5_4_eco_repaired
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew misses after the slew repair" \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+      [sta::max_slew_violation_count]]
     remove_fillers
-    set_dont_use $::env(DONT_USE_CELLS)
     source $::env(ECO_REPAIR_TCL)
-  } else {
-    # connections of every net before the repair
-    proc ::eco_net_pins {net} {
-      set pins {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
-      }
-      return [lsort $pins]
-    }
-    array set before {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK}} {
-        set before([$net getName]) [::eco_net_pins $net]
-      }
-    }
-
-    # repair, with unchanged cells held in place
-    set fixed {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend fixed $inst
-      }
-    }
-    # The incremental routing drops the parasitics, so the layout is extracted
-    # again once it has started, and the repair works on the routed wires. The
-    # slew repair buffers without regard to timing, so setup is repaired after
-    # it too.
-    remove_fillers
-    global_route -start_incremental
-    ::eco_extract 5_4_eco_repair
-    set_dont_use $::env(DONT_USE_CELLS)
-    if {$slew_misses > 0 || $capacitance_misses > 0} {
-      repair_design
-    }
-    repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
-    foreach inst $fixed {
-      if {![catch {$inst getName}]} {
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    detailed_placement
-    foreach inst $fixed {
-      if {![catch {$inst getName}]} {
-        $inst setPlacementStatus PLACED
-      }
-    }
-
-    # wires of every net whose pins changed or moved
-    set rewired 0
-    set added 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      set name [$net getName]
-      if {![info exists before($name)]} {
-        incr added
-      }
-      if {![info exists before($name)] || $before($name) ne [::eco_net_pins $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        incr rewired
-      }
-    }
-    puts "eco: $rewired nets to route again, $added of them new"
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
