@@ -29,3 +29,8 @@ route-6-8b,global routing,-25.5,,10.3,2046,0,,,route-6.rst
 grid-1a,global routing,-34.9,-307,-24.8,5371,,15919,118214,grid-1.rst
 grid-1b,global routing,-82.5,-83,3.8,6083,,16368,121378,grid-1.rst
 grid-1c,GDS,-111.5,,10.8,5974,0,16314,121231,grid-1.rst
+route-7,GDS,5.9,,10.1,1325,0,15244,109559,route-7.rst
+route-8-2,sign-off,-9.3,-79,11.6,2309,0,15244,111939,route-8.rst
+route-8-3,GDS,21.8,,10.0,1371,0,,,route-8.rst
+route-8-5,GDS,24.3,,9.8,1433,0,,,route-8.rst
+route-8-6,GDS,6.2,,10.7,1433,0,,,route-8.rst
