@@ -13,7 +13,8 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
 A run named here is the one of its record in ``runs/``, on the commit that the
 record gives: function-2 (the twelve bench runs, coverage and mutants on the
 frozen RTL, commit 136a1fe), route-4 (the layout) and signoff-2 (the whole
-sign-off run on route-4). The test command's pass on commit f979374 and the
+sign-off run on route-4), route-8 (the release layout) and signoff-3 (the
+whole sign-off run on route-8). The test command's pass on commit f979374 and the
 project's own checks on route-4 are those that the README reports, since no
 record in ``runs/`` holds their lines. "Not run" gives the reason that no run
 covers a case.
@@ -78,11 +79,12 @@ covers a case.
      - high
      - Vertical M5 straps about every 20 um over the standard cells, with
        stacked vias to M8.
-     - Sign-off grid and IR drop checks. The grid check passed in signoff-2.
-       The IR drop check failed there with 8.7% on VDD and 9.1% on VSS,
-       against the sign-off's 5% and the specification's 3%, both listed in
-       ``signoff/pending``. A denser grid (route-5) left 720 router violations
-       and was taken back, with no sign-off run on it.
+     - Sign-off grid and IR drop checks. The grid check passed in signoff-2
+       and signoff-3. The drop read 8.7% on VDD and 9.1% on VSS in signoff-2;
+       with the grid laid out from the floorplan (grid-1: a pair of straps in
+       every pin channel, the engine band at half the pitch) it reads 3.28%
+       and 3.13% in signoff-3, which passes the sign-off's 5% and misses the
+       specification's 3%, listed in ``signoff/pending``.
    * - DR5
      - Twelve of the sixteen pin channels lie between two macros. The kit's tap
        placement skips rows under 14 um beside a macro, and its 2 um halo left
@@ -244,7 +246,9 @@ covers a case.
      - None in the floorplan. The tree is balanced to 20 ps and hold is
        repaired at both corners.
      - Sign-off's clocks check (port registers within 34.5 ps of the mean)
-       and hold at every corner; route-7 and the release run.
+       and hold at every corner. Hold met in signoff-3 (+10.3 ps); one
+       register, ``u_framer.segment_tag[3]``, reads 35.2 ps at SS, listed in
+       ``signoff/pending``.
    * - R4-3
      - The M8 strap pair that fell in the row corridor, with its stacks from
        every M5 strap there, took 3.1 um of the corridor's 8.9 um of M6 at
@@ -252,4 +256,5 @@ covers a case.
      - medium
      - A via stack takes at most eight rows of cuts (M6 pieces 0.60 um tall)
        and the memories' stacks stay as the grid gives them.
-     - Global-route overflow in route-7 and the release run.
+     - Global-route overflow: 5,848 tracks in route-4, 1,433 in route-8,
+       still in the corridor at the columns of buffers s.
