@@ -58,19 +58,20 @@ every side, so no cell of the block comes nearer than that to its edge.
      - run
    * - die
      - 290.736 x 196.560 um (57,147 um2)
-     - route-4
+     - route-8
    * - core
      - 286.416 x 192.240 um (55,061 um2)
-     - route-4
+     - route-8
    * - starting utilization
      - 61.4%
-     - route-4
+     - route-8
 
 ``flow/floorplan.py`` places the pins of each row at equal steps along its
 span, in dictionary order of their names, from south to north on the west and
-east edges and from west to east on the north edge. The positions below are
-those of the frozen die. The LEF from ``make views`` gives each pin exactly,
-after the snap to the routing tracks.
+east edges and from west to east on the north edge. The sample rows run from
+8 um above the core's lower edge to the top of the north macro row. The
+positions below are the pin centres in the release LEF (``views/``), after the
+snap to the routing tracks, and the pitch is the mean step between them.
 
 .. list-table::
    :header-rows: 1
@@ -86,43 +87,48 @@ after the snap to the routing tracks.
      - M4
      - ``in_valid``, ``in_ready``, ``in_data``, ``in_sob``, ``in_tag``
      - 77
-     - y = 52.960 to 179.040
-     - 1.637
+     - y = 11.244 to 177.948
+     - 2.193
    * - east
      - M4
      - ``out_valid``, ``out_ready``, ``out_data``, ``out_subband``,
        ``out_exponent``, ``out_tag``, ``out_start``
      - 86
-     - y = 10.160 to 179.040
-     - 1.964
+     - y = 11.148 to 178.044
+     - 1.963
    * - north
      - M5
      - AHB-Lite pins and ``hresetn``
      - 91
-     - x = 45.584 to 133.584
+     - x = 46.092 to 133.116
      - 0.967
    * - north
      - M5
      - ``hclk`` and ``core_clk``
      - 2
-     - x = 139.584 and 145.584
+     - x = 139.596 and 145.596
      -
    * - north
      - M5
      - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 23
-     - x = 157.584 to 217.584
+     - x = 158.892 to 216.300
      - 2.609
 
 The supply pins are the M9 straps of the block's grid (``flow/pdn.tcl``).
-VDD and VSS straps are 1.6 um wide and 1.0 um apart, repeat every 20.16 um and
-run over the whole height of the die. The top's grid feeds them from above.
+Fourteen VDD and fourteen VSS straps, 1.6 um wide and 1.0 um apart, repeat
+every 20.16 um from the VSS strap at x = 6.36 um and run over the whole height
+of the die. The top's grid feeds them from above.
 
 The block's keep-out is its whole die. Its signal wiring uses M1 to M7 anywhere
 in the core and its M8 and M9 straps run across it, so the top places no cell
 and routes no wire over the block, and reaches M9 only at the supply pins. The
-LEF of route-4 was not kept, so its obstructions have not been read against
-this.
+release LEF does not carry that keep-out by itself. It obstructs M1 and M2 over
+the whole core, M3 to M7 only where the block has shapes (between 36% of the
+die on M7 and 85% on M4), M8 at the twelve strap pairs and M9 at the fourteen
+strap pairs, and it leaves tracks free between them. The top must therefore
+place its own routing blockage over the die on M1 to M9, open only at the
+supply pins.
 
 .. list-table:: Sixteen instances side by side
    :header-rows: 1
@@ -133,13 +139,13 @@ this.
      - run
    * - area of sixteen dies
      - 914,354 um2 (16 x 57,147 um2)
-     - route-4
+     - route-8
    * - row of sixteen, abutted
      - 4,651.8 x 196.6 um
-     - route-4
+     - route-8
    * - array of four by four, abutted
      - 1,162.9 x 786.2 um
-     - route-4
+     - route-8
    * - channel between two instances
      - set by the top's routing
      -
@@ -180,13 +186,13 @@ is on a divided or generated clock.
      - 60 ps, 8 ps
      - constraints
    * - insertion delay after the clock tree stage
-     - 396.9 to 412.7 ps
-     - not measured yet
-     - route-4
+     - 298.1 to 311.1 ps
+     - 83.4 to 84.0 ps
+     - route-8
    * - skew after the clock tree stage
-     - 15.8 ps
-     - not measured yet
-     - route-4
+     - 13.0 ps
+     - 0.5 ps
+     - route-8
    * - mean arrival at the registers, extracted
      - not measured yet
      - not measured yet
@@ -528,26 +534,34 @@ at ``scan_in`` and gives its output at ``scan_out`` of the same index.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 30 20 25 25
 
-   * - figure
-     - value
+   * - chains
+     - clock
+     - flops per chain
      - run
-   * - chains (``SCAN_CHAINS`` in ``channelizer_pkg``)
-     - 10
-     - route-4
-   * - flops on the chains
-     - 13,062
-     - route-4
-   * - length and clock of each chain
-     - not measured yet (at most 1,500 flops by the stitch)
-     -
-   * - shift through every chain of the final netlist
-     - passed
-     - route-4
+   * - 0, 1, 3, 5 and 7
+     - ``core_clk``
+     - 1,441
+     - route-8
+   * - 2, 4, 6 and 8
+     - ``core_clk``
+     - 1,442
+     - route-8
+   * - 9
+     - ``hclk``
+     - 89
+     - route-8
 
-The chain and shift figures of route-4 are those that the README reports. The
-order of the flops in each chain comes with the final netlist.
+The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,062 flops,
+12,973 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
+a chain. The lengths are counted from the stitch's chain list of the release
+layout, and the order of the flops in each chain comes with the final netlist.
+A shift through every chain of the final netlist passed on route-4. No shift
+check on the release netlist is recorded.
+
+Of the 13,068 flops of the final netlist, the six below are on no chain. They
+are the only flops that are not scan flops.
 
 .. list-table:: Flops on no chain
    :header-rows: 1
