@@ -8,17 +8,21 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-The block is not signed off. Every figure below names the run that made it:
-the layout route-4, its whole sign-off run signoff-2 and the function run
-function-2, each recorded in ``runs/``. The release run will replace them
-figure by figure. "Not measured yet" marks a figure that no run record gives,
-and "constraints" or "specification" marks a value that the design sets rather
-than measures.
+The block is not signed off. Release 1.0 (tag v1.0) carries the layout of
+commit cc43355, recorded as route-8, and its whole sign-off run signoff-3
+ended with the verdict OPEN (``doc/release-1.0.rst``). Every figure below names
+the run that made it, each recorded in ``runs/``. A figure of an older run,
+signoff-2 or function-2, stands only where route-8 and signoff-3 give none.
+"Not measured yet" marks a figure that no run record gives, and "constraints"
+or "specification" marks a value that the design sets rather than measures.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from a clean checkout (``make views``). The
+LEF and the two Liberty models of the release are kept in ``views/``, with
+the checksums of the GDS, netlist and SPEF in ``views/manifest.sha256``, and
+signoff-3 found the kept LEF and models equal to those of its build. The
 layout that they come from is not signed off.
 
 .. list-table::
@@ -194,13 +198,17 @@ is on a divided or generated clock.
      - 0.5 ps
      - route-8
    * - mean arrival at the registers, extracted
-     - not measured yet
-     - not measured yet
-     -
+     - 302.4 ps at SS, 233.4 ps at TT, 197.0 ps at FF
+     - 80.0 ps at SS, 61.4 ps at TT, 51.6 ps at FF
+     - signoff-3
    * - port registers from the mean arrival, SS
-     - 18.9 ps (limit 34.5 ps)
-     - not measured yet
-     - signoff-2
+     - 35.2 ps (limit 34.5 ps, open)
+     - 0.6 ps (limit 100 ps)
+     - signoff-3
+   * - port registers from the mean arrival, TT and FF
+     - 31.9 ps and 29.7 ps
+     - 0.4 ps and 0.4 ps
+     - signoff-3
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The top must therefore deliver each clock to the block's pin early by
@@ -208,7 +216,7 @@ the block's mean insertion delay, so that the block's port registers and the
 top's registers on the same paths see the edge at the same instant. In the top's
 clock tree the block's clock pin is a sink with that insertion delay. The
 extracted mean arrival that the sign-off times against is the figure to use,
-and the release run must record it for both clocks.
+at the corner that the top times.
 
 The spread of the block's own port registers around the mean arrival is inside
 its budgets. The budgets hold no allowance for skew between the top's
@@ -280,9 +288,14 @@ own hold requirement and skew. Every input is modelled as driven by a
 
 In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
-AHB-Lite path 1,140 ps. Signoff-2 failed setup at SS by 75.4 ps at 87
-endpoints, the worst inside the butterfly unit, and its record does not say
-whether a port path is among them.
+AHB-Lite path 1,140 ps. In signoff-3 the sample inputs set the worst setup
+slack of the block at every corner: +3.2 ps at SS from ``in_data[39]`` to
+``u_framer.port_beat[39]``, and +102.8 ps at TT and +150.0 ps at FF from
+``out_ready`` into ``u_output_drain.send_pointer``. The worst output path
+meets setup at SS by 104.0 ps (``u_output_drain.send_pointer[3]`` to
+``out_exponent[2]``). The block therefore keeps 3.2 ps of margin behind the
+input budgets at SS, and an input delay at the top beyond its budget cannot be
+absorbed inside it.
 
 ``core_rst_n`` is the exception. Its input delay counts from the ideal
 ``core_clk`` edge and not from the mean arrival, and the block bounds its own
@@ -378,7 +391,8 @@ the median of model over flat and the worst difference of the model.
 The check fails at both corners. Each arc beyond the tolerance errs to the
 safe side for the top, since the early clock-to-output times read low and the
 setup and hold arcs read high. All but three of them at each corner are timed
-against ``core_clk``.
+against ``core_clk``. The table predates the release layout, and no run of
+the check on route-8 is recorded.
 
 The models also keep arcs of ``core_rst_n`` that flat timing does not have.
 These are a setup arc to ``core_clk`` and one to ``hclk``, each for rise and
@@ -400,12 +414,16 @@ synchronous input of both clocks, which it is not.
 Power and supply
 ----------------
 
-Power was taken on the final netlist of route-4 with the activity of the bench
-run ``test=workload``, over its load window (inputs at full rate) and its idle
-window (no valid input, clocks running). The memories' views are typical only,
-and the sign-off adds the specification's estimate of 4 mW for each 256x128
-macro and 3 mW for the 64x256 to the power of each memory, so every figure that
-includes the memories is an estimate.
+Power was taken in signoff-3 on the final netlist of route-8 at the typical
+corner (TT, 0.70 V), in mode ``func``, with the activity of the bench run
+``test=workload`` over its load window (74,022 to 94,455 ns, inputs at full
+rate). The idle power of route-8 is not yet measured, so the idle figures are
+those of signoff-2 on route-4, over the idle window of the same run (no valid
+input, clocks running). The memories' views are typical only, and the
+sign-off adds the specification's estimate of 4 mW for each 256x128 macro and
+3 mW for the 64x256 to the power of each memory, so every figure that includes
+the memories is an estimate. Glitch power is left out, because the activity
+comes from a run without cell delays.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +434,29 @@ includes the memories is an estimate.
      - sixteen instances
      - run
    * - standard cells under load
-     - 64.18 mW
-     - 1,026.9 mW
-     - signoff-2
+     - 65.02 mW
+     - 1,040.2 mW
+     - signoff-3
+   * - of which the clock network
+     - 14.64 mW
+     - 234.3 mW
+     - signoff-3
+   * - memories under load, estimate
+     - 121.51 mW
+     - 1,944.2 mW
+     - signoff-3
+   * - of which the added estimate
+     - 67 mW (16 x 4 mW + 3 mW)
+     - 1,072 mW
+     - specification
+   * - whole instance under load, estimate
+     - 186.53 mW
+     - 2,984.4 mW
+     - signoff-3
+   * - supply current under load, estimate
+     - 266.5 mA
+     - 4,263 mA
+     - signoff-3
    * - standard cells idle
      - 7.35 mW
      - 117.6 mW
@@ -427,36 +465,27 @@ includes the memories is an estimate.
      - 11.45% (limit 15%)
      - the same
      - signoff-2
-   * - memories under load, estimate
-     - 67 mW (16 x 4 mW + 3 mW)
-     - 1,072 mW
-     - specification
    * - memories idle
      - not measured yet
      - not measured yet
      -
-   * - whole instance under load, estimate
-     - 185.6 mW
-     - 2,969.9 mW
-     - signoff-2
    * - whole instance idle, estimate
      - 123.3 mW
      - 1,972.8 mW
      - signoff-2
-   * - supply current under load
-     - not measured yet
-     - not measured yet
-     -
 
-The whole-instance figures are the sign-off's total of the standard cells, the
-memories' own views and the added 4 mW and 3 mW. The record does not split the
-part above the standard cells between the memories' views and the estimate. The
-sixteen-instance figures are sixteen times those of one instance.
+The sixteen-instance figures are sixteen times those of one instance. The
+supply current is the power divided by the 0.70 V of the typical corner at
+which the sign-off took it. The standard cells' share is the sign-off's
+clock, sequential and combinational power (14.64, 27.25 and 23.12 mW), and
+the memories' share is the rest, 54.51 mW from their own views and the added
+67 mW. The idle figures of signoff-2 were taken on route-4, whose load window
+read 64.18 mW in the standard cells and 185.6 mW in all.
 
 The static drop is measured from the block's M9 pins to the cells, at the
 power of the load window. The drop of the top's grid up to the M9 pins adds to
-it, so the top must keep its own share. The specification holds each rail to
-3% and the sign-off to 5%, and both are open.
+it, so the top must keep its own share. The sign-off holds each rail to 5%,
+which both meet, and the specification to 3%, which both miss.
 
 .. list-table::
    :header-rows: 1
@@ -466,11 +495,11 @@ it, so the top must keep its own share. The specification holds each rail to
      - worst static drop inside the block
      - run
    * - VDD
-     - 8.7% (61.1 mV), in the engine band
-     - signoff-2
+     - 3.28% (23.0 mV), in the engine band north of the overlap store
+     - signoff-3
    * - VSS
-     - 9.1% (63.8 mV), in the engine band
-     - signoff-2
+     - 3.13% (21.9 mV), in the engine band north of the overlap store
+     - signoff-3
 
 Resets
 ------
@@ -557,8 +586,9 @@ The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,062 flops,
 12,973 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
 a chain. The lengths are counted from the stitch's chain list of the release
 layout, and the order of the flops in each chain comes with the final netlist.
-A shift through every chain of the final netlist passed on route-4. No shift
-check on the release netlist is recorded.
+The project's shift check on the final netlist of route-8 traced every flop
+and inversion of each chain and shifted all ten chains for 1,698 cycles
+without an error.
 
 Of the 13,068 flops of the final netlist, the six below are on no chain. They
 are the only flops that are not scan flops.
@@ -595,10 +625,10 @@ One instance has one butterfly unit. A segment of 3,584 new input samples
      - run
    * - segment time at one unit
      - 9,871 cycles (limit 10,400 x units)
-     - function-2, signoff-2
+     - signoff-3
    * - input samples per second per instance at 1.45 GHz
      - 525 MS/s
-     - signoff-2
+     - signoff-3
    * - bank read to bank write
      - 14 cycles (limit 14)
      - function-2
@@ -612,8 +642,8 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-The release leaves these open, each listed in ``signoff/pending`` with its
-figure and cause.
+The release leaves these open. The first four stand in ``signoff/pending``
+with their figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -622,29 +652,25 @@ figure and cause.
    * - item
      - figure
      - run
-   * - setup at the slow corner
-     - -75.4 ps at 87 endpoints
-     - signoff-2
    * - signal slew
-     - 104 pins over 70 ps at SS
-     - signoff-2
-   * - static drop
-     - 8.7% on VDD and 9.1% on VSS
-     - signoff-2
-   * - power grid design rules
-     - M6.W.2 (124 markers) and V7.M7.EN.1 (42 markers) at the stacked vias
-     - signoff-2
+     - 11 pins over 70 ps at SS (5 at TT and at FF), worst 128.8 ps
+     - signoff-3
+   * - port registers from the mean arrival
+     - ``u_framer.segment_tag[3]`` at 35.2 ps at SS on ``core_clk``
+       (limit 34.5 ps), 1 of 263 port registers
+     - signoff-3
    * - instances against about 80,000 planned
-     - 114,991 at global route
-     - route-4
-   * - clock wires above the leaf buffers below M5
-     - 463 um on M2 to M4
-     - route-4
-   * - router violations before the ECO
-     - 43, none after it
-     - route-4
+     - 115,357 in the final layout, of which 3,416 taps
+     - route-8
+   * - clock trunk wires off M5 to M7
+     - 0.88 um on M4 in four pieces beyond 0.2 um of their cells
+     - route-8
+   * - static drop against the specification's 3%
+     - 3.28% on VDD and 3.13% on VSS, within the sign-off's 5%
+     - signoff-3
+   * - idle power
+     - not yet measured on route-8
+     -
 
-The figures marked "not measured yet" above are also open, and the release run
-must record them: the insertion delay and mean arrival of both clocks, the skew
-at the ``hclk`` port registers, the supply current, the memories' idle power,
-and each chain's length and clock.
+The figures marked "not measured yet" above are open as well: the design
+rules at an abutted edge and the memories' idle power.
