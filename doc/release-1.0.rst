@@ -4,9 +4,9 @@ Release 1.0
 Release 1.0 of ``channelizer`` is the 4,096-point overlapped fine channelizer
 hardened flat on ASAP7 at 1.45 GHz (690 ps) to the long-life grade, with one
 radix-4 butterfly unit and 17 SRAM macros. The RTL is frozen at commit bda2dcc.
-These notes are a draft. Every field marked "to be filled from the release
-run" waits for the release run, and the results given today come from route-4,
-signoff-2 and function-2.
+The release is tag v1.0, with the flow and layout of commit cc43355 (route-8,
+trial 6), and its whole sign-off run is signoff-3. Figures of the project's
+own checks come from the same layout.
 
 Release
 -------
@@ -18,156 +18,150 @@ Release
    * - item
      - value
    * - release commit
-     - to be filled from the release run
+     - tag v1.0, layout of commit cc43355
    * - RTL
      - commit bda2dcc, one butterfly unit, 10 scan chains
    * - layout
-     - to be filled from the release run (run name in ``runs/``)
+     - route-8, trial 6 (``runs/route-8.rst``)
    * - sign-off run
-     - to be filled from the release run (run name in ``runs/``)
+     - signoff-3, the whole run with ``--record`` on that layout
    * - sign-off verdict
-     - to be filled from the release run
+     - SIGNOFF OPEN: 27 checks pass, clocks and electrical fail only on items
+       of ``signoff/pending``, and antenna, faults, frozen, levels and record
+       have nothing to judge
    * - sign-off configuration
      - ``signoff/channelizer.toml`` with the locked
-       ``signoff/channelizer.limits.toml``
-   * - project checks after the sign-off
-     - to be filled from the release run (scan shift, four-state, SLVT share,
-       idle ratio, clock layers)
+       ``signoff/channelizer.limits.toml``, without the release bars
+   * - project checks on the release layout
+     - scan shift passes, four-state passes, SLVT share passes (19.42%),
+       clock layers fail (0.88 um off M5 to M7, in ``signoff/pending``), and
+       the idle ratio was not run because the idle power of route-8 is not
+       yet measured
    * - hand-off views
-     - built by ``make views`` from the release commit, to be filled from
-       the release run
+     - GDS, LEF, Liberty for the slow and the fast corner, netlist, SPEF and
+       SDC, built by ``make views`` from the release commit. The LEF, the
+       Liberty models and the checksums of the rest are kept in ``views/``,
+       and signoff-3 found the kept LEF and models equal to its build's.
 
-Until the release run gives SIGNOFF PASS the block is not signed off. The last
-whole sign-off run, signoff-2 on route-4, ended SIGNOFF FAIL with 23 checks
-passed and setup, slew, static drop and two design rules of the power grid
-failed.
+The block is not signed off, because only SIGNOFF PASS signs it off. Every
+check that fails in signoff-3 stands in ``signoff/pending`` with its figure
+and cause, and the static drop misses the specification's 3% while it meets
+the sign-off's 5%. The last whole run before it, signoff-2 on route-4, ended
+SIGNOFF FAIL on setup, slew, static drop and two design rules of the power
+grid.
 
 Targets and results
 -------------------
 
-The results are those of the README's table, with the run that made each.
+The targets are the rows of the README's table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 30 12 20
+   :widths: 22 20 42 16
 
    * - target
      - specification
-     - result today
+     - release result
      - run
-     - release run
    * - core clock at SS, aged
      - 690 ps, setup slack >= 0
-     - -75.4 ps at 87 endpoints (open), +92.4 ps at TT and +145.6 ps at FF
-     - signoff-2
-     - to be filled from the release run
+     - +3.2 ps at SS (``in_data[39]`` to ``u_framer.port_beat[39]``),
+       +102.8 ps at TT, +150.0 ps at FF
+     - signoff-3
    * - hold, every mode and corner
      - slack >= 0
-     - +9.5 ps (FF)
-     - signoff-2
-     - to be filled from the release run
+     - +10.3 ps (FF)
+     - signoff-3
    * - port registers against the mean arrival
      - 34.5 ps
-     - 18.9 ps (SS)
-     - signoff-2
-     - to be filled from the release run
+     - 35.2 ps at SS on ``core_clk``, 1 of 263 port registers over (open),
+       31.9 ps at TT, 29.7 ps at FF, 0.6 ps on ``hclk``
+     - signoff-3
    * - clock pin slew at TT
      - 40 ps
-     - 25.8 ps
-     - signoff-2
-     - to be filled from the release run
+     - 32.0 ps
+     - signoff-3
    * - signal slew
      - 70 ps
-     - 104 pins over at SS (open)
-     - signoff-2
-     - to be filled from the release run
+     - 11 pins over at SS, 5 at TT and at FF, worst 128.8 ps (open)
+     - signoff-3
    * - static IR drop
      - 3% per rail
-     - 8.7% VDD, 9.1% VSS (open)
-     - signoff-2
-     - to be filled from the release run
+     - 3.28% VDD, 3.13% VSS (open against the 3%, within the sign-off's 5%)
+     - signoff-3
    * - router violations, shorts, opens
      - none
-     - none after the ECO (43 before it)
-     - signoff-2, route-4
-     - to be filled from the release run
+     - none, and none before the ECO
+     - signoff-3, route-8
    * - DRC (the flow's deck)
      - no rule beyond a stock block's
-     - M6.W.2 and V7.M7.EN.1 at the grid's stacked vias (open)
-     - signoff-2
-     - to be filled from the release run
+     - none beyond them, on 120 of the die's 600 windows
+     - signoff-3
    * - segment time x units
      - at most 10,400 cycles
      - 9,871 x 1 = 9,871 (525 MS/s of input)
-     - signoff-2
-     - to be filled from the release run
+     - signoff-3
    * - bank read to bank write
      - at most 14 cycles
-     - 14 at one unit (design assertion)
+     - 14 at one unit (design assertion), not measured by the sign-off
      - function-2
-     - to be filled from the release run
    * - size
      - about 80,000 instances
-     - 66,057 synthesized cells, 114,991 instances at global route (open)
-     - route-4
-     - to be filled from the release run
+     - 66,057 synthesized cells, 115,357 instances in the final layout, of
+       which 3,416 taps (open)
+     - signoff-3, route-8
    * - outline
      - 1.5 : 1 at 62%
      - core 286.4 x 192.2 um at 61.4% starting utilization
-     - route-4
-     - to be filled from the release run
+     - route-8
    * - SLVT share
      - at most 32% of cells
-     - 17.7%
-     - route-4
-     - to be filled from the release run
+     - 19.42% of 111,941 standard cells
+     - route-8
    * - idle power of the standard cells
      - at most 15% of full load
-     - 11.45% (7.35 mW idle against 64.18 mW under load, estimates)
+     - not yet measured on route-8. On route-4, 11.45% (7.35 mW idle against
+       64.18 mW under load, estimates)
      - signoff-2
-     - to be filled from the release run
    * - clock wires above the leaf buffers
      - M5 to M7
-     - 463 um on M2 to M4 (open)
-     - route-4
-     - to be filled from the release run
+     - 0.88 um on M4 in four pieces beyond 0.2 um of their cells (open)
+     - route-8
    * - scan shift through every chain
      - every chain shifts
      - 10 chains, 13,062 flops, shifted and checked on the final netlist
-     - route-4
-     - to be filled from the release run
+     - route-8
    * - control outputs after reset
      - known
      - four-state check passes on the final netlist
-     - route-4
-     - to be filled from the release run
+     - route-8
    * - testbench, coverage, mutants
      - all runs pass, 90% lines and branches, 85% and 70% of mutants
      - 12 of 12 runs, 99.6% lines, 99.2% branches, 90.0% and 75.0%
-     - function-2
-     - to be filled from the release run
+     - signoff-3
    * - equivalence with the RTL
      - proved
-     - routed netlist before the ECO proved by the equivalence checker, final
-       netlist by the sign-off's equiv and rtl checks
-     - signoff-2
-     - to be filled from the release run
+     - final netlist proved equal to the synthesized netlist, and to the RTL
+       at 41,712 of 41,815 compare points, with the other 103 left undecided
+       and met in 64 random runs of 20,000 cycles (not a full proof), scan
+       mode left out
+     - signoff-3
    * - sign-off at the long-life settings
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 23 checks pass and 4 fail (open)
-     - signoff-2
-     - to be filled from the release run
+     - SIGNOFF OPEN, 27 checks pass and 2 are open (open)
+     - signoff-3
 
-The integration figures that no run has recorded yet (the clocks' mean arrival,
-the ``hclk`` skew at its port registers, the supply current and each chain's
-length) are listed in ``doc/integration.rst`` and are to be filled from the
-release run as well.
+Power under load is 186.5 mW for one instance at the typical corner, of which
+65.0 mW in the standard cells and 121.5 mW in the memories with the
+specification's 67 mW of estimate, so it is an estimate (signoff-3). The
+integration figures, among them the clocks' mean arrival, the supply current
+and each chain's length, are in ``doc/integration.rst``.
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure and cause. The release
-run decides which of them are still open.
+The first four items stand in ``signoff/pending`` with their figure and cause.
+The sign-off run failed no check outside them.
 
 .. list-table::
    :header-rows: 1
@@ -176,45 +170,52 @@ run decides which of them are still open.
    * - item
      - figure and cause
      - run
-   * - setup at the slow corner
-     - -75.4 ps at 87 of 28,587 endpoints. The worst path runs through six
-       slew buffers that the ECO inserted without regard to timing. The ECO of
-       commit 7afea1a repairs setup after them and ends at -63.5 ps, with no
-       sign-off run on it.
-     - signoff-2, route-4
    * - signal slew
-     - 104 pins over 70 ps at SS (53 at TT, 37 at FF), worst 269 ps at the
-       input of an ECO slew buffer.
-     - signoff-2
-   * - static drop
-     - 8.7% on VDD and 9.1% on VSS in the engine band, against the
-       sign-off's 5% and the specification's 3%. The M1 and M2 rails run up
-       to 10 um to an M5 strap. A denser grid (route-5) left 720 router
-       violations and was taken back.
-     - signoff-2, route-5
-   * - power grid design rules
-     - 124 markers of M6.W.2 and 42 of V7.M7.EN.1 at the stacked vias from
-       the M5 straps to the M8 straps.
-     - signoff-2
+     - 11 pins over 70 ps at SS (5 at TT and FF), worst 128.8 ps. They are
+       short nets that the router led round the crowded row corridor and the
+       columns of buffers s, and the clock branch net
+       ``clknet_2_0_0__015370_`` of 214 um. The ECO's slew repair met 60 of
+       the flow's 92 misses, and repairs that buffer the rest cost 80 ps of
+       setup.
+     - signoff-3, route-8
+   * - port register skew
+     - ``u_framer.segment_tag[3]`` is clocked 35.2 ps after the mean arrival
+       at SS (bound 34.5 ps). The sample port's registers stand 140 um west
+       of the tree's root, at the end of its longest branch.
+     - signoff-3, route-8
    * - instances
-     - 114,991 at global route with taps, clock tree, repair and hold
-       buffers, against about 80,000 planned.
-     - route-4
-   * - clock wires below M5
-     - 463 um of clock wire above the leaf buffers on M2 to M4, in 298
-       pieces of 0.2 um or more.
-     - route-4
-   * - router violations before the ECO
-     - 43 in the engine band at the row corridor. The ECO's routing ends with
-       none and the sign-off routing check passes on it.
-     - route-4
+     - 115,357 for 66,057 synthesized cells, against about 80,000 planned.
+       The setup and slew buffers of the placement repair (22,312 and 15,074)
+       are the largest share.
+     - route-8
+   * - clock wires off M5 to M7
+     - 0.88 um of clock trunk wire on M4 in four pieces, each where the
+       router steps one jog beyond the 0.2 um that the check allows for pin
+       access at a buffer.
+     - route-8
+   * - static drop against the specification
+     - 3.28% on VDD (23.0 mV) and 3.13% on VSS (21.9 mV) in the engine band
+       north of the overlap store, over the specification's 3%. The
+       sign-off's bar of 5% passes, so no pending row covers it.
+     - signoff-3
+   * - equivalence with the RTL
+     - The proof against the RTL leaves 103 of 41,815 compare points
+       undecided, the next states of 103 product and correction registers in
+       the three twiddle generators of the butterfly unit. They are met in 64 random runs of
+       20,000 cycles only, and no pending row covers them, because the check
+       passes.
+     - signoff-3
+   * - idle power
+     - The idle power run of route-8 has not been made, so the idle ratio of
+       the standard cells rests on route-4 (signoff-2).
+     -
 
 Known weaknesses
 ----------------
 
 *Surviving mutants.* Eight mutants of the draw survive the bench on the frozen
-RTL (function-2). No run within the specification kills them, for these
-reasons.
+RTL (function-2), and signoff-3 reports the same eight. No run within the
+specification kills them, for these reasons.
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +268,11 @@ the 64x256, and are estimates too.
 * Clearing CONTROL.enable while segments still arrive can keep STATUS.idle at 0
   and the correction store locked until enable is set again. No bench run
   checks it, and ``doc/interface.rst`` gives the loading order that avoids it.
-* In signoff-2 the DRC deck ran on 120 of the die's 600 windows, and 60,295
-  markers in 15 rules that stock blocks break too were not judged.
-* The equivalence proof leaves out scan mode and the chains
-  (``runs/equivalence.rst``).
-* ``make signoff`` as one target has not been run in full. Its steps were
-  run one by one on route-4.
+* In signoff-3 the DRC deck ran on 120 of the die's 600 windows, and 60,837
+  markers in 13 rules that stock blocks break too were not judged.
+* The equivalence proofs leave out scan mode and the chains
+  (``runs/equivalence.rst``). Sign-off's equiv and rtl checks compare with
+  ``scan_en`` and ``test_mode`` at 0 and leave ``scan_out`` out.
+* ``make signoff`` as one target has not been run in full. For the release
+  its steps were run apart on route-8, the whole sign-off as signoff-3 and
+  the project's checks on their own, and the idle power run was not made.
