@@ -10,7 +10,7 @@ carry its power mesh. Its ports and registers are specified in
 
 The block is not signed off. Release 1.0 (tag v1.0) carries the layout of
 commit cc43355, recorded as route-8, and its whole sign-off run signoff-3
-ended with the verdict OPEN (``doc/release-1.0.rst``). Every figure below names
+ended SIGNOFF OPEN (``doc/release-1.0.rst``). Every figure below names
 the run that made it, each recorded in ``runs/``. A figure of an older run,
 signoff-2 or function-2, stands only where route-8 and signoff-3 give none.
 "Not measured yet" marks a figure that no run record gives, and "constraints"
