@@ -320,7 +320,7 @@ derated in this way, against flat timing of the final netlist with the same
 parasitics and constraints, and allows 2 ps or 2% for each arc. The table gives
 the median of model over flat and the worst difference of the model.
 
-.. list-table:: Models against flat timing, ``make views-check`` on the final layout of commit 53be7dd
+.. list-table:: Models against flat timing, ``make views-check`` on the release layout (signoff-4's build)
    :header-rows: 1
    :widths: 24 10 10 14 14 14 14
 
@@ -336,63 +336,61 @@ the median of model over flat and the worst difference of the model.
      - 260
      - 0.898
      - 1.000
-     - -9.6 ps
+     - +7.0 ps
      - 0
    * - clock to output, early
      - slow
      - 260
-     - 1.044
-     - 0.992
-     - -19.1 ps
-     - 30
+     - 1.045
+     - 0.993
+     - -18.1 ps
+     - 61
    * - setup
      - slow
      - 286
-     - 0.976
-     - 0.976
-     - +7.9 ps
-     - 151
+     - 0.999
+     - 0.999
+     - +6.1 ps
+     - 149
    * - hold
      - slow
      - 290
-     - 1.018
-     - 1.018
-     - +17.9 ps
-     - 116
+     - 1.036
+     - 1.036
+     - +16.8 ps
+     - 150
    * - clock to output, late
      - fast
      - 260
-     - 0.902
+     - 0.901
      - 1.003
-     - +6.0 ps
+     - +5.5 ps
      - 0
    * - clock to output, early
      - fast
      - 260
      - 1.046
-     - 0.993
-     - -9.8 ps
+     - 0.994
+     - -9.5 ps
      - 18
    * - setup
      - fast
      - 286
-     - 0.979
-     - 0.979
-     - +4.1 ps
-     - 142
+     - 0.964
+     - 0.964
+     - +3.1 ps
+     - 149
    * - hold
      - fast
      - 290
-     - 1.019
-     - 1.019
-     - +8.8 ps
-     - 119
+     - 1.026
+     - 1.026
+     - +8.6 ps
+     - 137
 
 The check fails at both corners. Each arc beyond the tolerance errs to the
 safe side for the top, since the early clock-to-output times read low and the
-setup and hold arcs read high. All but three of them at each corner are timed
-against ``core_clk``. The table predates the release layout, and no run of
-the check on route-8 is recorded.
+setup and hold arcs read high. The LEF's pins pass their own check on the same build.
 
 The models also keep arcs of ``core_rst_n`` that flat timing does not have.
 These are a setup arc to ``core_clk`` and one to ``hclk``, each for rise and
@@ -417,9 +415,9 @@ Power and supply
 Power was taken in signoff-3 on the final netlist of route-8 at the typical
 corner (TT, 0.70 V), in mode ``func``, with the activity of the bench run
 ``test=workload`` over its load window (74,022 to 94,455 ns, inputs at full
-rate). The idle power of route-8 is not yet measured, so the idle figures are
-those of signoff-2 on route-4, over the idle window of the same run (no valid
-input, clocks running). The memories' views are typical only, and the
+rate). The idle figures come from signoff-4, the same layout rebuilt from a
+clean checkout, over the idle window of the same run (102,709 to 104,809 ns,
+no valid input, clocks running). The memories' views are typical only, and the
 sign-off adds the specification's estimate of 4 mW for each 256x128 macro and
 3 mW for the 64x256 to the power of each memory, so every figure that includes
 the memories is an estimate. Glitch power is left out, because the activity
@@ -458,29 +456,30 @@ comes from a run without cell delays.
      - 4,263 mA
      - signoff-3
    * - standard cells idle
-     - 7.35 mW
-     - 117.6 mW
-     - signoff-2
+     - 7.88 mW
+     - 126.1 mW
+     - signoff-4
    * - idle over load, standard cells
-     - 11.45% (limit 15%)
+     - 12.13% (limit 15%)
      - the same
-     - signoff-2
-   * - memories idle
-     - not measured yet
-     - not measured yet
-     -
+     - signoff-4
+   * - memories idle, estimate
+     - 115.97 mW
+     - 1,855.6 mW
+     - signoff-4
    * - whole instance idle, estimate
-     - 123.3 mW
-     - 1,972.8 mW
-     - signoff-2
+     - 123.86 mW
+     - 1,981.8 mW
+     - signoff-4
 
 The sixteen-instance figures are sixteen times those of one instance. The
 supply current is the power divided by the 0.70 V of the typical corner at
 which the sign-off took it. The standard cells' share is the sign-off's
 clock, sequential and combinational power (14.64, 27.25 and 23.12 mW), and
 the memories' share is the rest, 54.51 mW from their own views and the added
-67 mW. The idle figures of signoff-2 were taken on route-4, whose load window
-read 64.18 mW in the standard cells and 185.6 mW in all.
+67 mW. The memories' idle figure is the instance's less its standard cells,
+and carries the same added 67 mW, since the estimate takes no account of
+activity.
 
 The static drop is measured from the block's M9 pins to the cells, at the
 power of the load window. The drop of the top's grid up to the M9 pins adds to
@@ -668,9 +667,6 @@ with their figure and cause.
    * - static drop against the specification's 3%
      - 3.28% on VDD and 3.13% on VSS, within the sign-off's 5%
      - signoff-3
-   * - idle power
-     - not yet measured on route-8
-     -
 
-The figures marked "not measured yet" above are open as well: the design
-rules at an abutted edge and the memories' idle power.
+The figure marked "not measured yet" above is open as well: the design rules
+at an abutted edge.

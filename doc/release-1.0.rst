@@ -31,12 +31,15 @@ Release
        have nothing to judge
    * - sign-off configuration
      - ``signoff/channelizer.toml`` with the locked
-       ``signoff/channelizer.limits.toml``, without the release bars
+       ``signoff/channelizer.limits.toml``; signoff-3 without the release
+       bars, and signoff-4 (``make signoff SIGNOFF_FLAGS=--release`` from a
+       clean checkout of commit 269807e) with them, which says SIGNOFF FAIL
+       on the same two items, since the release bars take no pending row, and
+       whose record check finds every figure within 2% of signoff-3's
    * - project checks on the release layout
      - scan shift passes, four-state passes, SLVT share passes (19.42%),
        clock layers fail (0.88 um off M5 to M7, in ``signoff/pending``), and
-       the idle ratio was not run because the idle power of route-8 is not
-       yet measured
+       the idle ratio passes (12.13%, signoff-4)
    * - hand-off views
      - GDS, LEF, Liberty for the slow and the fast corner, netlist, SPEF and
        SDC, built by ``make views`` from the release commit. The LEF, the
@@ -120,9 +123,8 @@ The targets are the rows of the README's table.
      - route-8
    * - idle power of the standard cells
      - at most 15% of full load
-     - not yet measured on route-8. On route-4, 11.45% (7.35 mW idle against
-       64.18 mW under load, estimates)
-     - signoff-2
+     - 12.13% (7.88 mW idle against 65.02 mW under load, estimates)
+     - signoff-4
    * - clock wires above the leaf buffers
      - M5 to M7
      - 0.88 um on M4 in four pieces beyond 0.2 um of their cells (open)
@@ -205,10 +207,6 @@ The sign-off run failed no check outside them.
        20,000 cycles only, and no pending row covers them, because the check
        passes.
      - signoff-3
-   * - idle power
-     - The idle power run of route-8 has not been made, so the idle ratio of
-       the standard cells rests on route-4 (signoff-2).
-     -
 
 Known weaknesses
 ----------------
@@ -273,6 +271,6 @@ the 64x256, and are estimates too.
 * The equivalence proofs leave out scan mode and the chains
   (``runs/equivalence.rst``). Sign-off's equiv and rtl checks compare with
   ``scan_en`` and ``test_mode`` at 0 and leave ``scan_out`` out.
-* ``make signoff`` as one target has not been run in full. For the release
-  its steps were run apart on route-8, the whole sign-off as signoff-3 and
-  the project's checks on their own, and the idle power run was not made.
+* The GDS carries the time of its merge in its header, so its checksum in
+  ``views/manifest.sha256`` holds for the release build of signoff-4 only;
+  the netlist and SPEF checksums come out the same on every rebuild.

@@ -35,3 +35,4 @@ route-8-3,GDS,21.8,,10.0,1371,0,,,route-8.rst
 route-8-5,GDS,24.3,,9.8,1433,0,,,route-8.rst
 route-8-6,GDS,6.2,,10.7,1433,0,,,route-8.rst
 signoff-3,sign-off,3.2,,10.3,1433,0,15551,111941,signoff-3.rst
+signoff-4,sign-off,3.2,,10.3,1433,0,15551,111941,signoff-4.rst
