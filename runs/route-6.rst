@@ -37,7 +37,7 @@ and the memories hang on core_clk directly. Built of SLVT buffers (trial 7b)
 the tree has 11 to 12 levels and 301.4 to 311.2 ps of latency, where larger
 root buffers and 32 sinks a cluster gave 331.9 to 348.3 ps (tree trial c).
 The memories' own clock buffers lead their registers by -42 to +176 ps in
-route-4, against 60 ps asked: a weakness of the lead's net search that stays.
+route-4, against 60 ps asked: a weakness of the search for a net that leads, which stays.
 
 Hold margin
 -----------
