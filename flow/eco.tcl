@@ -94,7 +94,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   }
 
   # wires of every net whose pins changed or moved
-  set rewired 0
+  set rewired {}
   set added 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
@@ -109,10 +109,19 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      incr rewired
+      lappend rewired $net
     }
   }
-  puts "eco: $rewired nets to route again, $added of them new"
+  puts "eco: [llength $rewired] nets to route again, $added of them new"
+  # The nets that the repair touched are routed into a finished layout, where
+  # the router led short ones round the crowded corridor (route-8: 2-pin nets
+  # 19 um apart took 80 to 166 um of wire and missed slew at sign-off). Where
+  # the layout tool takes a length bound for each net, they get one from
+  # their pins' span, so that they go first and keep near that span.
+  if {[info exists ::env(NET_LENGTH_TCL)]} {
+    source $::env(NET_LENGTH_TCL)
+    puts "eco: [::bound_net_length $rewired 1.5 10.0] of them bounded to 1.5 times their pins' span and 10 um"
+  }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
