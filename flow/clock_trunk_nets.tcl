@@ -41,6 +41,14 @@ proc ::clock_trunk_nets {ports} {
 # layer range for each net.
 set ::clock_trunk [::clock_trunk_nets {core_clk hclk}]
 puts "clock trunk: [llength $::clock_trunk] nets kept on M5 to $::env(MAX_ROUTING_LAYER)"
+
+# The tree is balanced on wires about as long as its pins' span, so the
+# trunk is bounded to that span where the layout tool takes a length for each
+# net: on route-8 one branch of the framer's gated tree, 93 um across, was led
+# 214 um round the crowded corridor, and its 40 ps of wire delay and 122 ps
+# of slew made a sample port register late against the mean arrival.
+source $::env(NET_SPAN_TCL)
+set ::clock_trunk_bounds [::net_length_bounds $::clock_trunk]
 if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
   source $::env(CLOCK_TRUNK_TCL)
 }

@@ -77,8 +77,11 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   global_route -start_incremental
   ::eco_extract 5_4_eco_repair
   set_dont_use $::env(DONT_USE_CELLS)
+  # The slew repair aims 10% under the limit: sign-off's extraction counts the
+  # vias' resistance, which this one leaves out, and read route-8's last slew
+  # misses 2 to 6 ps slower (70.4 to 70.8 ps, against 64.0 to 68.4 ps here).
   if {$slew_misses > 0 || $capacitance_misses > 0} {
-    repair_design
+    repair_design -slew_margin 10
   }
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
   foreach inst $fixed {
@@ -117,10 +120,11 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   # the router led short ones round the crowded corridor (route-8: 2-pin nets
   # 19 um apart took 80 to 166 um of wire and missed slew at sign-off). Where
   # the layout tool takes a length bound for each net, they get one from
-  # their pins' span, so that they go first and keep near that span.
+  # their pins' span (flow/net_span.tcl), so that they go first and keep near
+  # that span.
   if {[info exists ::env(NET_LENGTH_TCL)]} {
     source $::env(NET_LENGTH_TCL)
-    puts "eco: [::bound_net_length $rewired 1.5 10.0] of them bounded to 1.5 times their pins' span and 10 um"
+    puts "eco: [::apply_net_length_bounds [::net_length_bounds $rewired]] of them bounded in length"
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1

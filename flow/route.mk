@@ -2,6 +2,7 @@
 export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/global_route.tcl
 export ROUTE_CONSTRAINTS_TCL = $(CURDIR)/flow/route_constraints.tcl
 export CLOCK_TRUNK_NETS_TCL = $(CURDIR)/flow/clock_trunk_nets.tcl
+export NET_SPAN_TCL = $(CURDIR)/flow/net_span.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CURDIR)/flow/clock_trunk_nets.tcl
 
 # antennas: the kit has no antenna rules, so both repairs find nothing to do

@@ -23,7 +23,7 @@ $(KEYS)/cts.done: $(KEYS)/cts.key
 cts: $(KEYS)/cts.done
 
 # global routing, with repair on its parasitics
-GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl flow/net_span.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 # The repair on the global routes keeps margins for what detailed routing
 # adds: route-3's routed layout read -36 ps of setup and 1,127 slew misses
@@ -42,7 +42,7 @@ $(KEYS)/grt.done: $(KEYS)/grt.key
 grt: $(KEYS)/grt.done
 
 # detailed routing and fill cells
-ROUTE_INPUTS = flow/config.mk flow/route.mk flow/clock_trunk_nets.tcl $(STAGE_TOOL_INPUTS)
+ROUTE_INPUTS = flow/config.mk flow/route.mk flow/clock_trunk_nets.tcl flow/net_span.tcl $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/route.key: $(KEYS)/grt.done FORCE
 	$(call write_key,$(KEYS)/grt.done $(ROUTE_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
@@ -54,7 +54,7 @@ $(KEYS)/route.done: $(KEYS)/route.key
 route: $(KEYS)/route.done
 
 # ECO on the routed layout, which copies it unchanged when nothing misses
-ECO_INPUTS = flow/eco.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+ECO_INPUTS = flow/eco.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl flow/net_span.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/eco.key: $(KEYS)/route.done FORCE
 	$(call write_key,$(KEYS)/route.done $(ECO_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
