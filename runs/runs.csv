@@ -36,3 +36,7 @@ route-8-5,GDS,24.3,,9.8,1433,0,,,route-8.rst
 route-8-6,GDS,6.2,,10.7,1433,0,,,route-8.rst
 signoff-3,sign-off,3.2,,10.3,1433,0,15551,111941,signoff-3.rst
 signoff-4,sign-off,3.2,,10.3,1433,0,15551,111941,signoff-4.rst
+route-9-1,GDS,5.9,,10.7,1433,0,,,route-9.rst
+route-9-2,GDS,6.2,,10.7,1433,0,,,route-9.rst
+route-9-4,GDS,5.8,,10.7,1433,0,,,route-9.rst
+route-9-5,GDS,19.1,,10.3,2136,0,,,route-9.rst
