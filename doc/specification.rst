@@ -753,7 +753,12 @@ the north band takes the rest of the height. The script stops when the engine
 band beside the overlap store is under 20 um or the north band under 10 um. The
 macros are placed by the script and fixed, so placement and the later stages
 never move them (they are FIXED in the DEF). The sixteen 256x128 macros and the
-64x256 cover 24,030 um2. The core is sized from the cell area of the first
+64x256 cover 24,030 um2. The corridor's two stretches over the columns of
+buffers s carry placement blockages and hold no cells. Above the memories only
+M6 runs east and west, so the corridor carries the wires between the engine
+band and every column behind the s columns, and with about 850 cells in each of
+those stretches global routing overflowed there and the router led short nets
+round them (runs/route-9.rst). The core is sized from the cell area of the first
 synthesis at a starting utilization of 62% and an aspect of 1.5 : 1, and the
 outline of the RTL freeze (die 290.736 um by 196.560 um) is kept.
 
@@ -766,7 +771,10 @@ The clock enters at the middle of the north edge. Its trunk runs south along
 the engine's centre line on M7, and branches run east and west on M6 in the
 corridor between the two macro rows. Clock wires above the leaf buffers stay on
 M5 to M7: global routing keeps them there by its clock layer range, and
-detailed routing by a layer range given to each trunk net. The tree is built of
+detailed routing by a layer range given to each trunk net. Each trunk net also
+has a length bound of 1.5 times the span of its pins and 10 um, so that the
+routers take the trunk first and lead it by the way that the tree was balanced
+on. The nets that the ECO routes again get the same bound. The tree is built of
 SLVT buffers, since with LVT ones it took 12 to 13 levels and about 400 ps on
 core_clk (runs/route-6.rst). Each memory is clocked through a buffer of its own
 from a tree net that leads its registers. Max transition is 40 ps on clock nets
