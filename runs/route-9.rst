@@ -46,6 +46,16 @@ again with the ECO's nets (324 nets). The incremental global route then
 overflowed by 1,431 tracks instead of 103, and setup after the slew repair
 fell to -60.9 ps, so the run was stopped and the change was not kept.
 
+Trial 6 started from trial 5's layout and sign-off. signoff-5 read the worst
+drop on VDD (2.48%) at a tree buffer at (114.6, 71.0) um, north of the overlap
+store. The grid script counts the store's span as a macro column, so the engine
+logic above the store had two pairs of M5 straps over 33 um where the rest of
+the engine band has a pair every 10 um. With the engine band's pitch over the
+store's column and channel, sign-off's drop read 2.28% on VDD and 2.40% on VSS,
+but the new placement took the clock pin slew at the typical corner to 40.4 ps
+(bound 40 ps) at one register and the overflow to 2,814 tracks, so the change
+was not kept and trial 5 stays the layout of the release.
+
 Figures
 -------
 
@@ -64,6 +74,8 @@ trial  change                                      overflow  flow, after the    
                                                                                 corner (93.0 ps at SS)
 5      4, no cells in the corridor over the        2,136     +19.1 ps / 10      setup +28.5 ps, hold +11.7 ps,
        s columns                                                                no slew pin over, port skew 15.4 ps
+6      5, engine pitch of M5 straps over the       2,814     +33.4 ps / 17      setup +36.9 ps, drop 2.28 / 2.40%,
+       overlap store's column (not kept)                                        clock pin slew 40.4 ps at TT
 =====  ==========================================  ========  =================  ======================================
 
 "flow, after the ECO" gives setup and slew misses on the ECO's own extraction.
@@ -105,7 +117,11 @@ Not checked, and open
   memories' lowest pins are reached, and in the corridor at the east side of
   the s2 and s3 column. The router left no violation before or after the ECO.
 * The clock trunk still has 0.31 um on M4 in two pin jogs (scripts/clock_layers.py).
-* Trials 1 to 4 had no whole sign-off run; trial 5's is signoff-5.
+* Trials 1 to 4 and 6 had no whole sign-off run; trial 5's is signoff-5.
+* The worst clock pin slew at the typical corner is 38.0 ps on trial 5, 2 ps
+  inside its bound; trial 6 went over it with a different placement.
+* The grid still gives the engine logic above the overlap store the pitch of a
+  macro column (trial 6 was not kept).
 * The vias' resistance in the ECO's extraction was not changed: the layout
   tool's extraction takes resistance from its rules file, and setting the cut
   layers' resistance in the database left its slews unchanged.
