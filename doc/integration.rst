@@ -135,9 +135,9 @@ and routes no wire over the block, and reaches M9 only at the supply pins. The
 LEF of route-9 does not carry that keep-out by itself. It obstructs M1 and M2
 over the whole core, M3 to M7 only where the block has shapes (between 37% of
 the die on M7 and 85% on M4), M8 at the twelve strap pairs and M9 at the
-fourteen strap pairs, and it leaves tracks free between them. The top must therefore
-place its own routing blockage over the die on M1 to M9, open only at the
-supply pins.
+fourteen strap pairs, and it leaves tracks free between them. The top must
+therefore place its own routing blockage over the die on M1 to M9, open only at
+the supply pins.
 
 .. list-table:: Sixteen instances side by side
    :header-rows: 1
@@ -195,25 +195,25 @@ is on a divided or generated clock.
      - 60 ps, 8 ps
      - constraints
    * - insertion delay after the clock tree stage
-     - 298.1 to 311.1 ps
-     - 83.4 to 84.0 ps
-     - route-8
+     - 322.0 to 337.7 ps
+     - 106.5 to 107.4 ps
+     - route-9
    * - skew after the clock tree stage
-     - 13.0 ps
-     - 0.5 ps
-     - route-8
+     - 15.6 ps
+     - 0.9 ps
+     - route-9
    * - mean arrival at the registers, extracted
-     - 302.4 ps at SS, 233.4 ps at TT, 197.0 ps at FF
-     - 80.0 ps at SS, 61.4 ps at TT, 51.6 ps at FF
-     - signoff-3
+     - 323.6 ps at SS, 248.3 ps at TT, 208.2 ps at FF
+     - 103.5 ps at SS, 80.2 ps at TT, 68.0 ps at FF
+     - signoff-5
    * - port registers from the mean arrival, SS
-     - 35.2 ps (limit 34.5 ps, open)
-     - 0.6 ps (limit 100 ps)
-     - signoff-3
+     - 15.3 ps, 262 registers (limit 34.5 ps)
+     - 1.1 ps, 85 registers (limit 100 ps)
+     - signoff-5
    * - port registers from the mean arrival, TT and FF
-     - 31.9 ps and 29.7 ps
-     - 0.4 ps and 0.4 ps
-     - signoff-3
+     - 15.1 ps and 15.4 ps
+     - 1.1 ps and 1.3 ps
+     - signoff-5
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The top must therefore deliver each clock to the block's pin early by
@@ -224,11 +224,13 @@ extracted mean arrival that the sign-off times against is the figure to use,
 at the corner that the top times.
 
 The spread of the block's own port registers around the mean arrival is inside
-its budgets. The budgets hold no allowance for skew between the top's
-registers and an instance, or between instances, because the uncertainty is
-spent inside the block. Any skew between a top register's clock and the mean
-arrival of an instance comes out of the top's outside budget for setup, and out
-of its own hold margin over the minimum delay of 0 ps. A top register that
+its budgets. The room of at least 19.1 ps that signoff-5 leaves under the
+34.5 ps bound belongs to the block and is not offered to the top. The budgets
+hold no allowance for skew between the top's registers and an instance, or
+between instances, because the uncertainty is spent inside the block. Any
+skew between a top register's clock and the mean arrival of an instance comes
+out of the top's outside budget for setup, and out of its own hold margin over
+the minimum delay of 0 ps. A top register that
 serves several instances, as the AHB-Lite master does, must meet the budget of
 each instance with the skew between them inside it.
 
@@ -293,14 +295,14 @@ own hold requirement and skew. Every input is modelled as driven by a
 
 In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
-AHB-Lite path 1,140 ps. In signoff-3 the sample inputs set the worst setup
-slack of the block at every corner: +3.2 ps at SS from ``in_data[39]`` to
-``u_framer.port_beat[39]``, and +102.8 ps at TT and +150.0 ps at FF from
-``out_ready`` into ``u_output_drain.send_pointer``. The worst output path
-meets setup at SS by 104.0 ps (``u_output_drain.send_pointer[3]`` to
-``out_exponent[2]``). The block therefore keeps 3.2 ps of margin behind the
-input budgets at SS, and an input delay at the top beyond its budget cannot be
-absorbed inside it.
+AHB-Lite path 1,140 ps. In signoff-5 the sample inputs set the worst setup
+slack of the block at every corner: +28.5 ps at SS from ``in_tag[7]`` to
+``u_framer.port_beat[71]``, and +122.5 ps at TT and +166.2 ps at FF from
+``in_valid`` into ``u_framer.in_ready_raw``. The worst output path meets
+setup at SS by 99.9 ps (``u_output_drain.send_pointer[1]`` to
+``out_data[16]``), and the worst hold slack of the block is +11.7 ps at FF.
+The 28.5 ps behind the input budgets at SS are the block's margin and not part
+of the budget, so the top must keep within the input delay.
 
 ``core_rst_n`` is the exception. Its input delay counts from the ideal
 ``core_clk`` edge and not from the mean arrival, and the block bounds its own
