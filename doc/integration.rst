@@ -327,7 +327,7 @@ derated in this way, against flat timing of the final netlist with the same
 parasitics and constraints, and allows 2 ps or 2% for each arc. The table gives
 the median of model over flat and the worst difference of the model.
 
-.. list-table:: Models against flat timing, ``make views-check`` on the release layout (signoff-4's build)
+.. list-table:: Models against flat timing, route-9 (``make views-check``'s scripts on the views of signoff-5's layout)
    :header-rows: 1
    :widths: 24 10 10 14 14 14 14
 
@@ -341,63 +341,68 @@ the median of model over flat and the worst difference of the model.
    * - clock to output, late
      - slow
      - 260
-     - 0.898
-     - 1.000
-     - +7.0 ps
+     - 0.900
+     - 1.001
+     - +5.4 ps
      - 0
    * - clock to output, early
      - slow
      - 260
      - 1.045
      - 0.993
-     - -18.1 ps
-     - 61
+     - -19.7 ps
+     - 44
    * - setup
      - slow
      - 286
-     - 0.999
-     - 0.999
-     - +6.1 ps
-     - 149
+     - 0.959
+     - 0.959
+     - +6.4 ps
+     - 151
    * - hold
      - slow
      - 290
-     - 1.036
-     - 1.036
-     - +16.8 ps
-     - 150
+     - 1.026
+     - 1.026
+     - +16.9 ps
+     - 148
    * - clock to output, late
      - fast
      - 260
-     - 0.901
-     - 1.003
-     - +5.5 ps
+     - 0.903
+     - 1.005
+     - +4.6 ps
      - 0
    * - clock to output, early
      - fast
      - 260
      - 1.046
      - 0.994
-     - -9.5 ps
-     - 18
+     - -10.5 ps
+     - 17
    * - setup
      - fast
      - 286
-     - 0.964
-     - 0.964
-     - +3.1 ps
-     - 149
+     - 0.974
+     - 0.974
+     - +3.3 ps
+     - 150
    * - hold
      - fast
      - 290
-     - 1.026
-     - 1.026
-     - +8.6 ps
-     - 137
+     - 1.021
+     - 1.021
+     - +8.5 ps
+     - 144
 
-The check fails at both corners. Each arc beyond the tolerance errs to the
-safe side for the top, since the early clock-to-output times read low and the
-setup and hold arcs read high. The LEF's pins pass their own check on the same build.
+The check fails at both corners, on 343 arcs at the slow corner and 311 at the
+fast one. Each arc beyond the tolerance errs to the safe side for the top,
+since the early clock-to-output times read low and the setup and hold arcs
+read high. The LEF's pins pass their own check on the same views. The models
+stay those of the layout tool, because OpenSTA's own model writer, run on
+route-9's netlist and parasitics, missed flat timing on 834 arcs at each
+corner, with early clock-to-output arcs up to 100 ps late, which would hide
+hold misses at the top (``tools/README.rst``).
 
 The models also keep arcs of ``core_rst_n`` that flat timing does not have.
 These are a setup arc to ``core_clk`` and one to ``hclk``, each for rise and
