@@ -424,16 +424,18 @@ synchronous input of both clocks, which it is not.
 Power and supply
 ----------------
 
-Power was taken in signoff-3 on the final netlist of route-8 at the typical
+Power was taken in signoff-5 on the final netlist of route-9 at the typical
 corner (TT, 0.70 V), in mode ``func``, with the activity of the bench run
 ``test=workload`` over its load window (74,022 to 94,455 ns, inputs at full
-rate). The idle figures come from signoff-4, the same layout rebuilt from a
-clean checkout, over the idle window of the same run (102,709 to 104,809 ns,
-no valid input, clocks running). The memories' views are typical only, and the
-sign-off adds the specification's estimate of 4 mW for each 256x128 macro and
-3 mW for the 64x256 to the power of each memory, so every figure that includes
-the memories is an estimate. Glitch power is left out, because the activity
-comes from a run without cell delays.
+rate). The idle figures come from signoff-5's power check of the same layout
+over the idle window of the same run (102,709 to 104,809 ns, no valid input,
+clocks running), run as ``signoff run --only power -D window=idle``, and the
+idle ratio is that of ``scripts/idle_ratio.py`` on the two reports. The
+memories' views are typical only, and the sign-off adds the specification's
+estimate of 4 mW for each 256x128 macro and 3 mW for the 64x256 to the power
+of each memory, so every figure that includes the memories is an estimate.
+Glitch power is left out, because the activity comes from a run without cell
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -444,59 +446,63 @@ comes from a run without cell delays.
      - sixteen instances
      - run
    * - standard cells under load
-     - 65.02 mW
-     - 1,040.2 mW
-     - signoff-3
+     - 62.48 mW
+     - 999.7 mW
+     - signoff-5
    * - of which the clock network
-     - 14.64 mW
-     - 234.3 mW
-     - signoff-3
+     - 14.42 mW
+     - 230.6 mW
+     - signoff-5
    * - memories under load, estimate
-     - 121.51 mW
-     - 1,944.2 mW
-     - signoff-3
+     - 121.47 mW
+     - 1,943.5 mW
+     - signoff-5
    * - of which the added estimate
      - 67 mW (16 x 4 mW + 3 mW)
      - 1,072 mW
      - specification
    * - whole instance under load, estimate
-     - 186.53 mW
-     - 2,984.4 mW
-     - signoff-3
+     - 183.95 mW
+     - 2,943.2 mW
+     - signoff-5
    * - supply current under load, estimate
-     - 266.5 mA
-     - 4,263 mA
-     - signoff-3
+     - 262.8 mA
+     - 4,205 mA
+     - signoff-5
    * - standard cells idle
-     - 7.88 mW
-     - 126.1 mW
-     - signoff-4
+     - 7.81 mW
+     - 124.9 mW
+     - signoff-5
    * - idle over load, standard cells
-     - 12.13% (limit 15%)
+     - 12.50% (limit 15%)
      - the same
-     - signoff-4
+     - signoff-5
    * - memories idle, estimate
      - 115.97 mW
      - 1,855.6 mW
-     - signoff-4
+     - signoff-5
    * - whole instance idle, estimate
-     - 123.86 mW
-     - 1,981.8 mW
-     - signoff-4
+     - 123.78 mW
+     - 1,980.5 mW
+     - signoff-5
+   * - supply current idle, estimate
+     - 176.8 mA
+     - 2,829 mA
+     - signoff-5
 
 The sixteen-instance figures are sixteen times those of one instance. The
 supply current is the power divided by the 0.70 V of the typical corner at
 which the sign-off took it. The standard cells' share is the sign-off's
-clock, sequential and combinational power (14.64, 27.25 and 23.12 mW), and
-the memories' share is the rest, 54.51 mW from their own views and the added
+clock, sequential and combinational power (14.42, 27.42 and 20.65 mW), and
+the memories' share is the rest, 54.47 mW from their own views and the added
 67 mW. The memories' idle figure is the instance's less its standard cells,
 and carries the same added 67 mW, since the estimate takes no account of
-activity.
+activity. The sign-off takes power at the typical corner only.
 
 The static drop is measured from the block's M9 pins to the cells, at the
 power of the load window. The drop of the top's grid up to the M9 pins adds to
-it, so the top must keep its own share. The sign-off holds each rail to 5%,
-which both meet, and the specification to 3%, which both miss.
+it, so the top must keep its own share. Both rails meet the specification's
+3% and the sign-off's 5%.
 
 .. list-table::
    :header-rows: 1
@@ -506,11 +512,14 @@ which both meet, and the specification to 3%, which both miss.
      - worst static drop inside the block
      - run
    * - VDD
-     - 3.28% (23.0 mV), in the engine band north of the overlap store
-     - signoff-3
+     - 2.48% (17.4 mV), at a clock tree buffer at (114.6, 71.0) um
+     - signoff-5
    * - VSS
-     - 3.13% (21.9 mV), in the engine band north of the overlap store
-     - signoff-3
+     - 2.46% (17.2 mV), at a clock tree buffer at (124.7, 110.7) um
+     - signoff-5
+
+The drop is static with ideal supplies at the M9 pins. Dynamic drop was not
+measured.
 
 Resets
 ------
