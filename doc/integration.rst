@@ -11,8 +11,9 @@ carry its power mesh. Its ports and registers are specified in
 The block is signed off. Release 1.1 carries the layout of trial 5 of
 route-9 (flow and floorplan of commit 57bc3ed, RTL of commit bda2dcc), and its
 whole sign-off run signoff-5 says SIGNOFF PASS with 29 checks passed
-(``doc/release-1.1.rst``). signoff-5 ran without the release bars
+(``doc/release-1.1.rst``). That run was made without the release bars
 (``--release``), and no run of this layout from a clean checkout is recorded.
+The project's own clock-layer check still fails on it (see Open items).
 Release 1.0 (tag v1.0) carried the earlier layout of route-8, whose sign-off
 run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
 
@@ -592,26 +593,25 @@ at ``scan_in`` and gives its output at ``scan_out`` of the same index.
    * - 0, 1, 3, 5 and 7
      - ``core_clk``
      - 1,441
-     - route-8
+     - route-9
    * - 2, 4, 6 and 8
      - ``core_clk``
      - 1,442
-     - route-8
+     - route-9
    * - 9
      - ``hclk``
      - 89
-     - route-8
+     - route-9
 
 The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,062 flops,
 12,973 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
-a chain. The lengths are counted from the stitch's chain list of the release
+a chain. The lengths are counted from the stitch's chain list of route-9's
 layout, and the order of the flops in each chain comes with the final netlist.
-The project's shift check on the final netlist of route-8 traced every flop
-and inversion of each chain and shifted all ten chains for 1,698 cycles
-without an error.
+The project's shift check passed on the final netlist of route-9, shifting all
+ten chains for 1,698 cycles (signoff-5).
 
-Of the 13,068 flops of the final netlist, the six below are on no chain. They
-are the only flops that are not scan flops.
+Of the 13,068 flops of route-9's final netlist, the six below are on no chain.
+They are the only flops that are not scan flops.
 
 .. list-table:: Flops on no chain
    :header-rows: 1
@@ -645,10 +645,10 @@ One instance has one butterfly unit. A segment of 3,584 new input samples
      - run
    * - segment time at one unit
      - 9,871 cycles (limit 10,400 x units)
-     - signoff-3
+     - signoff-5
    * - input samples per second per instance at 1.45 GHz
      - 525 MS/s
-     - signoff-3
+     - signoff-5
    * - bank read to bank write
      - 14 cycles (limit 14)
      - function-2
@@ -662,7 +662,7 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-The release leaves these open. The first four stand in ``signoff/pending``
+Release 1.1 leaves these open. The first two stand in ``signoff/pending``
 with their figure and cause.
 
 .. list-table::
@@ -672,22 +672,19 @@ with their figure and cause.
    * - item
      - figure
      - run
-   * - signal slew
-     - 11 pins over 70 ps at SS (5 at TT and at FF), worst 128.8 ps
-     - signoff-3
-   * - port registers from the mean arrival
-     - ``u_framer.segment_tag[3]`` at 35.2 ps at SS on ``core_clk``
-       (limit 34.5 ps), 1 of 263 port registers
-     - signoff-3
    * - instances against about 80,000 planned
-     - 115,357 in the final layout, of which 3,416 taps
-     - route-8
+     - 109,967 in the final layout, of which 3,416 taps
+     - route-9
    * - clock trunk wires off M5 to M7
-     - 0.88 um on M4 in four pieces beyond 0.2 um of their cells
-     - route-8
-   * - static drop against the specification's 3%
-     - 3.28% on VDD and 3.13% on VSS, within the sign-off's 5%
-     - signoff-3
+     - 0.31 um on M4 in two pin jogs beyond 0.2 um of their cells, so the
+       project's clock-layer check fails
+     - route-9, signoff-5
+   * - global-route overflow
+     - 2,136 tracks, with no router violation
+     - route-9
+   * - models against flat timing
+     - 343 arcs beyond the tolerance at the slow corner and 311 at the fast
+       one, each on the safe side (see Timing models)
+     - route-9
 
-The figure marked "not measured yet" above is open as well: the design rules
-at an abutted edge.
+The design rules at an abutted edge and the dynamic drop were not measured.
