@@ -13,10 +13,12 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
 A run named here is the one of its record in ``runs/``, on the commit that the
 record gives: function-2 (the twelve bench runs, coverage and mutants on the
 frozen RTL, commit 136a1fe), route-4 (the layout) and signoff-2 (the whole
-sign-off run on route-4), route-8 (the release layout) and signoff-3 (the
-whole sign-off run on route-8). The test command's pass on commit f979374 and the
-project's own checks on route-4 are those that the README reports, since no
-record in ``runs/`` holds their lines. "Not run" gives the reason that no run
+sign-off run on route-4), route-8 (the layout of release 1.0) and signoff-3
+(the whole sign-off run on route-8), and route-9 (trial 5, the layout of
+release 1.1) and signoff-5 (the whole sign-off run on route-9, SIGNOFF PASS).
+The test command's pass on commit f979374 and the project's own checks on
+route-4 are those that the README reports, since no record in ``runs/`` holds
+their lines. "Not run" gives the reason that no run
 covers a case.
 
 .. list-table::
@@ -79,12 +81,13 @@ covers a case.
      - high
      - Vertical M5 straps about every 20 um over the standard cells, with
        stacked vias to M8.
-     - Sign-off grid and IR drop checks. The grid check passed in signoff-2
-       and signoff-3. The drop read 8.7% on VDD and 9.1% on VSS in signoff-2;
-       with the grid laid out from the floorplan (grid-1: a pair of straps in
-       every pin channel, the engine band at half the pitch) it reads 3.28%
-       and 3.13% in signoff-3, which passes the sign-off's 5% and misses the
-       specification's 3%, listed in ``signoff/pending``.
+     - Sign-off grid and IR drop checks. The grid check passed in signoff-2,
+       signoff-3 and signoff-5. The drop read 8.7% on VDD and 9.1% on VSS in
+       signoff-2, and 3.28% and 3.13% in signoff-3 with the grid laid out
+       from the floorplan (grid-1: a pair of straps in every pin channel, the
+       engine band at half the pitch). Closed by signoff-5 on route-9's
+       layout: 2.48% on VDD and 2.46% on VSS, within the specification's 3%
+       and the sign-off's 5%.
    * - DR5
      - Twelve of the sixteen pin channels lie between two macros. The kit's tap
        placement skips rows under 14 um beside a macro, and its 2 um halo left
