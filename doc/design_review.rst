@@ -185,11 +185,12 @@ covers a case.
        chip top delivers the block's clock early by the insertion delay, which
        ``doc/integration.rst`` gives. The port registers are held within the
        skew window around the mean arrival.
-     - Sign-off clocks check, passed in signoff-2, with the port registers
-       within 18.9 ps of the mean arrival at SS (limit 34.5 ps). The slack
-       check failed in signoff-2 on setup at SS, -75.4 ps at 87 endpoints with
-       the worst path inside the butterfly unit (``signoff/pending``). The
-       record does not say whether a port path is among the 87.
+     - Sign-off clocks and slack checks. Closed by signoff-5 on route-9's
+       layout: mean arrival of ``core_clk`` 323.6 ps at SS, port registers
+       within 15.4 ps of it at every corner (limit 34.5 ps), and every port
+       path met at every corner, the worst being +28.5 ps at SS from
+       ``in_tag[7]``. The slack check had failed in signoff-2 (-75.4 ps at SS
+       inside the butterfly unit).
    * - R2-3
      - A core reset in mid-block joined a zero overlap to data from the middle
        of the block and gave output under the old tag.
@@ -247,11 +248,15 @@ covers a case.
        can fail and their clock can leave the port skew bound of 34.5 ps.
      - medium
      - None in the floorplan. The tree is balanced to 20 ps and hold is
-       repaired at both corners.
+       repaired at both corners. Since route-9 the clock trunk nets carry a
+       length bound from their pins' span, against the detour round the row
+       corridor that put ``u_framer.segment_tag[3]`` over the bound in
+       route-8.
      - Sign-off's clocks check (port registers within 34.5 ps of the mean)
-       and hold at every corner. Hold met in signoff-3 (+10.3 ps); one
-       register, ``u_framer.segment_tag[3]``, reads 35.2 ps at SS, listed in
-       ``signoff/pending``.
+       and hold at every corner. In signoff-3 hold met (+10.3 ps) and
+       ``u_framer.segment_tag[3]`` read 35.2 ps at SS. Closed by signoff-5 on
+       route-9's layout: hold +11.7 ps at FF, and every port register within
+       15.3 ps of the mean at SS (15.4 ps at FF).
    * - R4-3
      - The M8 strap pair that fell in the row corridor, with its stacks from
        every M5 strap there, took 3.1 um of the corridor's 8.9 um of M6 at
@@ -259,5 +264,7 @@ covers a case.
      - medium
      - A via stack takes at most eight rows of cuts (M6 pieces 0.60 um tall)
        and the memories' stacks stay as the grid gives them.
-     - Global-route overflow: 5,848 tracks in route-4, 1,433 in route-8,
-       still in the corridor at the columns of buffers s.
+     - Global-route overflow: 5,848 tracks in route-4, 1,433 in route-8 and
+       2,136 in route-9, where it lies mostly at the die's edge below the
+       overlap store and buffer s3 and in the corridor at the east side of
+       the s2 and s3 column. The router left no violation in route-9. Open.
