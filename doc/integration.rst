@@ -500,8 +500,8 @@ the memories' share is the rest, 54.47 mW from their own views and the added
 and carries the same added 67 mW, since the estimate takes no account of
 activity. The sign-off takes power at the typical corner only.
 
-The static drop is measured from the block's M9 pins to the cells, at the
-power of the load window. The drop of the top's grid up to the M9 pins adds to
+The static drop is measured from the block's M9 pins, taken as ideal supplies,
+to the cells at the power of the load window. The drop of the top's grid up to the M9 pins adds to
 it, so the top must keep its own share. Both rails meet the specification's
 3% and the sign-off's 5%.
 
@@ -513,14 +513,12 @@ it, so the top must keep its own share. Both rails meet the specification's
      - worst static drop inside the block
      - run
    * - VDD
-     - 2.48% (17.4 mV), at a clock tree buffer at (114.6, 71.0) um
+     - 2.48% (17.4 mV), at a clock tree buffer north of the overlap store,
+       (114.6, 71.0) um
      - signoff-5
    * - VSS
      - 2.46% (17.2 mV), at a clock tree buffer at (124.7, 110.7) um
      - signoff-5
-
-The drop is static with ideal supplies at the M9 pins. Dynamic drop was not
-measured.
 
 Resets
 ------
