@@ -8,22 +8,28 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-The block is not signed off. Release 1.0 (tag v1.0) carries the layout of
-commit cc43355, recorded as route-8, and its whole sign-off run signoff-3
-ended SIGNOFF OPEN (``doc/release-1.0.rst``). Every figure below names
-the run that made it, each recorded in ``runs/``. A figure of an older run,
-signoff-2 or function-2, stands only where route-8 and signoff-3 give none.
-"Not measured yet" marks a figure that no run record gives, and "constraints"
-or "specification" marks a value that the design sets rather than measures.
+The block is signed off. Release 1.1 carries the layout of trial 5 of
+route-9 (flow and floorplan of commit 57bc3ed, RTL of commit bda2dcc), and its
+whole sign-off run signoff-5 says SIGNOFF PASS with 29 checks passed
+(``doc/release-1.1.rst``). That run was made without the release bars
+(``--release``), and no run of this layout from a clean checkout is recorded.
+The project's own clock-layer check still fails on it (see Open items).
+Release 1.0 (tag v1.0) carried the earlier layout of route-8, whose sign-off
+run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
+
+Every figure below names the run that made it, each recorded in ``runs/``. A
+figure of an older run stands only where route-9 and signoff-5 give none.
+"Not measured" marks a figure that no run gives, and "constraints" or
+"specification" marks a value that the design sets rather than measures.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from a clean checkout (``make views``). The
-LEF and the two Liberty models of the release are kept in ``views/``, with
-the checksums of the GDS, netlist and SPEF in ``views/manifest.sha256``, and
-signoff-3 found the kept LEF and models equal to those of its build. The
-layout that they come from is not signed off.
+LEF and the two Liberty models of release 1.1 are kept in ``views/``, with
+the checksums of the GDS, netlist and SPEF of route-9's build in
+``views/manifest.sha256``. The rebuilt check of signoff-5 found the kept LEF
+and models equal to those of the layout that it signed off.
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +68,20 @@ every side, so no cell of the block comes nearer than that to its edge.
      - run
    * - die
      - 290.736 x 196.560 um (57,147 um2)
-     - route-8
+     - signoff-5
    * - core
      - 286.416 x 192.240 um (55,061 um2)
-     - route-8
+     - signoff-5
    * - starting utilization
      - 61.4%
-     - route-8
+     - route-9
 
 ``flow/floorplan.py`` places the pins of each row at equal steps along its
 span, in dictionary order of their names, from south to north on the west and
 east edges and from west to east on the north edge. The sample rows run from
 8 um above the core's lower edge to the top of the north macro row. The
-positions below are the pin centres in the release LEF (``views/``), after the
-snap to the routing tracks, and the pitch is the mean step between them.
+positions below are the pin centres in the LEF of route-9 (``views/``), after
+the snap to the routing tracks, and the pitch is the mean step between them.
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +128,17 @@ snap to the routing tracks, and the pitch is the mean step between them.
 The supply pins are the M9 straps of the block's grid (``flow/pdn.tcl``).
 Fourteen VDD and fourteen VSS straps, 1.6 um wide and 1.0 um apart, repeat
 every 20.16 um from the VSS strap at x = 6.36 um and run over the whole height
-of the die. The top's grid feeds them from above.
+of the die (route-9's LEF). The top's grid feeds them from above.
 
 The block's keep-out is its whole die. Its signal wiring uses M1 to M7 anywhere
 in the core and its M8 and M9 straps run across it, so the top places no cell
 and routes no wire over the block, and reaches M9 only at the supply pins. The
-release LEF does not carry that keep-out by itself. It obstructs M1 and M2 over
-the whole core, M3 to M7 only where the block has shapes (between 36% of the
-die on M7 and 85% on M4), M8 at the twelve strap pairs and M9 at the fourteen
-strap pairs, and it leaves tracks free between them. The top must therefore
-place its own routing blockage over the die on M1 to M9, open only at the
-supply pins.
+LEF of route-9 does not carry that keep-out by itself. It obstructs M1 and M2
+over the whole core, M3 to M7 only where the block has shapes (between 37% of
+the die on M7 and 85% on M4), M8 at the twelve strap pairs and M9 at the
+fourteen strap pairs, and it leaves tracks free between them. The top must
+therefore place its own routing blockage over the die on M1 to M9, open only at
+the supply pins.
 
 .. list-table:: Sixteen instances side by side
    :header-rows: 1
@@ -142,19 +148,19 @@ supply pins.
      - value
      - run
    * - area of sixteen dies
-     - 914,354 um2 (16 x 57,147 um2)
-     - route-8
+     - 914,353 um2 (16 x 57,147.07 um2)
+     - signoff-5
    * - row of sixteen, abutted
      - 4,651.8 x 196.6 um
-     - route-8
+     - signoff-5
    * - array of four by four, abutted
      - 1,162.9 x 786.2 um
-     - route-8
+     - signoff-5
    * - channel between two instances
      - set by the top's routing
      -
    * - design rules at an abutted edge
-     - not measured yet
+     - not measured
      -
 
 Side by side, the east pin row of one instance faces the west pin row of the
@@ -190,25 +196,25 @@ is on a divided or generated clock.
      - 60 ps, 8 ps
      - constraints
    * - insertion delay after the clock tree stage
-     - 298.1 to 311.1 ps
-     - 83.4 to 84.0 ps
-     - route-8
+     - 322.0 to 337.7 ps
+     - 106.5 to 107.4 ps
+     - route-9
    * - skew after the clock tree stage
-     - 13.0 ps
-     - 0.5 ps
-     - route-8
+     - 15.6 ps
+     - 0.9 ps
+     - route-9
    * - mean arrival at the registers, extracted
-     - 302.4 ps at SS, 233.4 ps at TT, 197.0 ps at FF
-     - 80.0 ps at SS, 61.4 ps at TT, 51.6 ps at FF
-     - signoff-3
+     - 323.6 ps at SS, 248.3 ps at TT, 208.2 ps at FF
+     - 103.5 ps at SS, 80.2 ps at TT, 68.0 ps at FF
+     - signoff-5
    * - port registers from the mean arrival, SS
-     - 35.2 ps (limit 34.5 ps, open)
-     - 0.6 ps (limit 100 ps)
-     - signoff-3
+     - 15.3 ps, 262 registers (limit 34.5 ps)
+     - 1.1 ps, 85 registers (limit 100 ps)
+     - signoff-5
    * - port registers from the mean arrival, TT and FF
-     - 31.9 ps and 29.7 ps
-     - 0.4 ps and 0.4 ps
-     - signoff-3
+     - 15.1 ps and 15.4 ps
+     - 1.1 ps and 1.3 ps
+     - signoff-5
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The top must therefore deliver each clock to the block's pin early by
@@ -219,11 +225,13 @@ extracted mean arrival that the sign-off times against is the figure to use,
 at the corner that the top times.
 
 The spread of the block's own port registers around the mean arrival is inside
-its budgets. The budgets hold no allowance for skew between the top's
-registers and an instance, or between instances, because the uncertainty is
-spent inside the block. Any skew between a top register's clock and the mean
-arrival of an instance comes out of the top's outside budget for setup, and out
-of its own hold margin over the minimum delay of 0 ps. A top register that
+its budgets. The room of at least 19.1 ps that signoff-5 leaves under the
+34.5 ps bound belongs to the block and is not offered to the top. The budgets
+hold no allowance for skew between the top's registers and an instance, or
+between instances, because the uncertainty is spent inside the block. Any
+skew between a top register's clock and the mean arrival of an instance comes
+out of the top's outside budget for setup, and out of its own hold margin over
+the minimum delay of 0 ps. A top register that
 serves several instances, as the AHB-Lite master does, must meet the budget of
 each instance with the skew between them inside it.
 
@@ -288,14 +296,14 @@ own hold requirement and skew. Every input is modelled as driven by a
 
 In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
-AHB-Lite path 1,140 ps. In signoff-3 the sample inputs set the worst setup
-slack of the block at every corner: +3.2 ps at SS from ``in_data[39]`` to
-``u_framer.port_beat[39]``, and +102.8 ps at TT and +150.0 ps at FF from
-``out_ready`` into ``u_output_drain.send_pointer``. The worst output path
-meets setup at SS by 104.0 ps (``u_output_drain.send_pointer[3]`` to
-``out_exponent[2]``). The block therefore keeps 3.2 ps of margin behind the
-input budgets at SS, and an input delay at the top beyond its budget cannot be
-absorbed inside it.
+AHB-Lite path 1,140 ps. In signoff-5 the sample inputs set the worst setup
+slack of the block at every corner: +28.5 ps at SS from ``in_tag[7]`` to
+``u_framer.port_beat[71]``, and +122.5 ps at TT and +166.2 ps at FF from
+``in_valid`` into ``u_framer.in_ready_raw``. The worst output path meets
+setup at SS by 99.9 ps (``u_output_drain.send_pointer[1]`` to
+``out_data[16]``), and the worst hold slack of the block is +11.7 ps at FF.
+The 28.5 ps behind the input budgets at SS are the block's margin and not part
+of the budget, so the top must keep within the input delay.
 
 ``core_rst_n`` is the exception. Its input delay counts from the ideal
 ``core_clk`` edge and not from the mean arrival, and the block bounds its own
@@ -320,7 +328,7 @@ derated in this way, against flat timing of the final netlist with the same
 parasitics and constraints, and allows 2 ps or 2% for each arc. The table gives
 the median of model over flat and the worst difference of the model.
 
-.. list-table:: Models against flat timing, ``make views-check`` on the release layout (signoff-4's build)
+.. list-table:: Models against flat timing, route-9 (``make views-check``'s scripts on the views of signoff-5's layout)
    :header-rows: 1
    :widths: 24 10 10 14 14 14 14
 
@@ -334,63 +342,68 @@ the median of model over flat and the worst difference of the model.
    * - clock to output, late
      - slow
      - 260
-     - 0.898
-     - 1.000
-     - +7.0 ps
+     - 0.900
+     - 1.001
+     - +5.4 ps
      - 0
    * - clock to output, early
      - slow
      - 260
      - 1.045
      - 0.993
-     - -18.1 ps
-     - 61
+     - -19.7 ps
+     - 44
    * - setup
      - slow
      - 286
-     - 0.999
-     - 0.999
-     - +6.1 ps
-     - 149
+     - 0.959
+     - 0.959
+     - +6.4 ps
+     - 151
    * - hold
      - slow
      - 290
-     - 1.036
-     - 1.036
-     - +16.8 ps
-     - 150
+     - 1.026
+     - 1.026
+     - +16.9 ps
+     - 148
    * - clock to output, late
      - fast
      - 260
-     - 0.901
-     - 1.003
-     - +5.5 ps
+     - 0.903
+     - 1.005
+     - +4.6 ps
      - 0
    * - clock to output, early
      - fast
      - 260
      - 1.046
      - 0.994
-     - -9.5 ps
-     - 18
+     - -10.5 ps
+     - 17
    * - setup
      - fast
      - 286
-     - 0.964
-     - 0.964
-     - +3.1 ps
-     - 149
+     - 0.974
+     - 0.974
+     - +3.3 ps
+     - 150
    * - hold
      - fast
      - 290
-     - 1.026
-     - 1.026
-     - +8.6 ps
-     - 137
+     - 1.021
+     - 1.021
+     - +8.5 ps
+     - 144
 
-The check fails at both corners. Each arc beyond the tolerance errs to the
-safe side for the top, since the early clock-to-output times read low and the
-setup and hold arcs read high. The LEF's pins pass their own check on the same build.
+The check fails at both corners, on 343 arcs at the slow corner and 311 at the
+fast one. Each arc beyond the tolerance errs to the safe side for the top,
+since the early clock-to-output times read low and the setup and hold arcs
+read high. The LEF's pins pass their own check on the same views. The models
+stay those of the layout tool, because OpenSTA's own model writer, run on
+route-9's netlist and parasitics, missed flat timing on 834 arcs at each
+corner, with early clock-to-output arcs up to 100 ps late, which would hide
+hold misses at the top (``tools/README.rst``).
 
 The models also keep arcs of ``core_rst_n`` that flat timing does not have.
 These are a setup arc to ``core_clk`` and one to ``hclk``, each for rise and
@@ -412,16 +425,18 @@ synchronous input of both clocks, which it is not.
 Power and supply
 ----------------
 
-Power was taken in signoff-3 on the final netlist of route-8 at the typical
+Power was taken in signoff-5 on the final netlist of route-9 at the typical
 corner (TT, 0.70 V), in mode ``func``, with the activity of the bench run
 ``test=workload`` over its load window (74,022 to 94,455 ns, inputs at full
-rate). The idle figures come from signoff-4, the same layout rebuilt from a
-clean checkout, over the idle window of the same run (102,709 to 104,809 ns,
-no valid input, clocks running). The memories' views are typical only, and the
-sign-off adds the specification's estimate of 4 mW for each 256x128 macro and
-3 mW for the 64x256 to the power of each memory, so every figure that includes
-the memories is an estimate. Glitch power is left out, because the activity
-comes from a run without cell delays.
+rate). The idle figures come from signoff-5's power check of the same layout
+over the idle window of the same run (102,709 to 104,809 ns, no valid input,
+clocks running), run as ``signoff run --only power -D window=idle``, and the
+idle ratio is that of ``scripts/idle_ratio.py`` on the two reports. The
+memories' views are typical only, and the sign-off adds the specification's
+estimate of 4 mW for each 256x128 macro and 3 mW for the 64x256 to the power
+of each memory, so every figure that includes the memories is an estimate.
+Glitch power is left out, because the activity comes from a run without cell
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -432,59 +447,63 @@ comes from a run without cell delays.
      - sixteen instances
      - run
    * - standard cells under load
-     - 65.02 mW
-     - 1,040.2 mW
-     - signoff-3
+     - 62.48 mW
+     - 999.7 mW
+     - signoff-5
    * - of which the clock network
-     - 14.64 mW
-     - 234.3 mW
-     - signoff-3
+     - 14.42 mW
+     - 230.6 mW
+     - signoff-5
    * - memories under load, estimate
-     - 121.51 mW
-     - 1,944.2 mW
-     - signoff-3
+     - 121.47 mW
+     - 1,943.5 mW
+     - signoff-5
    * - of which the added estimate
      - 67 mW (16 x 4 mW + 3 mW)
      - 1,072 mW
      - specification
    * - whole instance under load, estimate
-     - 186.53 mW
-     - 2,984.4 mW
-     - signoff-3
+     - 183.95 mW
+     - 2,943.2 mW
+     - signoff-5
    * - supply current under load, estimate
-     - 266.5 mA
-     - 4,263 mA
-     - signoff-3
+     - 262.8 mA
+     - 4,205 mA
+     - signoff-5
    * - standard cells idle
-     - 7.88 mW
-     - 126.1 mW
-     - signoff-4
+     - 7.81 mW
+     - 124.9 mW
+     - signoff-5
    * - idle over load, standard cells
-     - 12.13% (limit 15%)
+     - 12.50% (limit 15%)
      - the same
-     - signoff-4
+     - signoff-5
    * - memories idle, estimate
      - 115.97 mW
      - 1,855.6 mW
-     - signoff-4
+     - signoff-5
    * - whole instance idle, estimate
-     - 123.86 mW
-     - 1,981.8 mW
-     - signoff-4
+     - 123.78 mW
+     - 1,980.5 mW
+     - signoff-5
+   * - supply current idle, estimate
+     - 176.8 mA
+     - 2,829 mA
+     - signoff-5
 
 The sixteen-instance figures are sixteen times those of one instance. The
 supply current is the power divided by the 0.70 V of the typical corner at
 which the sign-off took it. The standard cells' share is the sign-off's
-clock, sequential and combinational power (14.64, 27.25 and 23.12 mW), and
-the memories' share is the rest, 54.51 mW from their own views and the added
+clock, sequential and combinational power (14.42, 27.42 and 20.65 mW), and
+the memories' share is the rest, 54.47 mW from their own views and the added
 67 mW. The memories' idle figure is the instance's less its standard cells,
 and carries the same added 67 mW, since the estimate takes no account of
-activity.
+activity. The sign-off takes power at the typical corner only.
 
-The static drop is measured from the block's M9 pins to the cells, at the
-power of the load window. The drop of the top's grid up to the M9 pins adds to
-it, so the top must keep its own share. The sign-off holds each rail to 5%,
-which both meet, and the specification to 3%, which both miss.
+The static drop is measured from the block's M9 pins, taken as ideal supplies,
+to the cells at the power of the load window. The drop of the top's grid up to the M9 pins adds to
+it, so the top must keep its own share. Both rails meet the specification's
+3% and the sign-off's 5%.
 
 .. list-table::
    :header-rows: 1
@@ -494,11 +513,12 @@ which both meet, and the specification to 3%, which both miss.
      - worst static drop inside the block
      - run
    * - VDD
-     - 3.28% (23.0 mV), in the engine band north of the overlap store
-     - signoff-3
+     - 2.48% (17.4 mV), at a clock tree buffer north of the overlap store,
+       (114.6, 71.0) um
+     - signoff-5
    * - VSS
-     - 3.13% (21.9 mV), in the engine band north of the overlap store
-     - signoff-3
+     - 2.46% (17.2 mV), at a clock tree buffer at (124.7, 110.7) um
+     - signoff-5
 
 Resets
 ------
@@ -571,26 +591,25 @@ at ``scan_in`` and gives its output at ``scan_out`` of the same index.
    * - 0, 1, 3, 5 and 7
      - ``core_clk``
      - 1,441
-     - route-8
+     - route-9
    * - 2, 4, 6 and 8
      - ``core_clk``
      - 1,442
-     - route-8
+     - route-9
    * - 9
      - ``hclk``
      - 89
-     - route-8
+     - route-9
 
 The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,062 flops,
 12,973 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
-a chain. The lengths are counted from the stitch's chain list of the release
+a chain. The lengths are counted from the stitch's chain list of route-9's
 layout, and the order of the flops in each chain comes with the final netlist.
-The project's shift check on the final netlist of route-8 traced every flop
-and inversion of each chain and shifted all ten chains for 1,698 cycles
-without an error.
+The project's shift check passed on the final netlist of route-9, shifting all
+ten chains for 1,698 cycles (signoff-5).
 
-Of the 13,068 flops of the final netlist, the six below are on no chain. They
-are the only flops that are not scan flops.
+Of the 13,068 flops of route-9's final netlist, the six below are on no chain.
+They are the only flops that are not scan flops.
 
 .. list-table:: Flops on no chain
    :header-rows: 1
@@ -624,10 +643,10 @@ One instance has one butterfly unit. A segment of 3,584 new input samples
      - run
    * - segment time at one unit
      - 9,871 cycles (limit 10,400 x units)
-     - signoff-3
+     - signoff-5
    * - input samples per second per instance at 1.45 GHz
      - 525 MS/s
-     - signoff-3
+     - signoff-5
    * - bank read to bank write
      - 14 cycles (limit 14)
      - function-2
@@ -641,7 +660,7 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-The release leaves these open. The first four stand in ``signoff/pending``
+Release 1.1 leaves these open. The first two stand in ``signoff/pending``
 with their figure and cause.
 
 .. list-table::
@@ -651,22 +670,19 @@ with their figure and cause.
    * - item
      - figure
      - run
-   * - signal slew
-     - 11 pins over 70 ps at SS (5 at TT and at FF), worst 128.8 ps
-     - signoff-3
-   * - port registers from the mean arrival
-     - ``u_framer.segment_tag[3]`` at 35.2 ps at SS on ``core_clk``
-       (limit 34.5 ps), 1 of 263 port registers
-     - signoff-3
    * - instances against about 80,000 planned
-     - 115,357 in the final layout, of which 3,416 taps
-     - route-8
+     - 109,967 in the final layout, of which 3,416 taps
+     - route-9
    * - clock trunk wires off M5 to M7
-     - 0.88 um on M4 in four pieces beyond 0.2 um of their cells
-     - route-8
-   * - static drop against the specification's 3%
-     - 3.28% on VDD and 3.13% on VSS, within the sign-off's 5%
-     - signoff-3
+     - 0.31 um on M4 in two pin jogs beyond 0.2 um of their cells, so the
+       project's clock-layer check fails
+     - route-9, signoff-5
+   * - global-route overflow
+     - 2,136 tracks, with no router violation
+     - route-9
+   * - models against flat timing
+     - 343 arcs beyond the tolerance at the slow corner and 311 at the fast
+       one, each on the safe side (see Timing models)
+     - route-9
 
-The figure marked "not measured yet" above is open as well: the design rules
-at an abutted edge.
+The design rules at an abutted edge and the dynamic drop were not measured.
