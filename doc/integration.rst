@@ -11,9 +11,10 @@ carry its power mesh. Its ports and registers are specified in
 The block is signed off. Release 1.1 carries the layout of trial 5 of
 route-9 (flow and floorplan of commit 57bc3ed, RTL of commit bda2dcc), and its
 whole sign-off run signoff-5 says SIGNOFF PASS with 29 checks passed
-(``doc/release-1.1.rst``). That run was made without the release bars
-(``--release``), and no run of this layout from a clean checkout is recorded.
-The project's own clock-layer check still fails on it (see Open items).
+(``doc/release-1.1.rst``). ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout (signoff-6) rebuilt the same layout and says SIGNOFF PASS with
+the release bars too. The project's own clock-layer check still fails on it
+(see Open items).
 Release 1.0 (tag v1.0) carried the earlier layout of route-8, whose sign-off
 run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
 

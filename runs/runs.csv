@@ -42,3 +42,4 @@ route-9-4,GDS,5.8,,10.7,1433,0,,,route-9.rst
 route-9-5,GDS,19.1,,10.3,2136,0,,,route-9.rst
 signoff-5,sign-off,28.5,,11.7,2136,0,14937,106551,signoff-5.rst
 route-9-6,GDS,33.4,,10.7,2814,0,,,route-9.rst
+signoff-6,sign-off,28.5,,11.7,2136,0,14937,106551,signoff-6.rst
