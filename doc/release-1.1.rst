@@ -177,7 +177,12 @@ No sign-off check fails.
    * - clock wires off M5 to M7
      - 0.31 um of clock trunk wire on M4 in two pieces (0.213 and 0.096 um),
        each where the router steps one jog beyond the 0.2 um that the check
-       allows for pin access at a buffer.
+       allows for pin access at a buffer. The first buffer's pin lies under
+       the M5 strap pair of the overlap store's pin channel, so its way up to
+       M5 steps aside on M4. Two changes cut the wire from 463 um (route-4)
+       to 0.88 um (route-8, a layer range for each trunk net) and 0.31 um
+       (route-9, the trunk's length bound); keeping tree buffers clear of the
+       straps was not tried.
      - route-9
    * - global-route overflow
      - 2,136 tracks over the adjusted capacity, mostly at the die's south
