@@ -1,6 +1,7 @@
 # clock tree, routing, ECO, final layout and hand-off views, on the stages of the Makefile
 
 include tools/layout.mk
+include tools/views.mk
 
 .PHONY: cts grt route eco final views picture signoff
 all: final
@@ -87,14 +88,14 @@ final: $(KEYS)/final.done
 # hand-off views from the final layout, one session a corner
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = slow fast
-VIEWS_INPUTS = flow/views.tcl $(STAGE_TOOL_INPUTS)
+VIEWS_INPUTS = flow/views.tcl $(STAGE_TOOL_INPUTS) $(VIEW_TOOL_INPUTS)
 
 $(KEYS)/views.key: $(KEYS)/final.done FORCE
-	$(call write_key,$(KEYS)/final.done $(VIEWS_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS) $(VIEW_CORNERS))
+	$(call write_key,$(KEYS)/final.done $(VIEWS_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS) $(VIEW_TOOL_SETTINGS) $(VIEW_CORNERS))
 
 $(KEYS)/views.done: $(KEYS)/views.key
 	for corner in $(VIEW_CORNERS); do \
-		$(FLOW) $(STAGE_TOOL_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+		$(FLOW) $(STAGE_TOOL_SETTINGS) $(VIEW_TOOL_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			VIEW_CORNER=$$corner 'VIEW_CORNERS=$(VIEW_CORNERS)' VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) || exit 1; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds

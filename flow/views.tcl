@@ -47,6 +47,9 @@ puts $channel [join $kept "\n"]
 close $channel
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(VIEW_TOOL_TCL)]} {
+  source $::env(VIEW_TOOL_TCL)
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
