@@ -206,6 +206,7 @@ foreach {inst_name net_name} $::memory_clock_pins {
     $inst_name [lindex $candidates $choice 0] $arrival [expr {$register_mean - $arrival}]]
 }
 
+source [file join [file dirname [info script]] tree_clearance.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
