@@ -142,6 +142,10 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
     remove_fillers
     source $::env(ECO_REPAIR_TCL)
   }
+
+  # clock trunk wire below M5
+  source $::env(CLOCK_LAYER_REPAIR_TCL)
+  ::repair_clock_layers $block
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

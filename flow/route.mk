@@ -5,6 +5,11 @@ export CLOCK_TRUNK_NETS_TCL = $(CURDIR)/flow/clock_trunk_nets.tcl
 export NET_SPAN_TCL = $(CURDIR)/flow/net_span.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CURDIR)/flow/clock_trunk_nets.tcl
 
+# the ECO routes again trunk nets that the clock-layer check lists
+export CLOCK_LAYER_REPAIR_TCL = $(CURDIR)/flow/clock_layer_repair.tcl
+export CLOCK_LAYERS_SCRIPT = $(CURDIR)/scripts/clock_layers.py
+export CLOCK_LAYERS_PYTHON = python3
+
 # antennas: the kit has no antenna rules, so both repairs find nothing to do
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
