@@ -758,7 +758,9 @@ buffers s carry placement blockages and hold no cells. Above the memories only
 M6 runs east and west, so the corridor carries the wires between the engine
 band and every column behind the s columns, and with about 850 cells in each of
 those stretches global routing overflowed there and the router led short nets
-round them (runs/route-9.rst). The core is sized from the cell area of the first
+round them (runs/route-9.rst). Global routing holds a tenth of M6 in reserve
+and a quarter of every other layer, since M6 has no pins to leave room for
+over the memories (runs/route-10.rst). The core is sized from the cell area of the first
 synthesis at a starting utilization of 62% and an aspect of 1.5 : 1, and the
 outline of the RTL freeze (die 290.736 um by 196.560 um) is kept.
 
@@ -774,7 +776,12 @@ M5 to M7: global routing keeps them there by its clock layer range, and
 detailed routing by a layer range given to each trunk net. Each trunk net also
 has a length bound of 1.5 times the span of its pins and 10 um, so that the
 routers take the trunk first and lead it by the way that the tree was balanced
-on. The nets that the ECO routes again get the same bound. The tree is built of
+on. The nets that the ECO routes again get the same bound. Before timing
+repair, every tree cell whose trunk pin lies under an M5 strap, or within
+0.05 um of one, is moved off it by whole sites, since such a pin has no way
+straight up to M5. After its repair the ECO checks the trunk's layers with
+``scripts/clock_layers.py`` and routes again each trunk net that it lists. The
+tree is built of
 SLVT buffers, since with LVT ones it took 12 to 13 levels and about 400 ps on
 core_clk (runs/route-6.rst). Each memory is clocked through a buffer of its own
 from a tree net that leads its registers. Max transition is 40 ps on clock nets
