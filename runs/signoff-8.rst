@@ -34,6 +34,6 @@ window (185.7 mW and 124.2 mW with the memories' estimates).
 The SLVT share rose from 15.48% (signoff-6) to 24.92%. It is set at global
 routing: after the tree the layout holds 13.45% SLVT cells, as route-9 did
 (13.25%), and the global-route repair of route-10 closed setup by 18,560
-threshold-voltage swaps and 90 buffers where route-9's inserted 2,919 buffers
-and took back part of its swaps. Leakage at the typical corner rose from 2.49
+threshold-voltage swaps and 90 buffers, where route-9's made 11,513 swaps and
+inserted 2,919 buffers. Leakage at the typical corner rose from 2.49
 to 2.66 mW.
