@@ -8,29 +8,32 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-The block is signed off. Release 1.1 carries the layout of trial 5 of
-route-9 (flow and floorplan of commit 57bc3ed, RTL of commit bda2dcc), and its
-whole sign-off run signoff-5 says SIGNOFF PASS with 29 checks passed
-(``doc/release-1.1.rst``). ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout (signoff-6) rebuilt the same layout and says SIGNOFF PASS with
-the release bars too. The project's own clock-layer check still fails on it
-(see Open items).
-Release 1.0 (tag v1.0) carried the earlier layout of route-8, whose sign-off
-run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
+The block is signed off. Release 1.2 (tag v1.2, ``doc/release-1.2.rst``)
+carries the layout of trial 3 of route-10 (flow and floorplan of commit
+3512380, RTL of commit bda2dcc), and its whole sign-off run signoff-7 says
+SIGNOFF PASS with 29 checks passed. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 3a12d8e (signoff-8) rebuilt the same layout and
+says SIGNOFF PASS with the release bars too, and every project check that the
+target runs passes, the clock-layer check included.
+Release 1.1 (tag v1.1) carried the layout of route-9, signed off by signoff-5
+(``doc/release-1.1.rst``), and release 1.0 (tag v1.0) that of route-8, whose
+sign-off run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
 
 Every figure below names the run that made it, each recorded in ``runs/``. A
-figure of an older run stands only where route-9 and signoff-5 give none.
-"Not measured" marks a figure that no run gives, and "constraints" or
+figure of an older run stands only where route-10, signoff-7 and signoff-8 give
+none. "Not measured" marks a figure that no run gives, and "constraints" or
 "specification" marks a value that the design sets rather than measures.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from a clean checkout (``make views``). The
-LEF and the two Liberty models of release 1.1 are kept in ``views/``, with
-the checksums of the GDS, netlist and SPEF of route-9's build in
-``views/manifest.sha256``. The rebuilt check of signoff-5 found the kept LEF
-and models equal to those of the layout that it signed off.
+LEF and the two Liberty models of release 1.2 are kept in ``views/``, with
+the checksums of the GDS, netlist and SPEF of route-10's build in
+``views/manifest.sha256``. The rebuilt checks of signoff-7 and signoff-8 found
+the kept LEF and models equal to those of the layout that they signed off. The
+GDS records the time of its merge, so its checksum holds for route-10's build
+only, and signoff-8's rebuild of the same DEF wrote a GDS with another one.
 
 .. list-table::
    :header-rows: 1
@@ -69,19 +72,19 @@ every side, so no cell of the block comes nearer than that to its edge.
      - run
    * - die
      - 290.736 x 196.560 um (57,147 um2)
-     - signoff-5
+     - signoff-7
    * - core
      - 286.416 x 192.240 um (55,061 um2)
-     - signoff-5
+     - signoff-7
    * - starting utilization
      - 61.4%
-     - route-9
+     - route-10
 
 ``flow/floorplan.py`` places the pins of each row at equal steps along its
 span, in dictionary order of their names, from south to north on the west and
 east edges and from west to east on the north edge. The sample rows run from
 8 um above the core's lower edge to the top of the north macro row. The
-positions below are the pin centres in the LEF of route-9 (``views/``), after
+positions below are the pin centres in the LEF of route-10 (``views/``), after
 the snap to the routing tracks, and the pitch is the mean step between them.
 
 .. list-table::
@@ -129,13 +132,13 @@ the snap to the routing tracks, and the pitch is the mean step between them.
 The supply pins are the M9 straps of the block's grid (``flow/pdn.tcl``).
 Fourteen VDD and fourteen VSS straps, 1.6 um wide and 1.0 um apart, repeat
 every 20.16 um from the VSS strap at x = 6.36 um and run over the whole height
-of the die (route-9's LEF). The top's grid feeds them from above.
+of the die (route-10's LEF). The top's grid feeds them from above.
 
 The block's keep-out is its whole die. Its signal wiring uses M1 to M7 anywhere
 in the core and its M8 and M9 straps run across it, so the top places no cell
 and routes no wire over the block, and reaches M9 only at the supply pins. The
-LEF of route-9 does not carry that keep-out by itself. It obstructs M1 and M2
-over the whole core, M3 to M7 only where the block has shapes (between 37% of
+LEF of route-10 does not carry that keep-out by itself. It obstructs M1 and M2
+over the whole core, M3 to M7 only where the block has shapes (between 28% of
 the die on M7 and 85% on M4), M8 at the twelve strap pairs and M9 at the
 fourteen strap pairs, and it leaves tracks free between them. The top must
 therefore place its own routing blockage over the die on M1 to M9, open only at
@@ -150,13 +153,13 @@ the supply pins.
      - run
    * - area of sixteen dies
      - 914,353 um2 (16 x 57,147.07 um2)
-     - signoff-5
+     - signoff-7
    * - row of sixteen, abutted
      - 4,651.8 x 196.6 um
-     - signoff-5
+     - signoff-7
    * - array of four by four, abutted
      - 1,162.9 x 786.2 um
-     - signoff-5
+     - signoff-7
    * - channel between two instances
      - set by the top's routing
      -
