@@ -202,23 +202,23 @@ is on a divided or generated clock.
    * - insertion delay after the clock tree stage
      - 322.0 to 337.7 ps
      - 106.5 to 107.4 ps
-     - route-9
+     - route-10
    * - skew after the clock tree stage
      - 15.6 ps
      - 0.9 ps
-     - route-9
+     - route-10
    * - mean arrival at the registers, extracted
-     - 323.6 ps at SS, 248.3 ps at TT, 208.2 ps at FF
-     - 103.5 ps at SS, 80.2 ps at TT, 68.0 ps at FF
-     - signoff-5
+     - 324.5 ps at SS, 248.9 ps at TT, 208.6 ps at FF
+     - 102.4 ps at SS, 79.4 ps at TT, 67.3 ps at FF
+     - signoff-7
    * - port registers from the mean arrival, SS
-     - 15.3 ps, 262 registers (limit 34.5 ps)
-     - 1.1 ps, 85 registers (limit 100 ps)
-     - signoff-5
+     - 20.0 ps, 262 registers (limit 34.5 ps)
+     - 0.8 ps, 85 registers (limit 100 ps)
+     - signoff-7
    * - port registers from the mean arrival, TT and FF
-     - 15.1 ps and 15.4 ps
-     - 1.1 ps and 1.3 ps
-     - signoff-5
+     - 18.6 ps and 18.0 ps
+     - 0.8 ps and 1.0 ps
+     - signoff-7
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The top must therefore deliver each clock to the block's pin early by
@@ -229,7 +229,7 @@ extracted mean arrival that the sign-off times against is the figure to use,
 at the corner that the top times.
 
 The spread of the block's own port registers around the mean arrival is inside
-its budgets. The room of at least 19.1 ps that signoff-5 leaves under the
+its budgets. The room of at least 14.5 ps that signoff-7 leaves under the
 34.5 ps bound belongs to the block and is not offered to the top. The budgets
 hold no allowance for skew between the top's registers and an instance, or
 between instances, because the uncertainty is spent inside the block. Any
@@ -300,19 +300,51 @@ own hold requirement and skew. Every input is modelled as driven by a
 
 In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
-AHB-Lite path 1,140 ps. In signoff-5 the sample inputs set the worst setup
-slack of the block at every corner: +28.5 ps at SS from ``in_tag[7]`` to
-``u_framer.port_beat[71]``, and +122.5 ps at TT and +166.2 ps at FF from
-``in_valid`` into ``u_framer.in_ready_raw``. The worst output path meets
-setup at SS by 99.9 ps (``u_output_drain.send_pointer[1]`` to
-``out_data[16]``), and the worst hold slack of the block is +11.7 ps at FF.
-The 28.5 ps behind the input budgets at SS are the block's margin and not part
-of the budget, so the top must keep within the input delay.
+AHB-Lite path 1,140 ps. Every port path meets these budgets in signoff-7, and
+the sample inputs set the worst setup slack of the whole block at every corner.
+The table gives the worst slack of each kind of port path, from the sign-off's
+slack items and its timing of each endpoint.
+
+.. list-table:: Worst port slacks in ``func``, signoff-7
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path
+     - SS
+     - TT
+     - FF
+   * - input to register, setup
+     - +32.1 ps
+     - +118.9 ps
+     - +167.0 ps
+   * - register to output, setup
+     - +110.4 ps
+     - +177.7 ps
+     - +212.2 ps
+   * - input to register, hold
+     - +48.8 ps
+     - +26.2 ps
+     - +13.7 ps
+   * - register to output, hold
+     - +94.3 ps
+     - +69.0 ps
+     - +48.4 ps
+
+The worst input paths run from ``in_valid`` to ``u_framer.port_wake`` at SS,
+from ``out_ready`` to ``u_output_drain.send_pointer[2]`` at TT and from
+``in_data[23]`` to ``u_framer.port_beat[23]`` at FF. The worst output paths
+start at ``u_output_drain.send_pointer[3]`` and end at ``out_exponent[3]``
+(``out_exponent[4]`` at FF). For hold, the worst input path is ``hwdata[12]``
+into ``u_register_bridge.held_data[12]`` at every corner, and the worst output
+path ends at ``out_data[55]`` at SS and TT and at ``hresp`` at FF. The worst
+hold slack of the block, +11.8 ps at FF, lies inside the correction store. The
+32.1 ps behind the input budgets at SS are the block's margin and not part of
+the budget, so the top must keep within the input delay.
 
 ``core_rst_n`` is the exception. Its input delay counts from the ideal
 ``core_clk`` edge and not from the mean arrival, and the block bounds its own
 path to the three reset synchronizers so that both parts together stay within
-690 ps. ``hresetn`` is an AHB-Lite input with the bus budget of 800 ps, and the
+690 ps (met by 175.3 ps at SS in signoff-7). ``hresetn`` is an AHB-Lite input with the bus budget of 800 ps, and the
 block samples it on ``hclk`` before its crossing into ``core_clk``.
 
 Timing models
