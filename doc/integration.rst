@@ -364,7 +364,7 @@ derated in this way, against flat timing of the final netlist with the same
 parasitics and constraints, and allows 2 ps or 2% for each arc. The table gives
 the median of model over flat and the worst difference of the model.
 
-.. list-table:: Models against flat timing, route-9 (``make views-check``'s scripts on the views of signoff-5's layout)
+.. list-table:: Models against flat timing, route-10 (``make views-check`` on the views of signoff-7's layout)
    :header-rows: 1
    :widths: 24 10 10 14 14 14 14
 
@@ -378,68 +378,70 @@ the median of model over flat and the worst difference of the model.
    * - clock to output, late
      - slow
      - 260
-     - 0.900
+     - 0.899
      - 1.001
-     - +5.4 ps
+     - -5.45 ps
      - 0
    * - clock to output, early
      - slow
      - 260
-     - 1.045
-     - 0.993
-     - -19.7 ps
-     - 44
+     - 1.046
+     - 0.994
+     - -7.55 ps
+     - 0
    * - setup
      - slow
      - 286
-     - 0.959
-     - 0.959
-     - +6.4 ps
-     - 151
+     - 1.000
+     - 1.000
+     - +0.14 ps
+     - 0
    * - hold
      - slow
      - 290
-     - 1.026
-     - 1.026
-     - +16.9 ps
-     - 148
+     - 1.000
+     - 1.000
+     - -0.13 ps
+     - 0
    * - clock to output, late
      - fast
      - 260
      - 0.903
      - 1.005
-     - +4.6 ps
+     - +3.52 ps
      - 0
    * - clock to output, early
      - fast
      - 260
      - 1.046
      - 0.994
-     - -10.5 ps
-     - 17
+     - -3.71 ps
+     - 0
    * - setup
      - fast
      - 286
-     - 0.974
-     - 0.974
-     - +3.3 ps
-     - 150
+     - 1.000
+     - 1.000
+     - +0.06 ps
+     - 0
    * - hold
      - fast
      - 290
-     - 1.021
-     - 1.021
-     - +8.5 ps
-     - 144
+     - 1.000
+     - 1.000
+     - -0.09 ps
+     - 0
 
-The check fails at both corners, on 343 arcs at the slow corner and 311 at the
-fast one. Each arc beyond the tolerance errs to the safe side for the top,
-since the early clock-to-output times read low and the setup and hold arcs
-read high. The LEF's pins pass their own check on the same views. The models
-stay those of the layout tool, because OpenSTA's own model writer, run on
-route-9's netlist and parasitics, missed flat timing on 834 arcs at each
-corner, with early clock-to-output arcs up to 100 ps late, which would hide
-hold misses at the top (``tools/README.rst``).
+The check passes at both corners, with all 1,096 arcs of each model within
+2 ps or 2% of flat timing. The models are written with the inputs of a gate
+that one signal drives timed one by one, as the sign-off times them
+(``tools/README.rst``), so their setup and hold arcs now agree with flat timing
+to 0.14 ps. On route-9's views, written with such inputs taken as switching
+together, the same check failed on 343 arcs at the slow corner and 311 at the
+fast one, each on the safe side. The LEF's pins pass their own check on the
+views of signoff-7's layout. OpenSTA's own model writer, tried on route-9's
+netlist and parasitics, missed flat timing on 834 arcs at each corner
+(``tools/README.rst``), so it does not write the models.
 
 The models also keep arcs of ``core_rst_n`` that flat timing does not have.
 These are a setup arc to ``core_clk`` and one to ``hclk``, each for rise and
