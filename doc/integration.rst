@@ -463,13 +463,14 @@ synchronous input of both clocks, which it is not.
 Power and supply
 ----------------
 
-Power was taken in signoff-5 on the final netlist of route-9 at the typical
+Power was taken in signoff-7 on the final netlist of route-10 at the typical
 corner (TT, 0.70 V), in mode ``func``, with the activity of the bench run
 ``test=workload`` over its load window (74,022 to 94,455 ns, inputs at full
-rate). The idle figures come from signoff-5's power check of the same layout
-over the idle window of the same run (102,709 to 104,809 ns, no valid input,
-clocks running), run as ``signoff run --only power -D window=idle``, and the
-idle ratio is that of ``scripts/idle_ratio.py`` on the two reports. The
+rate), and signoff-8's main run read the same figures on its rebuild. The idle
+figures come from signoff-8's power check of the same layout over the idle
+window of the same run (102,709 to 104,809 ns, no valid input, clocks
+running), run as ``signoff run --only power -D window=idle``, and the idle
+ratio is that of ``scripts/idle_ratio.py`` on signoff-8's two reports. The
 memories' views are typical only, and the sign-off adds the specification's
 estimate of 4 mW for each 256x128 macro and 3 mW for the 64x256 to the power
 of each memory, so every figure that includes the memories is an estimate.
@@ -485,63 +486,63 @@ delays.
      - sixteen instances
      - run
    * - standard cells under load
-     - 62.48 mW
-     - 999.7 mW
-     - signoff-5
+     - 64.24 mW
+     - 1,027.9 mW
+     - signoff-7
    * - of which the clock network
-     - 14.42 mW
-     - 230.6 mW
-     - signoff-5
+     - 14.35 mW
+     - 229.5 mW
+     - signoff-7
    * - memories under load, estimate
-     - 121.47 mW
-     - 1,943.5 mW
-     - signoff-5
+     - 121.46 mW
+     - 1,943.4 mW
+     - signoff-7
    * - of which the added estimate
      - 67 mW (16 x 4 mW + 3 mW)
      - 1,072 mW
      - specification
    * - whole instance under load, estimate
-     - 183.95 mW
-     - 2,943.2 mW
-     - signoff-5
+     - 185.71 mW
+     - 2,971.3 mW
+     - signoff-7
    * - supply current under load, estimate
-     - 262.8 mA
-     - 4,205 mA
-     - signoff-5
+     - 265.3 mA
+     - 4,245 mA
+     - signoff-7
    * - standard cells idle
-     - 7.81 mW
-     - 124.9 mW
-     - signoff-5
+     - 8.25 mW
+     - 132.0 mW
+     - signoff-8
    * - idle over load, standard cells
-     - 12.50% (limit 15%)
+     - 12.85% (limit 15%)
      - the same
-     - signoff-5
+     - signoff-8
    * - memories idle, estimate
      - 115.97 mW
      - 1,855.6 mW
-     - signoff-5
+     - signoff-8
    * - whole instance idle, estimate
-     - 123.78 mW
-     - 1,980.5 mW
-     - signoff-5
+     - 124.23 mW
+     - 1,987.6 mW
+     - signoff-8
    * - supply current idle, estimate
-     - 176.8 mA
-     - 2,829 mA
-     - signoff-5
+     - 177.5 mA
+     - 2,839 mA
+     - signoff-8
 
 The sixteen-instance figures are sixteen times those of one instance. The
 supply current is the power divided by the 0.70 V of the typical corner at
 which the sign-off took it. The standard cells' share is the sign-off's
-clock, sequential and combinational power (14.42, 27.42 and 20.65 mW), and
-the memories' share is the rest, 54.47 mW from their own views and the added
+clock, sequential and combinational power (14.35, 27.84 and 22.05 mW), and
+the memories' share is the rest, 54.46 mW from their own views and the added
 67 mW. The memories' idle figure is the instance's less its standard cells,
 and carries the same added 67 mW, since the estimate takes no account of
 activity. The sign-off takes power at the typical corner only.
 
 The static drop is measured from the block's M9 pins, taken as ideal supplies,
-to the cells at the power of the load window. The drop of the top's grid up to the M9 pins adds to
-it, so the top must keep its own share. Both rails meet the specification's
-3% and the sign-off's 5%.
+to the cells at the power of the load window. The drop of the top's grid up to
+the M9 pins adds to it, so the top must keep its own share. Both rails meet the
+specification's 3% and the sign-off's 5%.
 
 .. list-table::
    :header-rows: 1
@@ -551,12 +552,12 @@ it, so the top must keep its own share. Both rails meet the specification's
      - worst static drop inside the block
      - run
    * - VDD
-     - 2.48% (17.4 mV), at a clock tree buffer north of the overlap store,
+     - 2.56% (17.9 mV), at a clock tree buffer north of the overlap store,
        (114.6, 71.0) um
-     - signoff-5
+     - signoff-7
    * - VSS
-     - 2.46% (17.2 mV), at a clock tree buffer at (124.7, 110.7) um
-     - signoff-5
+     - 2.40% (16.8 mV), at a clock tree buffer at (124.7, 110.7) um
+     - signoff-7
 
 Resets
 ------
