@@ -630,24 +630,24 @@ at ``scan_in`` and gives its output at ``scan_out`` of the same index.
    * - 0, 1, 3, 5 and 7
      - ``core_clk``
      - 1,441
-     - route-9
+     - route-10
    * - 2, 4, 6 and 8
      - ``core_clk``
      - 1,442
-     - route-9
+     - route-10
    * - 9
      - ``hclk``
      - 89
-     - route-9
+     - route-10
 
 The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,062 flops,
 12,973 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
-a chain. The lengths are counted from the stitch's chain list of route-9's
+a chain. The lengths are counted from the stitch's chain list of route-10's
 layout, and the order of the flops in each chain comes with the final netlist.
-The project's shift check passed on the final netlist of route-9, shifting all
-ten chains for 1,698 cycles (signoff-5).
+The project's shift check passed on the final netlist of route-10's layout,
+shifting all ten chains for 1,698 cycles (signoff-8).
 
-Of the 13,068 flops of route-9's final netlist, the six below are on no chain.
+Of the 13,068 flops of route-10's final netlist, the six below are on no chain.
 They are the only flops that are not scan flops.
 
 .. list-table:: Flops on no chain
@@ -682,10 +682,10 @@ One instance has one butterfly unit. A segment of 3,584 new input samples
      - run
    * - segment time at one unit
      - 9,871 cycles (limit 10,400 x units)
-     - signoff-5
+     - signoff-7
    * - input samples per second per instance at 1.45 GHz
      - 525 MS/s
-     - signoff-5
+     - signoff-7
    * - bank read to bank write
      - 14 cycles (limit 14)
      - function-2
@@ -699,8 +699,8 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-Release 1.1 leaves these open. The first two stand in ``signoff/pending``
-with their figure and cause.
+Release 1.2 leaves these open. The first stands in ``signoff/pending`` with
+its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -710,18 +710,23 @@ with their figure and cause.
      - figure
      - run
    * - instances against about 80,000 planned
-     - 109,967 in the final layout, of which 3,416 taps
-     - route-9
-   * - clock trunk wires off M5 to M7
-     - 0.31 um on M4 in two pin jogs beyond 0.2 um of their cells, so the
-       project's clock-layer check fails
-     - route-9, signoff-5
+     - 109,856 in the final layout, of which 3,416 taps
+     - route-10
    * - global-route overflow
-     - 2,136 tracks, with no router violation
-     - route-9
-   * - models against flat timing
-     - 343 arcs beyond the tolerance at the slow corner and 311 at the fast
-       one, each on the safe side (see Timing models)
-     - route-9
+     - 32 tracks after the first route and 49 handed to detailed routing,
+       with no router violation
+     - route-10
+   * - equivalence with the RTL
+     - 107 of the 13,070 register next states met in 64 random runs of 20,000
+       cycles but not proved, although the check passes
+     - signoff-7
+
+Two items of release 1.1 are closed. The clock trunk wires above the leaf
+buffers lie on M5 to M7 beyond their pin access (clock-layer check passed in
+signoff-8, where route-9 kept 0.31 um on M4), and the models meet flat timing
+at both corners (see Timing models).
 
 The design rules at an abutted edge and the dynamic drop were not measured.
+The DRC deck of signoff-7 ran on 120 of the die's 600 windows. Equivalence was
+checked with ``scan_en`` and ``test_mode`` at 0 only, so scan mode rests on the
+shift check.
