@@ -301,8 +301,8 @@ own hold requirement and skew. Every input is modelled as driven by a
 In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
 AHB-Lite path 1,140 ps. Every port path meets these budgets in signoff-7, and
-the sample inputs set the worst setup slack of the whole block at every corner.
-The table gives the worst slack of each kind of port path, from the sign-off's
+the inputs of the sample ports, ``out_ready`` among them, set the worst setup
+slack of the whole block at every corner. The table gives the worst slack of each kind of port path, from the sign-off's
 slack items and its timing of each endpoint.
 
 .. list-table:: Worst port slacks in ``func``, signoff-7
@@ -344,8 +344,9 @@ the budget, so the top must keep within the input delay.
 ``core_rst_n`` is the exception. Its input delay counts from the ideal
 ``core_clk`` edge and not from the mean arrival, and the block bounds its own
 path to the three reset synchronizers so that both parts together stay within
-690 ps (met by 175.3 ps at SS in signoff-7). ``hresetn`` is an AHB-Lite input with the bus budget of 800 ps, and the
-block samples it on ``hclk`` before its crossing into ``core_clk``.
+690 ps (met by 175.3 ps at SS in signoff-7). ``hresetn`` is an AHB-Lite input
+with the bus budget of 800 ps, and the block samples it on ``hclk`` before its
+crossing into ``core_clk``.
 
 Timing models
 -------------
