@@ -14,8 +14,10 @@ A run named here is the one of its record in ``runs/``, on the commit that the
 record gives: function-2 (the twelve bench runs, coverage and mutants on the
 frozen RTL, commit 136a1fe), route-4 (the layout) and signoff-2 (the whole
 sign-off run on route-4), route-8 (the layout of release 1.0) and signoff-3
-(the whole sign-off run on route-8), and route-9 (trial 5, the layout of
-release 1.1) and signoff-5 (the whole sign-off run on route-9, SIGNOFF PASS).
+(the whole sign-off run on route-8), route-9 (trial 5, the layout of release
+1.1) and signoff-5 (the whole sign-off run on route-9, SIGNOFF PASS), and
+route-10 (trial 3, the layout of release 1.2) and signoff-7 (the whole sign-off
+run on route-10, SIGNOFF PASS).
 The test command's pass on commit f979374 and the project's own checks on
 route-4 are those that the README reports, since no record in ``runs/`` holds
 their lines. "Not run" gives the reason that no run
@@ -82,12 +84,13 @@ covers a case.
      - Vertical M5 straps about every 20 um over the standard cells, with
        stacked vias to M8.
      - Sign-off grid and IR drop checks. The grid check passed in signoff-2,
-       signoff-3 and signoff-5. The drop read 8.7% on VDD and 9.1% on VSS in
-       signoff-2, and 3.28% and 3.13% in signoff-3 with the grid laid out
-       from the floorplan (grid-1: a pair of straps in every pin channel, the
-       engine band at half the pitch). Closed by signoff-5 on route-9's
-       layout: 2.48% on VDD and 2.46% on VSS, within the specification's 3%
-       and the sign-off's 5%.
+       signoff-3, signoff-5 and signoff-7. The drop read 8.7% on VDD and 9.1%
+       on VSS in signoff-2, and 3.28% and 3.13% in signoff-3 with the grid
+       laid out from the floorplan (grid-1: a pair of straps in every pin
+       channel, the engine band at half the pitch). Closed by signoff-5 on
+       route-9's layout (2.48% on VDD, 2.46% on VSS). signoff-7 on route-10's
+       layout reads 2.56% on VDD and 2.40% on VSS, within the specification's
+       3% and the sign-off's 5%.
    * - DR5
      - Twelve of the sixteen pin channels lie between two macros. The kit's tap
        placement skips rows under 14 um beside a macro, and its 2 um halo left
@@ -186,11 +189,11 @@ covers a case.
        ``doc/integration.rst`` gives. The port registers are held within the
        skew window around the mean arrival.
      - Sign-off clocks and slack checks. Closed by signoff-5 on route-9's
-       layout: mean arrival of ``core_clk`` 323.6 ps at SS, port registers
-       within 15.4 ps of it at every corner (limit 34.5 ps), and every port
-       path met at every corner, the worst being +28.5 ps at SS from
-       ``in_tag[7]``. The slack check had failed in signoff-2 (-75.4 ps at SS
-       inside the butterfly unit).
+       layout, and met again by signoff-7 on route-10's layout: mean arrival
+       of ``core_clk`` 324.5 ps at SS, port registers within 20.0 ps of it at
+       every corner (limit 34.5 ps), and every port path met at every corner,
+       the worst being +32.1 ps at SS from ``in_valid``. The slack check had
+       failed in signoff-2 (-75.4 ps at SS inside the butterfly unit).
    * - R2-3
      - A core reset in mid-block joined a zero overlap to data from the middle
        of the block and gave output under the old tag.
@@ -255,8 +258,10 @@ covers a case.
      - Sign-off's clocks check (port registers within 34.5 ps of the mean)
        and hold at every corner. In signoff-3 hold met (+10.3 ps) and
        ``u_framer.segment_tag[3]`` read 35.2 ps at SS. Closed by signoff-5 on
-       route-9's layout: hold +11.7 ps at FF, and every port register within
-       15.3 ps of the mean at SS (15.4 ps at FF).
+       route-9's layout (hold +11.7 ps at FF, port registers within 15.4 ps
+       of the mean). signoff-7 on route-10's layout gives hold +11.8 ps at FF,
+       and every port register within 20.0 ps of the mean at SS (18.0 ps at
+       FF).
    * - R4-3
      - The M8 strap pair that fell in the row corridor, with its stacks from
        every M5 strap there, took 3.1 um of the corridor's 8.9 um of M6 at
@@ -265,6 +270,10 @@ covers a case.
      - A via stack takes at most eight rows of cuts (M6 pieces 0.60 um tall)
        and the memories' stacks stay as the grid gives them.
      - Global-route overflow: 5,848 tracks in route-4, 1,433 in route-8 and
-       2,136 in route-9, where it lies mostly at the die's edge below the
-       overlap store and buffer s3 and in the corridor at the east side of
-       the s2 and s3 column. The router left no violation in route-9. Open.
+       2,136 in route-9. route-10 holds a tenth of M6 in reserve at global
+       routing instead of a quarter. Its first route ends with 32 tracks of
+       overflow, and 49 single tracks are handed to detailed routing after
+       the repairs, in M6 over the memories where the via stacks under the M8
+       straps leave one track, in the corridor east of the s2 and s3 column
+       and at the die's edge below the overlap store. The router left no
+       violation in route-10. Open.
