@@ -8,29 +8,32 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-The block is signed off. Release 1.1 carries the layout of trial 5 of
-route-9 (flow and floorplan of commit 57bc3ed, RTL of commit bda2dcc), and its
-whole sign-off run signoff-5 says SIGNOFF PASS with 29 checks passed
-(``doc/release-1.1.rst``). ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout (signoff-6) rebuilt the same layout and says SIGNOFF PASS with
-the release bars too. The project's own clock-layer check still fails on it
-(see Open items).
-Release 1.0 (tag v1.0) carried the earlier layout of route-8, whose sign-off
-run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
+The block is signed off. Release 1.2 (tag v1.2, ``doc/release-1.2.rst``)
+carries the layout of trial 3 of route-10 (flow and floorplan of commit
+3512380, RTL of commit bda2dcc), and its whole sign-off run signoff-7 says
+SIGNOFF PASS with 29 checks passed. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 3a12d8e (signoff-8) rebuilt the same layout and
+says SIGNOFF PASS with the release bars too, and every project check that the
+target runs passes, the clock-layer check included.
+Release 1.1 (tag v1.1) carried the layout of route-9, signed off by signoff-5
+(``doc/release-1.1.rst``), and release 1.0 (tag v1.0) that of route-8, whose
+sign-off run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
 
 Every figure below names the run that made it, each recorded in ``runs/``. A
-figure of an older run stands only where route-9 and signoff-5 give none.
-"Not measured" marks a figure that no run gives, and "constraints" or
+figure of an older run stands only where route-10, signoff-7 and signoff-8 give
+none. "Not measured" marks a figure that no run gives, and "constraints" or
 "specification" marks a value that the design sets rather than measures.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from a clean checkout (``make views``). The
-LEF and the two Liberty models of release 1.1 are kept in ``views/``, with
-the checksums of the GDS, netlist and SPEF of route-9's build in
-``views/manifest.sha256``. The rebuilt check of signoff-5 found the kept LEF
-and models equal to those of the layout that it signed off.
+LEF and the two Liberty models of release 1.2 are kept in ``views/``, with
+the checksums of the GDS, netlist and SPEF of route-10's build in
+``views/manifest.sha256``. The rebuilt checks of signoff-7 and signoff-8 found
+the kept LEF and models equal to those of the layout that they signed off. The
+GDS records the time of its merge, so its checksum holds for route-10's build
+only, and signoff-8's rebuild of the same DEF wrote a GDS with another one.
 
 .. list-table::
    :header-rows: 1
@@ -69,19 +72,19 @@ every side, so no cell of the block comes nearer than that to its edge.
      - run
    * - die
      - 290.736 x 196.560 um (57,147 um2)
-     - signoff-5
+     - signoff-7
    * - core
      - 286.416 x 192.240 um (55,061 um2)
-     - signoff-5
+     - signoff-7
    * - starting utilization
      - 61.4%
-     - route-9
+     - route-10
 
 ``flow/floorplan.py`` places the pins of each row at equal steps along its
 span, in dictionary order of their names, from south to north on the west and
 east edges and from west to east on the north edge. The sample rows run from
 8 um above the core's lower edge to the top of the north macro row. The
-positions below are the pin centres in the LEF of route-9 (``views/``), after
+positions below are the pin centres in the LEF of route-10 (``views/``), after
 the snap to the routing tracks, and the pitch is the mean step between them.
 
 .. list-table::
@@ -129,13 +132,13 @@ the snap to the routing tracks, and the pitch is the mean step between them.
 The supply pins are the M9 straps of the block's grid (``flow/pdn.tcl``).
 Fourteen VDD and fourteen VSS straps, 1.6 um wide and 1.0 um apart, repeat
 every 20.16 um from the VSS strap at x = 6.36 um and run over the whole height
-of the die (route-9's LEF). The top's grid feeds them from above.
+of the die (route-10's LEF). The top's grid feeds them from above.
 
 The block's keep-out is its whole die. Its signal wiring uses M1 to M7 anywhere
 in the core and its M8 and M9 straps run across it, so the top places no cell
 and routes no wire over the block, and reaches M9 only at the supply pins. The
-LEF of route-9 does not carry that keep-out by itself. It obstructs M1 and M2
-over the whole core, M3 to M7 only where the block has shapes (between 37% of
+LEF of route-10 does not carry that keep-out by itself. It obstructs M1 and M2
+over the whole core, M3 to M7 only where the block has shapes (between 28% of
 the die on M7 and 85% on M4), M8 at the twelve strap pairs and M9 at the
 fourteen strap pairs, and it leaves tracks free between them. The top must
 therefore place its own routing blockage over the die on M1 to M9, open only at
@@ -150,13 +153,13 @@ the supply pins.
      - run
    * - area of sixteen dies
      - 914,353 um2 (16 x 57,147.07 um2)
-     - signoff-5
+     - signoff-7
    * - row of sixteen, abutted
      - 4,651.8 x 196.6 um
-     - signoff-5
+     - signoff-7
    * - array of four by four, abutted
      - 1,162.9 x 786.2 um
-     - signoff-5
+     - signoff-7
    * - channel between two instances
      - set by the top's routing
      -
@@ -199,23 +202,23 @@ is on a divided or generated clock.
    * - insertion delay after the clock tree stage
      - 322.0 to 337.7 ps
      - 106.5 to 107.4 ps
-     - route-9
+     - route-10
    * - skew after the clock tree stage
      - 15.6 ps
      - 0.9 ps
-     - route-9
+     - route-10
    * - mean arrival at the registers, extracted
-     - 323.6 ps at SS, 248.3 ps at TT, 208.2 ps at FF
-     - 103.5 ps at SS, 80.2 ps at TT, 68.0 ps at FF
-     - signoff-5
+     - 324.5 ps at SS, 248.9 ps at TT, 208.6 ps at FF
+     - 102.4 ps at SS, 79.4 ps at TT, 67.3 ps at FF
+     - signoff-7
    * - port registers from the mean arrival, SS
-     - 15.3 ps, 262 registers (limit 34.5 ps)
-     - 1.1 ps, 85 registers (limit 100 ps)
-     - signoff-5
+     - 20.0 ps, 262 registers (limit 34.5 ps)
+     - 0.8 ps, 85 registers (limit 100 ps)
+     - signoff-7
    * - port registers from the mean arrival, TT and FF
-     - 15.1 ps and 15.4 ps
-     - 1.1 ps and 1.3 ps
-     - signoff-5
+     - 18.6 ps and 18.0 ps
+     - 0.8 ps and 1.0 ps
+     - signoff-7
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The top must therefore deliver each clock to the block's pin early by
@@ -226,7 +229,7 @@ extracted mean arrival that the sign-off times against is the figure to use,
 at the corner that the top times.
 
 The spread of the block's own port registers around the mean arrival is inside
-its budgets. The room of at least 19.1 ps that signoff-5 leaves under the
+its budgets. The room of at least 14.5 ps that signoff-7 leaves under the
 34.5 ps bound belongs to the block and is not offered to the top. The budgets
 hold no allowance for skew between the top's registers and an instance, or
 between instances, because the uncertainty is spent inside the block. Any
@@ -297,20 +300,53 @@ own hold requirement and skew. Every input is modelled as driven by a
 
 In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
-AHB-Lite path 1,140 ps. In signoff-5 the sample inputs set the worst setup
-slack of the block at every corner: +28.5 ps at SS from ``in_tag[7]`` to
-``u_framer.port_beat[71]``, and +122.5 ps at TT and +166.2 ps at FF from
-``in_valid`` into ``u_framer.in_ready_raw``. The worst output path meets
-setup at SS by 99.9 ps (``u_output_drain.send_pointer[1]`` to
-``out_data[16]``), and the worst hold slack of the block is +11.7 ps at FF.
-The 28.5 ps behind the input budgets at SS are the block's margin and not part
-of the budget, so the top must keep within the input delay.
+AHB-Lite path 1,140 ps. Every port path meets these budgets in signoff-7, and
+the inputs of the sample ports, ``out_ready`` among them, set the worst setup
+slack of the whole block at every corner. The table gives the worst slack of each kind of port path, from the sign-off's
+slack items and its timing of each endpoint.
+
+.. list-table:: Worst port slacks in ``func``, signoff-7
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path
+     - SS
+     - TT
+     - FF
+   * - input to register, setup
+     - +32.1 ps
+     - +118.9 ps
+     - +167.0 ps
+   * - register to output, setup
+     - +110.4 ps
+     - +177.7 ps
+     - +212.2 ps
+   * - input to register, hold
+     - +48.8 ps
+     - +26.2 ps
+     - +13.7 ps
+   * - register to output, hold
+     - +94.3 ps
+     - +69.0 ps
+     - +48.4 ps
+
+The worst input paths run from ``in_valid`` to ``u_framer.port_wake`` at SS,
+from ``out_ready`` to ``u_output_drain.send_pointer[2]`` at TT and from
+``in_data[23]`` to ``u_framer.port_beat[23]`` at FF. The worst output paths
+start at ``u_output_drain.send_pointer[3]`` and end at ``out_exponent[3]``
+(``out_exponent[4]`` at FF). For hold, the worst input path is ``hwdata[12]``
+into ``u_register_bridge.held_data[12]`` at every corner, and the worst output
+path ends at ``out_data[55]`` at SS and TT and at ``hresp`` at FF. The worst
+hold slack of the block, +11.8 ps at FF, lies inside the correction store. The
+32.1 ps behind the input budgets at SS are the block's margin and not part of
+the budget, so the top must keep within the input delay.
 
 ``core_rst_n`` is the exception. Its input delay counts from the ideal
 ``core_clk`` edge and not from the mean arrival, and the block bounds its own
 path to the three reset synchronizers so that both parts together stay within
-690 ps. ``hresetn`` is an AHB-Lite input with the bus budget of 800 ps, and the
-block samples it on ``hclk`` before its crossing into ``core_clk``.
+690 ps (met by 175.3 ps at SS in signoff-7). ``hresetn`` is an AHB-Lite input
+with the bus budget of 800 ps, and the block samples it on ``hclk`` before its
+crossing into ``core_clk``.
 
 Timing models
 -------------
@@ -329,7 +365,7 @@ derated in this way, against flat timing of the final netlist with the same
 parasitics and constraints, and allows 2 ps or 2% for each arc. The table gives
 the median of model over flat and the worst difference of the model.
 
-.. list-table:: Models against flat timing, route-9 (``make views-check``'s scripts on the views of signoff-5's layout)
+.. list-table:: Models against flat timing, route-10 (``make views-check`` on the views of signoff-7's layout)
    :header-rows: 1
    :widths: 24 10 10 14 14 14 14
 
@@ -343,68 +379,70 @@ the median of model over flat and the worst difference of the model.
    * - clock to output, late
      - slow
      - 260
-     - 0.900
+     - 0.899
      - 1.001
-     - +5.4 ps
+     - -5.45 ps
      - 0
    * - clock to output, early
      - slow
      - 260
-     - 1.045
-     - 0.993
-     - -19.7 ps
-     - 44
+     - 1.046
+     - 0.994
+     - -7.55 ps
+     - 0
    * - setup
      - slow
      - 286
-     - 0.959
-     - 0.959
-     - +6.4 ps
-     - 151
+     - 1.000
+     - 1.000
+     - +0.14 ps
+     - 0
    * - hold
      - slow
      - 290
-     - 1.026
-     - 1.026
-     - +16.9 ps
-     - 148
+     - 1.000
+     - 1.000
+     - -0.13 ps
+     - 0
    * - clock to output, late
      - fast
      - 260
      - 0.903
      - 1.005
-     - +4.6 ps
+     - +3.52 ps
      - 0
    * - clock to output, early
      - fast
      - 260
      - 1.046
      - 0.994
-     - -10.5 ps
-     - 17
+     - -3.71 ps
+     - 0
    * - setup
      - fast
      - 286
-     - 0.974
-     - 0.974
-     - +3.3 ps
-     - 150
+     - 1.000
+     - 1.000
+     - +0.06 ps
+     - 0
    * - hold
      - fast
      - 290
-     - 1.021
-     - 1.021
-     - +8.5 ps
-     - 144
+     - 1.000
+     - 1.000
+     - -0.09 ps
+     - 0
 
-The check fails at both corners, on 343 arcs at the slow corner and 311 at the
-fast one. Each arc beyond the tolerance errs to the safe side for the top,
-since the early clock-to-output times read low and the setup and hold arcs
-read high. The LEF's pins pass their own check on the same views. The models
-stay those of the layout tool, because OpenSTA's own model writer, run on
-route-9's netlist and parasitics, missed flat timing on 834 arcs at each
-corner, with early clock-to-output arcs up to 100 ps late, which would hide
-hold misses at the top (``tools/README.rst``).
+The check passes at both corners, with all 1,096 arcs of each model within
+2 ps or 2% of flat timing. The models are written with the inputs of a gate
+that one signal drives timed one by one, as the sign-off times them
+(``tools/README.rst``), so their setup and hold arcs now agree with flat timing
+to 0.14 ps. On route-9's views, written with such inputs taken as switching
+together, the same check failed on 343 arcs at the slow corner and 311 at the
+fast one, each on the safe side. The LEF's pins pass their own check on the
+views of signoff-7's layout. OpenSTA's own model writer, tried on route-9's
+netlist and parasitics, missed flat timing on 834 arcs at each corner
+(``tools/README.rst``), so it does not write the models.
 
 The models also keep arcs of ``core_rst_n`` that flat timing does not have.
 These are a setup arc to ``core_clk`` and one to ``hclk``, each for rise and
@@ -426,13 +464,14 @@ synchronous input of both clocks, which it is not.
 Power and supply
 ----------------
 
-Power was taken in signoff-5 on the final netlist of route-9 at the typical
+Power was taken in signoff-7 on the final netlist of route-10 at the typical
 corner (TT, 0.70 V), in mode ``func``, with the activity of the bench run
 ``test=workload`` over its load window (74,022 to 94,455 ns, inputs at full
-rate). The idle figures come from signoff-5's power check of the same layout
-over the idle window of the same run (102,709 to 104,809 ns, no valid input,
-clocks running), run as ``signoff run --only power -D window=idle``, and the
-idle ratio is that of ``scripts/idle_ratio.py`` on the two reports. The
+rate), and signoff-8's main run read the same figures on its rebuild. The idle
+figures come from signoff-8's power check of the same layout over the idle
+window of the same run (102,709 to 104,809 ns, no valid input, clocks
+running), run as ``signoff run --only power -D window=idle``, and the idle
+ratio is that of ``scripts/idle_ratio.py`` on signoff-8's two reports. The
 memories' views are typical only, and the sign-off adds the specification's
 estimate of 4 mW for each 256x128 macro and 3 mW for the 64x256 to the power
 of each memory, so every figure that includes the memories is an estimate.
@@ -448,63 +487,63 @@ delays.
      - sixteen instances
      - run
    * - standard cells under load
-     - 62.48 mW
-     - 999.7 mW
-     - signoff-5
+     - 64.24 mW
+     - 1,027.9 mW
+     - signoff-7
    * - of which the clock network
-     - 14.42 mW
-     - 230.6 mW
-     - signoff-5
+     - 14.35 mW
+     - 229.5 mW
+     - signoff-7
    * - memories under load, estimate
-     - 121.47 mW
-     - 1,943.5 mW
-     - signoff-5
+     - 121.46 mW
+     - 1,943.4 mW
+     - signoff-7
    * - of which the added estimate
      - 67 mW (16 x 4 mW + 3 mW)
      - 1,072 mW
      - specification
    * - whole instance under load, estimate
-     - 183.95 mW
-     - 2,943.2 mW
-     - signoff-5
+     - 185.71 mW
+     - 2,971.3 mW
+     - signoff-7
    * - supply current under load, estimate
-     - 262.8 mA
-     - 4,205 mA
-     - signoff-5
+     - 265.3 mA
+     - 4,245 mA
+     - signoff-7
    * - standard cells idle
-     - 7.81 mW
-     - 124.9 mW
-     - signoff-5
+     - 8.25 mW
+     - 132.0 mW
+     - signoff-8
    * - idle over load, standard cells
-     - 12.50% (limit 15%)
+     - 12.85% (limit 15%)
      - the same
-     - signoff-5
+     - signoff-8
    * - memories idle, estimate
      - 115.97 mW
      - 1,855.6 mW
-     - signoff-5
+     - signoff-8
    * - whole instance idle, estimate
-     - 123.78 mW
-     - 1,980.5 mW
-     - signoff-5
+     - 124.23 mW
+     - 1,987.6 mW
+     - signoff-8
    * - supply current idle, estimate
-     - 176.8 mA
-     - 2,829 mA
-     - signoff-5
+     - 177.5 mA
+     - 2,839 mA
+     - signoff-8
 
 The sixteen-instance figures are sixteen times those of one instance. The
 supply current is the power divided by the 0.70 V of the typical corner at
 which the sign-off took it. The standard cells' share is the sign-off's
-clock, sequential and combinational power (14.42, 27.42 and 20.65 mW), and
-the memories' share is the rest, 54.47 mW from their own views and the added
+clock, sequential and combinational power (14.35, 27.84 and 22.05 mW), and
+the memories' share is the rest, 54.46 mW from their own views and the added
 67 mW. The memories' idle figure is the instance's less its standard cells,
 and carries the same added 67 mW, since the estimate takes no account of
 activity. The sign-off takes power at the typical corner only.
 
 The static drop is measured from the block's M9 pins, taken as ideal supplies,
-to the cells at the power of the load window. The drop of the top's grid up to the M9 pins adds to
-it, so the top must keep its own share. Both rails meet the specification's
-3% and the sign-off's 5%.
+to the cells at the power of the load window. The drop of the top's grid up to
+the M9 pins adds to it, so the top must keep its own share. Both rails meet the
+specification's 3% and the sign-off's 5%.
 
 .. list-table::
    :header-rows: 1
@@ -514,12 +553,12 @@ it, so the top must keep its own share. Both rails meet the specification's
      - worst static drop inside the block
      - run
    * - VDD
-     - 2.48% (17.4 mV), at a clock tree buffer north of the overlap store,
+     - 2.56% (17.9 mV), at a clock tree buffer north of the overlap store,
        (114.6, 71.0) um
-     - signoff-5
+     - signoff-7
    * - VSS
-     - 2.46% (17.2 mV), at a clock tree buffer at (124.7, 110.7) um
-     - signoff-5
+     - 2.40% (16.8 mV), at a clock tree buffer at (124.7, 110.7) um
+     - signoff-7
 
 Resets
 ------
@@ -592,24 +631,24 @@ at ``scan_in`` and gives its output at ``scan_out`` of the same index.
    * - 0, 1, 3, 5 and 7
      - ``core_clk``
      - 1,441
-     - route-9
+     - route-10
    * - 2, 4, 6 and 8
      - ``core_clk``
      - 1,442
-     - route-9
+     - route-10
    * - 9
      - ``hclk``
      - 89
-     - route-9
+     - route-10
 
 The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,062 flops,
 12,973 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
-a chain. The lengths are counted from the stitch's chain list of route-9's
+a chain. The lengths are counted from the stitch's chain list of route-10's
 layout, and the order of the flops in each chain comes with the final netlist.
-The project's shift check passed on the final netlist of route-9, shifting all
-ten chains for 1,698 cycles (signoff-5).
+The project's shift check passed on the final netlist of route-10's layout,
+shifting all ten chains for 1,698 cycles (signoff-8).
 
-Of the 13,068 flops of route-9's final netlist, the six below are on no chain.
+Of the 13,068 flops of route-10's final netlist, the six below are on no chain.
 They are the only flops that are not scan flops.
 
 .. list-table:: Flops on no chain
@@ -644,10 +683,10 @@ One instance has one butterfly unit. A segment of 3,584 new input samples
      - run
    * - segment time at one unit
      - 9,871 cycles (limit 10,400 x units)
-     - signoff-5
+     - signoff-7
    * - input samples per second per instance at 1.45 GHz
      - 525 MS/s
-     - signoff-5
+     - signoff-7
    * - bank read to bank write
      - 14 cycles (limit 14)
      - function-2
@@ -661,8 +700,8 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-Release 1.1 leaves these open. The first two stand in ``signoff/pending``
-with their figure and cause.
+Release 1.2 leaves these open. The first stands in ``signoff/pending`` with
+its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -672,18 +711,23 @@ with their figure and cause.
      - figure
      - run
    * - instances against about 80,000 planned
-     - 109,967 in the final layout, of which 3,416 taps
-     - route-9
-   * - clock trunk wires off M5 to M7
-     - 0.31 um on M4 in two pin jogs beyond 0.2 um of their cells, so the
-       project's clock-layer check fails
-     - route-9, signoff-5
+     - 109,856 in the final layout, of which 3,416 taps
+     - route-10
    * - global-route overflow
-     - 2,136 tracks, with no router violation
-     - route-9
-   * - models against flat timing
-     - 343 arcs beyond the tolerance at the slow corner and 311 at the fast
-       one, each on the safe side (see Timing models)
-     - route-9
+     - 32 tracks after the first route and 49 handed to detailed routing,
+       with no router violation
+     - route-10
+   * - equivalence with the RTL
+     - 107 of the 13,070 register next states met in 64 random runs of 20,000
+       cycles but not proved, although the check passes
+     - signoff-7
+
+Two items of release 1.1 are closed. The clock trunk wires above the leaf
+buffers lie on M5 to M7 beyond their pin access (clock-layer check passed in
+signoff-8, where route-9 kept 0.31 um on M4), and the models meet flat timing
+at both corners (see Timing models).
 
 The design rules at an abutted edge and the dynamic drop were not measured.
+The DRC deck of signoff-7 ran on 120 of the die's 600 windows. Equivalence was
+checked with ``scan_en`` and ``test_mode`` at 0 only, so scan mode rests on the
+shift check.
