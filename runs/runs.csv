@@ -43,3 +43,7 @@ route-9-5,GDS,19.1,,10.3,2136,0,,,route-9.rst
 signoff-5,sign-off,28.5,,11.7,2136,0,14937,106551,signoff-5.rst
 route-9-6,GDS,33.4,,10.7,2814,0,,,route-9.rst
 signoff-6,sign-off,28.5,,11.7,2136,0,14937,106551,signoff-6.rst
+route-10-1,GDS,,,,44,0,,,route-10.rst
+route-10-5,GDS,,,,4455,0,,,route-10.rst
+signoff-7,sign-off,32.1,,11.8,32,0,15248,106440,signoff-7.rst
+signoff-8,sign-off,32.1,,11.8,32,0,15248,106440,signoff-8.rst
