@@ -46,8 +46,8 @@ with every repair cell in place. The overflow handed on fell only from 49 to
 kept 0.27 um of M4 on ``clknet_5_10__f__015370_`` through three rounds, so the
 change was not kept. Trial 5 went further and held tracks in reserve only over
 the rows (22 row areas, a quarter on each layer and a tenth on M6), with
-none over the memories and the die's margin. The overflow rose to 4,273
-tracks, mostly on the vertical layers, and the change was not kept.
+none over the memories and the die's margin. The overflow handed on rose to
+4,273 tracks, mostly on the vertical layers, and the change was not kept.
 
 Figures
 -------
@@ -65,7 +65,7 @@ trial  change                                      overflow    flow, after the  
        below M5 again                                                             slew pin over, clock layers pass
 4      3, one more full global route with 100      32 / 40     +23.1 ps / 11      not run; clock layers 0.27 um
        rounds (not kept)
-5      4, reserve only over the rows (not kept)    4,273 /     +26.8 ps / 11      not run
+5      4, reserve only over the rows (not kept)    4,455 /     +26.8 ps / 11      not run
                                                    4,273
 =====  ==========================================  ==========  =================  ======================================
 
