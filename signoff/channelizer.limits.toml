@@ -3,6 +3,7 @@ kit = "asap7"
 cells = 132000
 
 [limits]
+ir_drop_pct = 3
 clock_slew_ps = 40
 
 [timing]
