@@ -8,6 +8,7 @@ read_sdc $::env(CLOCK_TREE_SDC)
 # Clock wires are estimated on M5, where the tree above the leaf buffers runs,
 # and not with the platform's default, which is nearly three times as resistive.
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] signal_wires.tcl]
 
 # The memories leave their clock nets while the tree is built, so that the
 # builder gives them no macro tree of their own, and join the register tree

@@ -56,6 +56,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] signal_wires.tcl]
 estimate_parasitics -placement
 
 # The memories need 50 ps of hold on every input at both corners, since their
@@ -197,6 +198,7 @@ for {set round 0} {$round < 3} {incr round} {
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] signal_wires.tcl]
 estimate_parasitics -placement
 foreach {inst_name net_name} $::memory_clock_pins {
   set register_mean [::mean_early_arrival $memory_registers($inst_name)]
