@@ -212,7 +212,8 @@ source [file join [file dirname [info script]] tree_clearance.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,vt_swap"
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
