@@ -103,8 +103,9 @@ $(KEYS)/views.done: $(KEYS)/views.key
 
 views: $(KEYS)/views.done
 
-# sign-off from a clean build, then the project's own checks; every step runs
-# and the target fails if any of them did
+# sign-off from a clean build, then the project's own checks and the equivalence
+# of the final netlist after the ECO; every step runs and the target fails if
+# any of them did
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
@@ -120,6 +121,7 @@ signoff: views
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(FINAL_DIR)/$(DESIGN).def || status=1; \
 	$(PYTHON) scripts/idle_ratio.py --limit 15 $(IDLE_LOAD_REPORT) $(IDLE_IDLE_REPORT) || status=1; \
 	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/$(DESIGN).def || status=1; \
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-final NETLIST=$(abspath $(FINAL_DIR)/$(DESIGN).v) || status=1; \
 	exit $$status
 
 # layout picture from the final DEF
