@@ -212,7 +212,9 @@ source [file join [file dirname [info script]] tree_clearance.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
-repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,vt_swap"
+# Hold is repaired on the built tree, and setup waits for the global routes:
+# on placement estimates the tree step's setup repair inserted 6,050 buffers
+# (trial 1) or 14,643 (trial 2), rebuilding whole trees for a few hundred ends.
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
