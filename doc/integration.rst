@@ -8,16 +8,17 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-The block is signed off. Release 1.2 (tag v1.2, ``doc/release-1.2.rst``)
+The block is signed off. Release 1.2 (commit d43425d, ``doc/release-1.2.rst``)
 carries the layout of trial 3 of route-10 (flow and floorplan of commit
 3512380, RTL of commit bda2dcc), and its whole sign-off run signoff-7 says
 SIGNOFF PASS with 29 checks passed. ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of commit 3a12d8e (signoff-8) rebuilt the same layout and
 says SIGNOFF PASS with the release bars too, and every project check that the
 target runs passes, the clock-layer check included.
-Release 1.1 (tag v1.1) carried the layout of route-9, signed off by signoff-5
-(``doc/release-1.1.rst``), and release 1.0 (tag v1.0) that of route-8, whose
-sign-off run signoff-3 ended SIGNOFF OPEN (``doc/release-1.0.rst``).
+Release 1.1 (commit 5f0a378) carried the layout of route-9, signed off by
+signoff-5 (``doc/release-1.1.rst``), and release 1.0 (commit e49e9ea) that of
+route-8, whose sign-off run signoff-3 ended SIGNOFF OPEN
+(``doc/release-1.0.rst``).
 
 Every figure below names the run that made it, each recorded in ``runs/``. A
 figure of an older run stands only where route-10, signoff-7 and signoff-8 give

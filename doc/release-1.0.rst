@@ -4,9 +4,9 @@ Release 1.0
 Release 1.0 of ``channelizer`` is the 4,096-point overlapped fine channelizer
 hardened flat on ASAP7 at 1.45 GHz (690 ps) to the long-life grade, with one
 radix-4 butterfly unit and 17 SRAM macros. The RTL is frozen at commit bda2dcc.
-The release is tag v1.0, with the flow and layout of commit cc43355 (route-8,
-trial 6), and its whole sign-off run is signoff-3. Figures of the project's
-own checks come from the same layout.
+Release 1.0 is commit e49e9ea, with the flow and layout of commit cc43355
+(route-8, trial 6), and its whole sign-off run is signoff-3. Figures of the
+project's own checks come from the same layout.
 
 Release
 -------
@@ -18,7 +18,7 @@ Release
    * - item
      - value
    * - release commit
-     - tag v1.0, layout of commit cc43355
+     - commit e49e9ea, layout of commit cc43355
    * - RTL
      - commit bda2dcc, one butterfly unit, 10 scan chains
    * - layout

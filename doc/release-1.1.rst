@@ -4,8 +4,8 @@ Release 1.1
 Release 1.1 of ``channelizer`` is the 4,096-point overlapped fine channelizer
 hardened flat on ASAP7 at 1.45 GHz (690 ps) to the long-life grade, with one
 radix-4 butterfly unit and 17 SRAM macros. The RTL is frozen at commit bda2dcc,
-as in release 1.0. The release is tag v1.1, with the flow and layout of commit
-57bc3ed (route-9, trial 5), and it is signed off: its whole sign-off run
+as in release 1.0. Release 1.1 is commit 5f0a378, with the flow and layout of
+commit 57bc3ed (route-9, trial 5), and it is signed off: its whole sign-off run
 signoff-5 says SIGNOFF PASS, and ``make signoff`` with the release bars from a
 clean checkout (signoff-6) rebuilt the same layout and says SIGNOFF PASS too.
 It supersedes release 1.0 (``doc/release-1.0.rst``), which was not signed off.
@@ -20,7 +20,7 @@ Release
    * - item
      - value
    * - release commit
-     - tag v1.1, flow and layout of commit 57bc3ed
+     - commit 5f0a378, flow and layout of commit 57bc3ed
    * - RTL
      - commit bda2dcc, one butterfly unit, 10 scan chains
    * - layout

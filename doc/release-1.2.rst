@@ -4,11 +4,11 @@ Release 1.2
 Release 1.2 of ``channelizer`` is the 4,096-point overlapped fine channelizer
 hardened flat on ASAP7 at 1.45 GHz (690 ps) to the long-life grade, with one
 radix-4 butterfly unit and 17 SRAM macros. The RTL is frozen at commit bda2dcc,
-as in releases 1.0 and 1.1. The release is tag v1.2, with the flow and layout
-of commit 3512380 (route-10, trial 3), and it is signed off: its whole sign-off
-run signoff-7 says SIGNOFF PASS, and ``make signoff`` with the release bars from
-a clean checkout (signoff-8) rebuilt the same layout, says SIGNOFF PASS too,
-and every project check of the target passes. It supersedes release 1.1
+as in releases 1.0 and 1.1. Release 1.2 is commit d43425d, with the flow and
+layout of commit 3512380 (route-10, trial 3), and it is signed off: its whole
+sign-off run signoff-7 says SIGNOFF PASS, and ``make signoff`` with the release
+bars from a clean checkout (signoff-8) rebuilt the same layout, says SIGNOFF
+PASS too, and every project check of the target passes. It supersedes release 1.1
 (``doc/release-1.1.rst``).
 
 Release
@@ -21,7 +21,7 @@ Release
    * - item
      - value
    * - release commit
-     - tag v1.2, flow and layout of commit 3512380
+     - commit d43425d, flow and layout of commit 3512380
    * - RTL
      - commit bda2dcc, one butterfly unit, 10 scan chains
    * - layout
