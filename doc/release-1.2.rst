@@ -8,8 +8,8 @@ as in releases 1.0 and 1.1. Release 1.2 is commit d43425d, with the flow and
 layout of commit 3512380 (route-10, trial 3), and it is signed off: its whole
 sign-off run signoff-7 says SIGNOFF PASS, and ``make signoff`` with the release
 bars from a clean checkout (signoff-8) rebuilt the same layout, says SIGNOFF
-PASS too, and every project check of the target passes. It supersedes release 1.1
-(``doc/release-1.1.rst``).
+PASS too, and every project check of the target passes. It supersedes release
+1.1 (``doc/release-1.1.rst``).
 
 Release
 -------
