@@ -564,13 +564,37 @@ pass has 1,024 butterflies and an inverse pass 896, so a segment takes
      - 1.53 GS/s
 
 These are the counts of the schedule. ``channelizer_pkg`` sets one unit, the
-count whose synthesis lies nearest the planned size (``runs/synthesis.rst``).
+count whose synthesis lies nearest the planned size.
 The requirement is at most 10,400 cycles x units, which is 5,200 cycles at 2
 units. The bench run ``test=workload`` measures the figure (``FIGURE
 segment_cycles``) and fails when its product with the unit count exceeds
 10,400. Filling takes about 1,792 cycles plus
 the wait behind the drain and draining 1,568, so the transform sets the rate at
 every unit count.
+
+The requirement asks for about 80,000 standard-cell instances and accepts 1 to
+3 units, with about 52,000 instances expected at one unit. The first synthesis
+corrected that estimate (``runs/synthesis.rst``). Its counts include the 17
+macros and the clock gates.
+
+.. list-table:: Synthesis size
+   :header-rows: 1
+
+   * - U
+     - synthesized cells
+     - against 80,000
+   * - 1
+     - 66,140
+     - 13,860 under
+   * - 2
+     - 95,791
+     - 15,791 over
+   * - 3
+     - 132,686
+     - 52,686 over
+
+One unit lies nearest 80,000, so the planned size is one unit and about 66,000
+synthesized cells.
 
 Clocks and resets
 -----------------
