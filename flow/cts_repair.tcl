@@ -118,6 +118,7 @@ proc ::memory_clock_connect {index inst_name candidate} {
   set block [ord::get_db_block]
   lassign $candidate net_name arrival distance x y
   set buffer $::memory_buffer($inst_name)
+  $buffer setDoNotTouch 0
   foreach repeater $::memory_repeaters($inst_name) {
     set net [[$repeater findITerm Y] getNet]
     $repeater setDoNotTouch 0
@@ -141,7 +142,6 @@ proc ::memory_clock_connect {index inst_name candidate} {
     lappend ::memory_repeaters($inst_name) $repeater
     set source $net
   }
-  $buffer setDoNotTouch 0
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $source
