@@ -120,8 +120,10 @@ proc ::memory_clock_connect {index inst_name candidate} {
   set buffer $::memory_buffer($inst_name)
   $buffer setDoNotTouch 0
   foreach repeater $::memory_repeaters($inst_name) {
-    set net [[$repeater findITerm Y] getNet]
     $repeater setDoNotTouch 0
+  }
+  foreach repeater $::memory_repeaters($inst_name) {
+    set net [[$repeater findITerm Y] getNet]
     odb::dbInst_destroy $repeater
     odb::dbNet_destroy $net
   }
