@@ -171,8 +171,8 @@ foreach {inst_name net_name} $::memory_clock_pins {
   set target [expr {[::mean_early_arrival $memory_registers($inst_name)] - $memory_lead}]
 
   # Nets of the memory's own domain, each with the arrival that it gives at the
-  # pin through the buffer and its repeaters. The reach grows until a net meets
-  # the target or the reach limit is passed: route-10 reached only late leaf
+  # pin through the buffer and its repeaters. The reach grows until a net comes
+  # within 20 ps of the target or the reach limit is passed: route-10 reached only late leaf
   # nets near the west and east columns, and their memories took 3,128 hold
   # buffers at their inputs (trial 3a).
   set reach $memory_reach
@@ -196,8 +196,13 @@ foreach {inst_name net_name} $::memory_clock_pins {
       set arrival [expr {$arrival + ([::memory_repeater_count $distance] + 1) * $memory_buffer_delay}]
       lappend candidates [list [$candidate getName] $arrival $distance $x $y]
     }
-    set earliest [lindex [lsort -real -index 1 $candidates] 0 1]
-    if {[llength $candidates] > 0 && ($earliest <= $target || $reach >= $memory_reach_limit)} {
+    set near 0
+    foreach candidate $candidates {
+      if {abs([lindex $candidate 1] - $target) <= 20} {
+        set near 1
+      }
+    }
+    if {[llength $candidates] > 0 && ($near || $reach >= $memory_reach_limit)} {
       break
     }
     set reach [expr {$reach * 2}]
