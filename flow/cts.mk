@@ -27,8 +27,6 @@ export MEMORY_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MEMORY_CLOCK_BUFFER_PS = 25
 export MEMORY_CLOCK_LEAD_PS = 60
 export MEMORY_CLOCK_REACH_UM = 40
-export MEMORY_CLOCK_REACH_LIMIT_UM = 160
-export MEMORY_CLOCK_REPEATER_UM = 60
 
 # scan chains walked again by leaf clock net after the tree
 export SCAN_REORDER_UM_PER_PS = 5

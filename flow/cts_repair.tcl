@@ -98,64 +98,14 @@ proc ::mean_early_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-set ::memory_buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+set memory_buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 set memory_lead $::env(MEMORY_CLOCK_LEAD_PS)
 set memory_buffer_delay $::env(MEMORY_CLOCK_BUFFER_PS)
-set dbu [$block getDbUnitsPerMicron]
-set memory_reach [expr {$::env(MEMORY_CLOCK_REACH_UM) * $dbu}]
-set memory_reach_limit [expr {$::env(MEMORY_CLOCK_REACH_LIMIT_UM) * $dbu}]
-set ::memory_repeater_pitch [expr {$::env(MEMORY_CLOCK_REPEATER_UM) * $dbu}]
-
-# A net farther away than a repeater pitch is reached through repeaters on the
-# line from its driver to the pin, so that the clock slew stays within limit.
-proc ::memory_repeater_count {distance} {
-  set count [expr {int(ceil(double($distance) / $::memory_repeater_pitch)) - 1}]
-  return [expr {$count < 0 ? 0 : $count}]
-}
-
-# the buffer at the pin and its repeaters, built anew for a source net
-proc ::memory_clock_connect {index inst_name candidate} {
-  set block [ord::get_db_block]
-  lassign $candidate net_name arrival distance x y
-  set buffer $::memory_buffer($inst_name)
-  $buffer setDoNotTouch 0
-  foreach repeater $::memory_repeaters($inst_name) {
-    $repeater setDoNotTouch 0
-  }
-  foreach repeater $::memory_repeaters($inst_name) {
-    set net [[$repeater findITerm Y] getNet]
-    odb::dbInst_destroy $repeater
-    odb::dbNet_destroy $net
-  }
-  set ::memory_repeaters($inst_name) {}
-  lassign [[$buffer findITerm A] getAvgXY] found pin_x pin_y
-  set source [$block findNet $net_name]
-  set count [::memory_repeater_count $distance]
-  for {set step 1} {$step <= $count} {incr step} {
-    set repeater [odb::dbInst_create $block $::memory_buffer_master "clkbuf_memory_${index}_repeater_$step"]
-    set net [odb::dbNet_create $block "clknet_memory_${index}_repeater_$step"]
-    $net setSigType CLOCK
-    [$repeater findITerm A] connect $source
-    [$repeater findITerm Y] connect $net
-    set fraction [expr {double($step) / ($count + 1)}]
-    $repeater setLocation [expr {int($x + ($pin_x - $x) * $fraction)}] [expr {int($y + ($pin_y - $y) * $fraction)}]
-    $repeater setPlacementStatus PLACED
-    $repeater setDoNotTouch 1
-    lappend ::memory_repeaters($inst_name) $repeater
-    set source $net
-  }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $source
-  $buffer setDoNotTouch 1
-}
-
+set memory_reach [expr {$::env(MEMORY_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]}]
 set memory_index 0
 array set memory_candidates {}
 array set memory_registers {}
-array set ::memory_buffer {}
-array set ::memory_repeaters {}
-array set memory_number {}
+array set memory_buffer {}
 foreach {inst_name net_name} $::memory_clock_pins {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm clk]
@@ -168,24 +118,19 @@ foreach {inst_name net_name} $::memory_clock_pins {
     error "clock tree: clock pin of $inst_name has no shape"
   }
   set memory_registers($inst_name) [::memory_register_clock_pins $inst]
-  set target [expr {[::mean_early_arrival $memory_registers($inst_name)] - $memory_lead}]
+  set target [expr {[::mean_early_arrival $memory_registers($inst_name)] - $memory_lead - $memory_buffer_delay}]
 
-  # Nets of the memory's own domain, each with the arrival that it gives at the
-  # pin through the buffer and its repeaters. The reach grows until a net comes
-  # within 20 ps of the target or the reach limit is passed: route-10 reached only late leaf
-  # nets near the west and east columns, and their memories took 3,128 hold
-  # buffers at their inputs (trial 3a).
+  # nets of the memory's own domain within reach, latest first
   set reach $memory_reach
-  while {1} {
-    set candidates {}
+  set candidates {}
+  while {[llength $candidates] == 0} {
     foreach entry [::clock_tree_nets $net 0] {
       lassign $entry candidate parity leaf
       if {$parity || [string match clknet_memory_* [$candidate getName]]} {
         continue
       }
       lassign [::clock_net_driver_location $candidate] ok x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {!$ok || $distance > $reach} {
+      if {!$ok || abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
         continue
       }
       set driver [$candidate getFirstOutput]
@@ -193,17 +138,7 @@ foreach {inst_name net_name} $::memory_clock_pins {
       if {$driver ne "NULL"} {
         set arrival [::pin_early_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       }
-      set arrival [expr {$arrival + ([::memory_repeater_count $distance] + 1) * $memory_buffer_delay}]
-      lappend candidates [list [$candidate getName] $arrival $distance $x $y]
-    }
-    set near 0
-    foreach candidate $candidates {
-      if {abs([lindex $candidate 1] - $target) <= 20} {
-        set near 1
-      }
-    }
-    if {[llength $candidates] > 0 && ($near || $reach >= $memory_reach_limit)} {
-      break
+      lappend candidates [list [$candidate getName] $arrival]
     }
     set reach [expr {$reach * 2}]
   }
@@ -216,17 +151,16 @@ foreach {inst_name net_name} $::memory_clock_pins {
   }
   set memory_candidates($inst_name) [list $choice $candidates]
 
-  set buffer [odb::dbInst_create $block $::memory_buffer_master "clkbuf_memory_$memory_index"]
+  set buffer [odb::dbInst_create $block $memory_buffer_master "clkbuf_memory_$memory_index"]
   set buffer_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
   $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet [lindex $candidates $choice 0]]
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  set ::memory_buffer($inst_name) $buffer
-  set ::memory_repeaters($inst_name) {}
-  set memory_number($inst_name) $memory_index
-  ::memory_clock_connect $memory_index $inst_name [lindex $candidates $choice]
+  $buffer setDoNotTouch 1
+  set memory_buffer($inst_name) $buffer
   incr memory_index
 }
 global_connect
@@ -246,15 +180,18 @@ for {set round 0} {$round < 3} {incr round} {
     } else {
       continue
     }
+    set buffer $memory_buffer($inst_name)
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [$block findNet [lindex $candidates $choice 0]]
+    $buffer setDoNotTouch 1
     set memory_candidates($inst_name) [list $choice $candidates]
-    ::memory_clock_connect $memory_number($inst_name) $inst_name [lindex $candidates $choice]
     incr moved
   }
   if {$moved == 0} {
     break
   }
-  global_connect
-  detailed_placement
 }
 
 # port budgets against the built tree
@@ -267,8 +204,8 @@ foreach {inst_name net_name} $::memory_clock_pins {
   set register_mean [::mean_early_arrival $memory_registers($inst_name)]
   set arrival [::pin_early_arrival "$inst_name/clk"]
   lassign $memory_candidates($inst_name) choice candidates
-  puts [format "clock tree: %s below %s through %d repeaters, clocked at %.1f ps, %.1f ps ahead of its registers' mean" \
-    $inst_name [lindex $candidates $choice 0] [llength $::memory_repeaters($inst_name)] $arrival [expr {$register_mean - $arrival}]]
+  puts [format "clock tree: %s below %s, clocked at %.1f ps, %.1f ps ahead of its registers' mean" \
+    $inst_name [lindex $candidates $choice 0] $arrival [expr {$register_mean - $arrival}]]
 }
 
 source [file join [file dirname [info script]] tree_clearance.tcl]
