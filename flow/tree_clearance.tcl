@@ -3,8 +3,9 @@
 # router steps aside on M4 (route-9: 0.21 um at a leaf buffer's input between
 # the overlap store's channel straps). Such cells are moved off the straps by
 # whole sites before timing repair, and the rows are legalized again. A pin
-# counts as clear where one M5 pitch of it, or all of a narrower pin, lies
-# 0.05 um or more from every strap.
+# counts as clear where all of it lies 0.05 um or more from every strap: with
+# one M5 pitch of it clear, the router still took a wide output pin in the gap
+# of a strap pair and stepped to the next track on M4 (route-11, 0.24 um).
 proc ::m5_straps {block} {
   set straps {}
   foreach net [$block getNets] {
@@ -74,14 +75,8 @@ proc ::trunk_pins_by_cell {block} {
 
 proc ::pin_clear {iterm dx straps clearance} {
   set box [$iterm getBBox]
-  set needed [expr {min([$box xMax] - [$box xMin], [ord::microns_to_dbu 0.048])}]
-  foreach span [::pin_free_spans $box $dx $straps $clearance] {
-    lassign $span left right
-    if {$right - $left >= $needed} {
-      return 1
-    }
-  }
-  return 0
+  set spans [::pin_free_spans $box $dx $straps $clearance]
+  return [expr {[llength $spans] == 1 && [lindex $spans 0 0] == [$box xMin] + $dx && [lindex $spans 0 1] == [$box xMax] + $dx}]
 }
 
 proc ::blocked_tree_cells {block straps clearance} {
@@ -139,7 +134,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach entry $blocked {
     lassign $entry inst iterms
     lassign [$inst getLocation] x y
-    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
       set dx [expr {$step * $site_width}]
       if {[::covers_fixed $inst $dx $fixed_spans]} {
         continue
