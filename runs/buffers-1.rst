@@ -2,7 +2,7 @@ buffers-1: repair buffers of route-10 by driver and cause
 =========================================================
 
 ``scripts/buffer_report.py`` on route-10's layout (commit 3512380), the
-release 1.2 layout. Each setup, slew and hold buffer is followed upstream
+release 1.2 layout, as rebuilt from a clean checkout for signoff-8. Each setup, slew and hold buffer is followed upstream
 through other repair buffers to the cell, register, memory or port that
 drives it. The root's net, with the buffers taken out, gives the cause: a
 fanout tree has more than 16 loads, a long net spans more than 25 um (half
@@ -15,8 +15,8 @@ On ``6_final.def``::
 
   cause             setup     slew     hold    total
   fanout tree       5,479    3,876        0    9,355
-  long net         13,121    8,177        0   21,298
-  local             3,341      740        0    4,081
+  long net         13,140    8,177        0   21,317
+  local             3,322      740        0    4,062
   hold                  0        0    4,852    4,852
   all              21,941   12,793    4,852   39,586
 

@@ -165,6 +165,7 @@ def main():
     def root_of(buffer):
         seen = set()
         node = buffer
+        net = None
         while node in buffers:
             if node in seen:
                 fail(f"buffer loop at {node}")
@@ -173,7 +174,7 @@ def main():
             if net is None or net not in driver_of:
                 return None, None
             node = driver_of[net]
-        return node, output_net.get(node)
+        return node, net
 
     def real_loads(net):
         found, stack = [], [net]
