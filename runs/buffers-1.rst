@@ -2,7 +2,8 @@ buffers-1: repair buffers of route-10 by driver and cause
 =========================================================
 
 ``scripts/buffer_report.py`` on route-10's layout (commit 3512380), the
-release 1.2 layout, as rebuilt from a clean checkout for signoff-8. Each setup, slew and hold buffer is followed upstream
+release 1.2 layout, as rebuilt from a clean checkout for signoff-8. Each
+setup, slew and hold buffer is followed upstream
 through other repair buffers to the cell, register, memory or port that
 drives it. The root's net, with the buffers taken out, gives the cause: a
 fanout tree has more than 16 loads, a long net spans more than 25 um (half
