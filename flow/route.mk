@@ -1,6 +1,6 @@
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/flop_downsize.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/power_recovery.tcl
 export ROUTE_CONSTRAINTS_TCL = $(CURDIR)/flow/route_constraints.tcl
 export CLOCK_TRUNK_NETS_TCL = $(CURDIR)/flow/clock_trunk_nets.tcl
 export NET_SPAN_TCL = $(CURDIR)/flow/net_span.tcl

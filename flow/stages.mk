@@ -24,7 +24,7 @@ $(KEYS)/cts.done: $(KEYS)/cts.key
 cts: $(KEYS)/cts.done
 
 # global routing, with repair on its parasitics
-GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/flop_downsize.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl flow/net_span.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+GRT_INPUTS = flow/config.mk flow/route.mk flow/global_route.tcl flow/power_recovery.tcl flow/route_constraints.tcl flow/clock_trunk_nets.tcl flow/net_span.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 # The repair on the global routes keeps margins for what detailed routing
 # adds: route-3's routed layout read -36 ps of setup and 1,127 slew misses
