@@ -47,3 +47,15 @@ route-10-1,GDS,,,,44,0,,,route-10.rst
 route-10-5,GDS,,,,4455,0,,,route-10.rst
 signoff-7,sign-off,32.1,,11.8,32,0,15248,106440,signoff-7.rst
 signoff-8,sign-off,32.1,,11.8,32,0,15248,106440,signoff-8.rst
+route-11-1,global route,31.4,,10.1,27,,,,route-11.rst
+route-11-2,global route,40.0,,10.1,28,,,,route-11.rst
+route-11-3a,GDS,40.1,,10.7,31,0,,,route-11.rst
+route-11-3b,global route,39.4,,4.5,30,,,,route-11.rst
+route-11-4,global route,,,,35,,,,route-11.rst
+route-11-4b,global route,23.6,,10.1,35,,,,route-11.rst
+route-11-4c,global route,,,,33,,,,route-11.rst
+route-11-5,GDS,,,,34,0,,,route-11.rst
+route-11-6,GDS,28.9,,11.8,34,0,,,route-11.rst
+route-11-7,GDS,24.0,,11.7,34,0,14726,96609,route-11.rst
+route-11-8,global route,,,,343,,,,route-11.rst
+signoff-9,sign-off,24.0,,11.7,34,0,14726,96609,signoff-9.rst
