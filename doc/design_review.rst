@@ -9,6 +9,7 @@ and the bench run (``test=NAME``) or check that covers it, with its outcome.
 Rows DR1 to DR12 come from the first reading and R2-1 to R2-4 from a second
 reading of the plan. R3-1 and R3-2 came up while the bounds of
 ``doc/specification.rst`` and the rules of ``doc/interface.rst`` were derived.
+R5-1 to R5-5 come from the reading of release 1.2.
 
 A run named here is the one of its record in ``runs/``, on the commit that the
 record gives: function-2 (the twelve bench runs, coverage and mutants on the
@@ -17,7 +18,10 @@ sign-off run on route-4), route-8 (the layout of release 1.0) and signoff-3
 (the whole sign-off run on route-8), route-9 (trial 5, the layout of release
 1.1) and signoff-5 (the whole sign-off run on route-9, SIGNOFF PASS), and
 route-10 (trial 3, the layout of release 1.2) and signoff-7 (the whole sign-off
-run on route-10, SIGNOFF PASS).
+run on route-10, SIGNOFF PASS), and route-11 (trial 7, the layout of release
+1.3) with signoff-9 (``make signoff`` with ``--record`` on route-11, SIGNOFF
+PASS) and signoff-10 (``make signoff`` with the release bars from a clean
+checkout).
 The test command's pass on commit f979374 and the project's own checks on
 route-4 are those that the README reports, since no record in ``runs/`` holds
 their lines. "Not run" gives the reason that no run
@@ -276,4 +280,49 @@ covers a case.
        the repairs, in M6 over the memories where the via stacks under the M8
        straps leave one track, in the corridor east of the s2 and s3 column
        and at the die's edge below the overlap store. The router left no
-       violation in route-10. Open.
+       violation in route-10. route-11 ends its first route with 34 tracks
+       and hands on 26; keeping no M6 reserve over the memories (trial 8)
+       gave 343. Open.
+   * - R5-1
+     - The limits of release 1.2 set no static drop, so sign-off read the drop
+       against its default of 5%, while the specification asks 3% per rail.
+     - medium
+     - The locked limits now hold ``ir_drop_pct = 3``. The README, the
+       integration notes and the release notes give the drop against 3%.
+     - signoff-9's ir check against 3%: 2.72% on VDD, 2.25% on VSS.
+   * - R5-2
+     - The README and the release notes named the releases by tags that the
+       repository does not carry.
+     - low
+     - Each release is named by its commit: 1.0 is e49e9ea, 1.1 is 5f0a378,
+       1.2 is d43425d and 1.3 is 371b1a8.
+     - Not a run; the README and ``doc/release-*.rst``.
+   * - R5-3
+     - The README's size row compared the layout's instances with the
+       requirement's about 80,000 instances, which the first synthesis
+       corrected to one unit and about 66,000 synthesized cells.
+     - low
+     - ``doc/specification.rst`` gives the derivation from
+       ``runs/synthesis.rst`` once, and the size row compares synthesized
+       cells with it. The instance count stays in ``signoff/pending`` as
+       ``placed_instances``.
+     - signoff-9: 66,057 synthesized cells; route-11: 100,025 instances
+       (open).
+   * - R5-4
+     - Sign-off's rtl check left 107 of 41,815 compare points of release 1.2
+       on random cycles, and ``make signoff`` proved no netlist with the
+       equivalence checker.
+     - medium
+     - ``make signoff`` proves the final netlist after the ECO equal to the
+       RTL with the equivalence checker, as ``make test`` does the routed
+       netlist before it. An undecided point fails the target.
+     - signoff-9: the final netlist proved equal with ``scan_en`` at 0 and
+       ``scan_out`` left out; the rtl check leaves 103 compare points on
+       random cycles, which that proof covers. Scan mode is not proved.
+   * - R5-5
+     - Sign-off's DRC deck ran on 120 of the die's 600 windows.
+     - low
+     - Two further draws of the deck on the release layout, each with its own
+       seed and output folder.
+     - signoff-9 and the draws with seeds 1 and 2 (``runs/signoff-9.rst``):
+       no violation beyond the stock rules in any draw.
