@@ -86,3 +86,26 @@ wire length                                     1,006,622    1,040,765
 The idle figures are signoff-8's for route-10. Power is at the typical
 corner over the workload's load window, with the memories' power from the
 limits, so it is an estimate.
+
+Further DRC draws
+-----------------
+
+The deck runs on 120 of the die's 600 windows, drawn anew by ``--seed``. Two
+further runs on the same layout, ``signoff run signoff/channelizer.toml
+--only drc --seed 1`` and ``--seed 2``, each with an output folder of its own,
+passed like sign-off's own draw:
+
+=========  ========  ===========================  ==============
+draw       windows   violations beyond the        stock markers
+                     stock rules                  not judged
+=========  ========  ===========================  ==============
+signoff-9  120       0                            58,743
+seed 1     120       0                            52,968
+seed 2     120       0                            56,392
+=========  ========  ===========================  ==============
+
+The runs name no windows, so the windows were told apart by the centres of
+the routing layers' shapes in each run's window clips: the default draw and
+seed 1 share 44 windows, the default draw and seed 2 share 39, and seeds 1
+and 2 share 39. Together the three draws covered 253 of the 600 windows; the
+other 347 were not checked.
