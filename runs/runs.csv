@@ -59,3 +59,4 @@ route-11-6,GDS,28.9,,11.8,34,0,,,route-11.rst
 route-11-7,GDS,24.0,,11.7,34,0,14726,96609,route-11.rst
 route-11-8,global route,,,,343,,,,route-11.rst
 signoff-9,sign-off,24.0,,11.7,34,0,14726,96609,signoff-9.rst
+signoff-10,sign-off,24.0,,11.7,34,0,14726,96609,signoff-10.rst
