@@ -649,10 +649,9 @@ can neither lose nor add a beat.
 
 The enable of every clock gate in the RTL comes from a flop (two at the
 framer), which is set one cycle ahead of the region's work and is also set
-while the synchronized reset is low. The gates that synthesis infers below
-them take the reset in their own enables. The first
-``core_clk`` edge of the reset sets it and opens the gate, and the second edge
-resets the flops behind the gate. The synchronizer always gives these two
+while the synchronized reset is low. The first ``core_clk`` edge of the reset
+sets it and opens the gate, and the second edge resets the flops behind the
+gate. The synchronizer always gives these two
 edges, because its output stays low until the second edge after ``core_rst_n``
 rises. ``test_mode`` = 1 bypasses the reset synchronizers for scan.
 
@@ -707,7 +706,10 @@ Clock gating and power
 A clock gate sits near the root of each large region: each butterfly unit with
 its twiddle generators, the leg 0 multipliers, the engine lanes of the
 crossbar, the framer, the drain, the pin-channel registers of each buffer and
-the correction store. Synthesis infers finer gates below them. Every macro has
+the correction store. Synthesis adds no finer gates below them, because every
+register is kept for the RTL check and keeps its enable multiplexer
+(``runs/route-11.rst``), so every flop of an open region is clocked each
+cycle. Every macro has
 ``ce_in`` low when it is not accessed. Every clock gate takes ``scan_en`` on its
 test enable.
 
