@@ -136,6 +136,22 @@ The overflow counts the gcell edges over their adjusted capacity after the
 first route and after the repairs; the router reports free tracks on every
 one of them.
 
+By cause, after the ECO (``scripts/buffer_report.py`` on the final DEF):
+
+============  =============  ==================
+cause         route-10       route-11, trial 7
+============  =============  ==================
+fanout tree   9,355          6,877
+long net      21,317         14,196
+local         4,062          2,367
+hold          4,852          5,391
+all           39,586         28,831
+============  =============  ==================
+
+Long nets lost 7,121 buffers, almost all setup buffers (13,140 to 2,852),
+while their slew buffers rose from 8,177 to 11,344, since no setup repair on
+the placement rebuilds the slew repair's trees any more.
+
 Not met, and open
 -----------------
 
