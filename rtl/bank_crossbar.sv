@@ -148,6 +148,9 @@ module bank_crossbar
       logic [127:0] data_register;
       logic         pending_register;
       logic [127:0] read_data_register;
+      logic         data_load;
+      logic         data_clk;
+      logic         read_data_clk;
 
       always_ff @(posedge channel_clk[x]) begin
         enable_register <= access[M];
@@ -162,18 +165,43 @@ module bank_crossbar
         end else if (fill_here[M]) begin
           row_register <= fill_word[9:2];
         end
-        if (engine_write_hit[M]) begin
-          data_register <= write_word[b];
-        end else if (fill_here[M]) begin
-          data_register <= fill_data;
-        end
-        if (pending_register) begin
-          read_data_register <= macro_data[M];
-        end
         if (!rst_n) begin
           enable_register <= 1'b0;
           write_register <= 1'b0;
           pending_register <= 1'b0;
+        end
+      end
+
+      // write data register
+      assign data_load = engine_write_hit[M] | fill_here[M];
+
+      clock_gate u_data_gate (
+        .clk         (channel_clk[x]),
+        .enable      (data_load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        data_register <= engine_write_hit[M] ? write_word[b] : fill_data;
+      end
+
+      // read data register
+      clock_gate u_read_data_gate (
+        .clk         (channel_clk[x]),
+        .enable      (pending_register),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+      );
+
+      always_ff @(posedge read_data_clk) begin
+        read_data_register <= macro_data[M];
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert (!(data_load || pending_register) || channel_open)
+            else $error("pin data registers of macro %0d loaded with their channel gate closed", M);
         end
       end
 
@@ -363,12 +391,22 @@ module bank_crossbar
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (group_arrival[3]) begin
-      for (int k = 0; k < 4; k++) begin
-        data_window_new[128*k +: 128] <= bank_read_data[{group_buffer[3], group_lane[k]}];
-      end
+  for (genvar k = 0; k < 4; k++) begin : g_data_window
+    logic         window_clk;
+    logic [127:0] window_word;
+
+    clock_gate u_window_gate (
+      .clk         (engine_clk),
+      .enable      (group_arrival[3]),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window_word <= bank_read_data[{group_buffer[3], group_lane[k]}];
     end
+
+    assign data_window_new[128*k +: 128] = window_word;
   end
 
   // coefficient windows, loaded when the correction data arrives
@@ -410,17 +448,44 @@ module bank_crossbar
 
   // collection register, one slot for each group in flight
   // Each result goes straight to its bank and element, so the write word leaves a flop on
-  // its way to the pin channels.
-  always_ff @(posedge engine_clk) begin
-    for (int u = 0; u < UNITS; u++) begin
+  // its way to the pin channels. Every element has a clock gate of its own, and the last
+  // unit that writes an element in a cycle wins.
+  logic [16*SLOTS-1:0] collection_load;
+  logic [31:0]         collection_next [16*SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
       for (int b = 0; b < 4; b++) begin
         for (int e = 0; e < 4; e++) begin
-          if (result_enables[16*u + 4*b + e]) begin
-            collection[SLOTS == 2 ? int'(result_slot[u]) : 0][b][e] <= result_data[128*u + 32*result_legs[32*u + 8*b + 2*e +: 2] +: 32];
+          collection_load[16*s + 4*b + e] = 1'b0;
+          collection_next[16*s + 4*b + e] = result_data[32*result_legs[8*b + 2*e +: 2] +: 32];
+          for (int u = 0; u < UNITS; u++) begin
+            if (result_enables[16*u + 4*b + e] && (SLOTS == 1 || int'(result_slot[u]) == s)) begin
+              collection_load[16*s + 4*b + e] = 1'b1;
+              collection_next[16*s + 4*b + e] = result_data[128*u + 32*result_legs[32*u + 8*b + 2*e +: 2] +: 32];
+            end
           end
         end
       end
     end
+  end
+
+  for (genvar c = 0; c < 16*SLOTS; c++) begin : g_collection
+    logic        element_clk;
+    logic [31:0] element;
+
+    clock_gate u_element_gate (
+      .clk         (engine_clk),
+      .enable      (collection_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (element_clk)
+    );
+
+    always_ff @(posedge element_clk) begin
+      element <= collection_next[c];
+    end
+
+    assign collection[c / 16][(c / 4) % 4][c % 4] = element;
   end
 
   // access checks
@@ -437,6 +502,14 @@ module bank_crossbar
       if (engine_read_valid || engine_write_valid || group_arrival[3] || coefficient_arrival[2] || (|result_valid)) begin
         assert (engine_open)
           else $error("engine lanes active with their clock gate closed");
+      end
+      if (group_arrival[3]) begin
+        assert (engine_open)
+          else $error("data window loaded with the engine gate closed");
+      end
+      if (|collection_load) begin
+        assert (engine_open)
+          else $error("collection register loaded with the engine gate closed");
       end
       if (engine_read_valid) begin
         assert (engine_read_buffer == engine_buffer || engine_read_buffer == BUFFER_S)

@@ -1,6 +1,7 @@
 module buffer_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        segment_done,
   input  logic [9:0]  segment_tag,
@@ -90,11 +91,46 @@ module buffer_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (segment_done) begin
-      tag[fill_select] <= segment_tag;
-      maximum[fill_select] <= segment_max;
+  // segment descriptors, each behind its own gate
+  logic [1:0] descriptor_load;
+  logic [1:0] exponent_load;
+
+  for (genvar i = 0; i < 2; i++) begin : g_descriptor
+    logic        descriptor_clk;
+    logic        exponent_clk;
+    logic [9:0]  held_tag;
+    logic [15:0] held_maximum;
+    logic [69:0] held_exponent;
+
+    assign descriptor_load[i] = segment_done & (fill_select == 1'(i));
+    assign exponent_load[i] = transform_done & (transform_buffer[0] == 1'(i));
+
+    clock_gate u_descriptor_gate (
+      .clk         (clk),
+      .enable      (descriptor_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      held_tag <= segment_tag;
+      held_maximum <= segment_max;
     end
+
+    clock_gate u_exponent_gate (
+      .clk         (clk),
+      .enable      (exponent_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (exponent_clk)
+    );
+
+    always_ff @(posedge exponent_clk) begin
+      held_exponent <= transform_exponent;
+    end
+
+    assign tag[i] = held_tag;
+    assign maximum[i] = held_maximum;
+    assign exponent[i] = held_exponent;
   end
 
   // transform start
@@ -122,12 +158,6 @@ module buffer_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transform_done) begin
-      exponent[transform_buffer[0]] <= transform_exponent;
-    end
-  end
-
   // drain start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,11 +182,30 @@ module buffer_control (
     drain_open <= !rst_n | drain_ready | (drain_running & !drain_done);
   end
 
+  logic drain_descriptor_clk;
+
+  clock_gate u_drain_descriptor_gate (
+    .clk         (clk),
+    .enable      (drain_ready),
+    .test_enable (scan_en),
+    .gated_clk   (drain_descriptor_clk)
+  );
+
+  always_ff @(posedge drain_descriptor_clk) begin
+    drain_start_buffer <= {1'b0, drain_select};
+    drain_tag <= tag[drain_select];
+    drain_exponent <= exponent[drain_select];
+  end
+
+  // a descriptor is loaded only while nothing still reads the one it replaces
   always_ff @(posedge clk) begin
-    if (drain_ready) begin
-      drain_start_buffer <= {1'b0, drain_select};
-      drain_tag <= tag[drain_select];
-      drain_exponent <= exponent[drain_select];
+    if (rst_n) begin
+      assert (!segment_done || free[fill_select])
+        else $error("segment descriptor of buffer %0d loaded while the buffer is in use", fill_select);
+      assert (!transform_done || (transform_busy && !result[transform_buffer[0]]))
+        else $error("exponents of buffer %0d loaded outside its transform", transform_buffer[0]);
+      assert (!drain_ready || !drain_open)
+        else $error("drain descriptor loaded while the drain runs");
     end
   end
 

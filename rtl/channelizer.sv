@@ -261,6 +261,7 @@ module channelizer
   buffer_control u_buffer_control (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .enable             (enable),
     .segment_done       (segment_done),
     .segment_tag        (segment_tag),

@@ -49,6 +49,16 @@ module framer
   logic                  gate_open;
   logic                  port_wake;
   logic                  gated_clk;
+  logic                  port_clk;
+  logic [1:0]            skid_load;
+  logic                  half_clk;
+  logic                  new_clk;
+  logic                  tail_load;
+  logic                  tail_clk;
+  logic                  row_clk;
+  logic                  head_clk;
+  logic                  spare_clk;
+  logic                  segment_clk;
 
   logic                  grant_q;
   logic [1:0]            grant_buffer_q;
@@ -229,10 +239,15 @@ module framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready_raw) begin
-      port_beat <= {in_sob, in_tag, in_data};
-    end
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (in_ready_raw),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_beat <= {in_sob, in_tag, in_data};
   end
 
   // skid buffer
@@ -262,10 +277,24 @@ module framer
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (port_valid) begin
-      skid_entry[skid_write] <= port_beat;
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic                 entry_clk;
+    logic [BEAT_BITS-1:0] entry;
+
+    assign skid_load[i] = port_valid & (skid_write == 1'(i));
+
+    clock_gate u_entry_gate (
+      .clk         (gated_clk),
+      .enable      (skid_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= port_beat;
     end
+
+    assign skid_entry[i] = entry;
   end
 
   // beat intake
@@ -315,10 +344,15 @@ module framer
   // valid bits follow the intake decision
   assign half_open = !beat_index[0] | waiting_sob | (head_valid & head_sob);
 
-  always_ff @(posedge gated_clk) begin
-    if (half_open) begin
-      low_half <= head_data;
-    end
+  clock_gate u_half_gate (
+    .clk         (gated_clk),
+    .enable      (half_open),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    low_half <= head_data;
   end
 
   // segment maximum
@@ -380,22 +414,34 @@ module framer
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!new_valid) begin
-      new_word <= 10'd128 + beat_index[10:1];
-      new_bank <= word_bank(10'd128 + beat_index[10:1]);
-      new_data <= {head_data, low_half};
-    end
+  clock_gate u_new_gate (
+    .clk         (gated_clk),
+    .enable      (!new_valid),
+    .test_enable (scan_en),
+    .gated_clk   (new_clk)
+  );
+
+  always_ff @(posedge new_clk) begin
+    new_word <= 10'd128 + beat_index[10:1];
+    new_bank <= word_bank(10'd128 + beat_index[10:1]);
+    new_data <= {head_data, low_half};
   end
 
   // tail save
   assign tail_word = new_word[9:7] == 3'b111;
   assign store_write = new_fresh & tail_word & new_word[0];
 
-  always_ff @(posedge gated_clk) begin
-    if (new_fresh & tail_word & !new_word[0]) begin
-      tail_low <= new_data;
-    end
+  assign tail_load = new_fresh & tail_word & !new_word[0];
+
+  clock_gate u_tail_gate (
+    .clk         (gated_clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_low <= new_data;
   end
 
   // overlap store
@@ -447,10 +493,15 @@ module framer
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (read_in_flight) begin
-      row_data <= store_read_data;
-    end
+  clock_gate u_row_gate (
+    .clk         (gated_clk),
+    .enable      (read_in_flight),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_data <= store_read_data;
   end
 
   // copy_ready is a flop because it selects the candidate word for 138 bits of the fill queue.
@@ -550,20 +601,30 @@ module framer
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (head_free) begin
-      fill_word <= spare_valid ? spare_word : push_word;
-      fill_bank <= next_bank;
-      fill_data <= spare_valid ? spare_data : push_data;
-    end
+  clock_gate u_head_gate (
+    .clk         (gated_clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    fill_word <= spare_valid ? spare_word : push_word;
+    fill_bank <= next_bank;
+    fill_data <= spare_valid ? spare_data : push_data;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!spare_valid) begin
-      spare_word <= push_word;
-      spare_bank <= push_bank;
-      spare_data <= push_data;
-    end
+  clock_gate u_spare_gate (
+    .clk         (gated_clk),
+    .enable      (!spare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_word <= push_word;
+    spare_bank <= push_bank;
+    spare_data <= push_data;
   end
 
   // segment hand-over
@@ -583,14 +644,33 @@ module framer
     if (rst_n) begin
       assert (!activity || gate_open || port_wake)
         else $error("framer active with its clock gate closed");
+      assert (!port_load || in_ready_raw)
+        else $error("framer beat moved with the port gate closed");
+      assert (!port_valid || gate_open || port_wake)
+        else $error("framer skid entry loaded with the framer gate closed");
+      assert (!take_even || (half_open && (gate_open || port_wake)))
+        else $error("framer low half taken with its gate closed");
+      assert (!take_odd || (!new_valid && (gate_open || port_wake)))
+        else $error("framer word packed with its gate closed");
+      assert (!(tail_load || read_in_flight || complete) || gate_open || port_wake)
+        else $error("framer tail, overlap row or segment descriptor loaded with the framer gate closed");
+      assert (!(head_free && (spare_valid || push)) || gate_open || port_wake)
+        else $error("framer fill head loaded with its gate closed");
+      assert (!(push && !head_free) || (!spare_valid && (gate_open || port_wake)))
+        else $error("framer spare entry loaded with its gate closed");
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (complete) begin
-      segment_tag <= block_tag;
-      segment_max <= zero_overlap ? new_maximum : new_maximum | overlap_maximum;
-    end
+  clock_gate u_segment_gate (
+    .clk         (gated_clk),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    segment_tag <= block_tag;
+    segment_max <= zero_overlap ? new_maximum : new_maximum | overlap_maximum;
   end
 
 endmodule

@@ -33,6 +33,9 @@ module output_drain
   localparam int FIFO_WORDS = 4;
 
   logic         gated_clk;
+  logic         descriptor_clk;
+  logic         fifo_load [FIFO_WORDS];
+  logic [1:0]   entry_load;
 
   logic [9:0]   segment_tag;
   logic [69:0]  segment_exponent;
@@ -80,11 +83,16 @@ module output_drain
   );
 
   // segment descriptor
-  always_ff @(posedge gated_clk) begin
-    if (drain_start) begin
-      segment_tag <= drain_tag;
-      segment_exponent <= drain_exponent;
-    end
+  clock_gate u_descriptor_gate (
+    .clk         (gated_clk),
+    .enable      (drain_start),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    segment_tag <= drain_tag;
+    segment_exponent <= drain_exponent;
   end
 
   assign out_tag = segment_tag;
@@ -146,10 +154,24 @@ module output_drain
   assign fifo_push = read_pipe[2];
   assign head_word = fifo_entry[read_pointer];
 
-  always_ff @(posedge gated_clk) begin
-    if (fifo_push) begin
-      fifo_entry[write_pointer] <= read_data;
+  for (genvar i = 0; i < FIFO_WORDS; i++) begin : g_fifo
+    logic         entry_clk;
+    logic [127:0] entry;
+
+    assign fifo_load[i] = fifo_push & (write_pointer == 2'(i));
+
+    clock_gate u_entry_gate (
+      .clk         (gated_clk),
+      .enable      (fifo_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= read_data;
     end
+
+    assign fifo_entry[i] = entry;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -197,13 +219,33 @@ module output_drain
   assign free_pointer = send_pointer[0] ^ out_valid_raw;
   assign moved = out_valid_raw & out_ready & port_rst_n;
 
-  always_ff @(posedge gated_clk) begin
-    if (!buffer_full) begin
-      entry_data[free_pointer] <= beat_half ? head_word[127:64] : head_word[63:0];
-      entry_subband[free_pointer] <= beat_subband;
-      entry_exponent[free_pointer] <= exponent_table[5*beat_subband +: 5];
-      entry_last[free_pointer] <= last_beat;
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data;
+    logic [3:0]  subband;
+    logic [4:0]  exponent;
+    logic        last;
+
+    assign entry_load[i] = !buffer_full & (free_pointer == 1'(i));
+
+    clock_gate u_entry_gate (
+      .clk         (gated_clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= beat_half ? head_word[127:64] : head_word[63:0];
+      subband <= beat_subband;
+      exponent <= exponent_table[5*beat_subband +: 5];
+      last <= last_beat;
     end
+
+    assign entry_data[i] = data;
+    assign entry_subband[i] = subband;
+    assign entry_exponent[i] = exponent;
+    assign entry_last[i] = last;
   end
 
   // out_start is a control output, so it is known from reset on
@@ -240,6 +282,8 @@ module output_drain
     if (rst_n) begin
       assert (!(drain_start | drain_busy | beat_sent) || drain_open)
         else $error("drain active with its clock gate closed");
+      assert (!(drain_start | fifo_push | load) || drain_open)
+        else $error("drain descriptor, fifo or output entry loaded with the drain gate closed");
     end
   end
 
