@@ -647,9 +647,10 @@ three synchronizers release in the same or in adjacent cycles. The
 framer and the drain count a beat only with the gated pin value, so this skew
 can neither lose nor add a beat.
 
-The enable of every clock gate in the RTL comes from a flop (two at the
-framer), which is set one cycle ahead of the region's work and is also set
-while the synchronized reset is low. The first ``core_clk`` edge of the reset
+The enable of every region clock gate comes from a flop (two at the framer),
+which is set one cycle ahead of the region's work and is also set while the
+synchronized reset is low. The group gates below them clock only registers
+without a reset. The first ``core_clk`` edge of the reset
 sets it and opens the gate, and the second edge resets the flops behind the
 gate. The synchronizer always gives these two
 edges, because its output stays low until the second edge after ``core_rst_n``
@@ -706,24 +707,154 @@ Clock gating and power
 A clock gate sits near the root of each large region: each butterfly unit with
 its twiddle generators, the leg 0 multipliers, the engine lanes of the
 crossbar, the framer, the drain, the pin-channel registers of each buffer and
-the correction store. Synthesis adds no finer gates below them, because every
-register is kept for the RTL check and keeps its enable multiplexer
-(``runs/route-11.rst``), so every flop of an open region is clocked each
-cycle. Every macro has
-``ce_in`` low when it is not accessed. Every clock gate takes ``scan_en`` on its
-test enable.
+the correction store. Every macro has ``ce_in`` low when it is not accessed.
 
-Each gate's enable is a flop (two through an OR at the framer), set in the
-cycle before its region's work from the state that announces it: the issue and
-shift-choice flags for a unit, stage 5 of a correction for leg 0, the busy flag
-for the engine lanes, a copy of the drain's running flag for the drain, and the
-engine and register requests for the correction store. A gate therefore opens
-up to a cycle early and closes a cycle late. A pin channel's gate is open for
-the whole of a transform or a drain in its buffer, while the framer holds a
-word for that buffer, and while a pin register holds an access. A design
-assertion at each gate checks that no cycle of work meets a closed gate. When
-the input stops, the engine finishes, the drain empties and every gate closes,
-so only the clock tree above the gates toggles.
+Each region gate's enable is a flop (two through an OR at the framer), set in
+the cycle before its region's work from the state that announces it: the issue
+and shift-choice flags for a unit, stage 5 of a correction for leg 0, the busy
+flag for the engine lanes, a copy of the drain's running flag for the drain,
+and the engine and register requests for the correction store. A gate
+therefore opens up to a cycle early and closes a cycle late. A pin channel's
+gate is open for the whole of a transform or a drain in its buffer, while the
+framer holds a word for that buffer, and while a pin register holds an access.
+
+Synthesis keeps every register for the RTL check and infers no gates of its
+own, so each wide register group that loads on one condition has a clock gate
+in the RTL. Its enable is exactly the group's load condition, and its
+registers load on every clock edge that passes, with no hold multiplexer. A
+closed gate holds the group as a low load enable did, so every register has
+the same value in every cycle as with an enable. A group gate inside a region
+takes the region's gated clock, so its registers load only while both gates
+are open. None of these groups has a reset, so their gates need not open
+during a reset.
+
+.. list-table:: Group clock gates
+   :header-rows: 1
+   :widths: 17 33 14 14 22
+
+   * - module
+     - registers
+     - bits
+     - clocked from
+     - enable
+   * - ``bank_crossbar``
+     - ``data_register`` of each macro
+     - 12 x 128
+     - pin channel
+     - engine write to the macro, or the fill head addressed to it
+   * - ``bank_crossbar``
+     - ``read_data_register`` of each macro
+     - 12 x 128
+     - pin channel
+     - ``pending_register``
+   * - ``bank_crossbar``
+     - ``data_window_new``, one gate for each lane
+     - 4 x 128
+     - engine lanes
+     - ``group_arrival[3]``
+   * - ``bank_crossbar``
+     - ``collection``, one gate for each element and slot
+     - 16 x 32 a slot
+     - engine lanes
+     - the element's result enable from any unit
+   * - ``framer``
+     - ``port_beat``
+     - 75
+     - ``core_clk``
+     - ``in_ready_raw``
+   * - ``framer``
+     - ``skid_entry`` 0 and 1
+     - 2 x 75
+     - framer
+     - ``port_valid`` with the entry at the write pointer
+   * - ``framer``
+     - ``low_half``
+     - 64
+     - framer
+     - ``half_open``
+   * - ``framer``
+     - ``new_word``, ``new_bank``, ``new_data``
+     - 140
+     - framer
+     - ``new_valid`` low
+   * - ``framer``
+     - ``tail_low``
+     - 128
+     - framer
+     - first word of a tail row, when packed
+   * - ``framer``
+     - ``row_data``
+     - 256
+     - framer
+     - ``read_in_flight``
+   * - ``framer``
+     - ``fill_word``, ``fill_bank``, ``fill_data``
+     - 140
+     - framer
+     - ``head_free``
+   * - ``framer``
+     - ``spare_word``, ``spare_bank``, ``spare_data``
+     - 140
+     - framer
+     - ``spare_valid`` low
+   * - ``framer``
+     - ``segment_tag``, ``segment_max``
+     - 26
+     - framer
+     - ``complete``
+   * - ``output_drain``
+     - ``segment_tag``, ``segment_exponent``
+     - 80
+     - drain
+     - ``drain_start``
+   * - ``output_drain``
+     - ``fifo_entry`` 0 to 3
+     - 4 x 128
+     - drain
+     - ``fifo_push`` with the entry at the write pointer
+   * - ``output_drain``
+     - output entries 0 and 1 (data, sub-band, exponent, last flag)
+     - 2 x 74
+     - drain
+     - ``buffer_full`` low with the entry at the free pointer
+   * - ``buffer_control``
+     - ``tag`` and ``maximum`` of buffers A and B
+     - 2 x 26
+     - ``core_clk``
+     - ``segment_done`` for that buffer
+   * - ``buffer_control``
+     - ``exponent`` of buffers A and B
+     - 2 x 70
+     - ``core_clk``
+     - ``transform_done`` for that buffer
+   * - ``buffer_control``
+     - ``drain_start_buffer``, ``drain_tag``, ``drain_exponent``
+     - 82
+     - ``core_clk``
+     - ``drain_ready``
+
+These are 66 gates in front of 6,229 register bits. Groups narrower than about
+16 bits keep their load enables, as do the coefficient windows, the pass
+sequencer, the correction store and the register path. With three units the
+crossbar's second data window keeps its load enable too. The enables of the
+group gates are timed to the gate's clock pin, which lies ahead of its
+registers in the clock tree, so they have less of the period than a load
+enable had.
+
+Every clock gate takes ``scan_en`` on its test enable, so every flop is clocked
+in scan shift. In capture, with ``scan_en`` low, the gates follow their
+enables as in functional operation.
+
+A design assertion at each region gate checks that no cycle of work meets a
+closed gate. A design assertion at each group gate checks that its load
+condition never meets a closed region gate above it, where the group loads
+only for work. Where a group also loads on idle cycles (``low_half``, the
+packed word, the fill head and spare, the output entries), the assertion
+takes the cycles in which the loaded value is used. The gates of the buffer
+control, which sit on the free clock, are checked against the buffer roles:
+a descriptor is loaded only while no unit still reads the one that it
+replaces. When the input stops, the engine finishes, the drain empties and
+every region gate closes, so only the clock tree above the gates toggles.
 
 Standard-cell power with no valid input and clocks running must stay within
 15% of full load. The ratio is taken on the final netlist with the activity of
