@@ -60,3 +60,5 @@ route-11-7,GDS,24.0,,11.7,34,0,14726,96609,route-11.rst
 route-11-8,global route,,,,343,,,,route-11.rst
 signoff-9,sign-off,24.0,,11.7,34,0,14726,96609,signoff-9.rst
 signoff-10,sign-off,24.0,,11.7,34,0,14726,96609,signoff-10.rst
+gating-1,global route,31.5,0,10.2,51,,13847,87196,gating-1.rst
+gating-1-frozen,global route,15.8,0,10.0,73,,13775,88702,gating-1.rst
