@@ -193,22 +193,86 @@ foreach domain $domains {
 }
 incr domain_chains($largest) [expr {$chain_count - $needed}]
 
+# ports by domain
+# the largest domain takes the lowest indices and each other domain follows in name order, so that
+# the constraints can give every scan port the clock of its chain.
+set domain_order [concat [list $largest] [lsearch -all -inline -not -exact $domains $largest]]
+set index 0
+foreach domain $domain_order {
+  puts "scan_stitch: $domain chains on scan_in\[$index\] to scan_in\[[expr {$index + $domain_chains($domain) - 1}]\]"
+  incr index $domain_chains($domain)
+}
+
+proc scan_port_location {port} {
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# position of the flop nearest a port, of the wanted edge (falling 1) where one is left
+proc scan_nearest {flops port edge avoid_synchronizer} {
+  lassign [scan_port_location $port] port_x port_y
+  set best -1
+  set best_cost 0
+  set position 0
+  foreach flop $flops {
+    lassign $flop inst x y synchronizer falling
+    set cost [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$falling != $edge} {
+      set cost [expr {$cost + 1e12}]
+    }
+    if {$avoid_synchronizer && $synchronizer} {
+      set cost [expr {$cost + 1e13}]
+    }
+    if {$best < 0 || $cost < $best_cost} {
+      set best $position
+      set best_cost $cost
+    }
+    incr position
+  }
+  return $best
+}
+
 # order by location
-# each chain takes a vertical stripe of its domain, runs south on the west half of the stripe and
-# north on the east half, so that both ends lie near the scan pins on the north edge.
+# Every chain starts and ends on the free flop of its domain nearest its own
+# scan_in and scan_out, so that the long hop between the port cluster and the
+# chain's stripe lies between two flops, on a path that only shift times.
+# The next global placement starts again from the centre, and its pull along
+# the long hops took loosely tied end flops up to 59 um back toward their
+# stripes, so the end flops are held in place until it is done
+# (flow/place_resize.tcl releases them).
 set chains {}
-foreach domain $domains {
-  set flops [lsort -integer -index 1 $domain_flops($domain)]
-  set total [llength $flops]
+set index 0
+foreach domain $domain_order {
+  set pool $domain_flops($domain)
   set count $domain_chains($domain)
+  if {[llength $pool] < 2 * $count} {
+    error "scan_stitch: $domain has [llength $pool] scan flops, fewer than two for each of its $count chains"
+  }
+  set ends {}
+  for {set chain $index} {$chain < $index + $count} {incr chain} {
+    set position [scan_nearest $pool [$block findBTerm "scan_in\[$chain\]"] 1 0]
+    set first [lindex $pool $position]
+    set pool [lreplace $pool $position $position]
+    set position [scan_nearest $pool [$block findBTerm "scan_out\[$chain\]"] 0 1]
+    set last [lindex $pool $position]
+    set pool [lreplace $pool $position $position]
+    lappend ends [list $first $last]
+    foreach flop [list $first $last] {
+      [lindex $flop 0] setPlacementStatus FIRM
+    }
+  }
+
+  # each chain takes a vertical stripe of the rest, west to east, runs south on the west half of
+  # the stripe and north on the east half, so that both ends of the stripe lie near the north edge
+  set flops [lsort -integer -index 1 $pool]
+  set total [llength $flops]
   for {set stripe 0} {$stripe < $count} {incr stripe} {
-    set first [expr {$stripe * $total / $count}]
-    set last [expr {($stripe + 1) * $total / $count - 1}]
-    set members [lrange $flops $first $last]
+    set members [lrange $flops [expr {$stripe * $total / $count}] [expr {($stripe + 1) * $total / $count - 1}]]
     set half [expr {[llength $members] / 2}]
     set west [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
     set east [lsort -integer -index 2 [lrange $members $half end]]
-    set order [concat $west $east]
+    lassign [lindex $ends $stripe] first last
+    set order [concat [list $first] $west $east [list $last]]
 
     # falling-edge flops go first, so that a chain changes edge at most once
     set order [concat [lsearch -all -inline -index 4 $order 1] [lsearch -all -inline -index 4 $order 0]]
@@ -221,31 +285,9 @@ foreach domain $domains {
     set move [lindex $tail end]
     set order [concat [lreplace $order $move $move] [list [lindex $order $move]]]
 
-    set center 0
-    foreach flop $members {
-      incr center [lindex $flop 1]
-    }
-    lappend chains [list [expr {$center / max(1, [llength $members])}] $domain $order]
+    lappend chains [list $domain $order]
   }
-}
-
-# ports by domain, then west to east
-# the largest domain takes the lowest indices and each other domain follows in name order, so that
-# the constraints can give every scan port the clock of its chain.
-set domain_order [concat [list $largest] [lsearch -all -inline -not -exact $domains $largest]]
-set ordered {}
-foreach domain $domain_order {
-  foreach chain [lsort -integer -index 0 $chains] {
-    if {[lindex $chain 1] eq $domain} {
-      lappend ordered $chain
-    }
-  }
-}
-set chains $ordered
-foreach domain $domain_order {
-  set first [lsearch -index 1 $chains $domain]
-  set last [lindex [lsearch -all -index 1 $chains $domain] end]
-  puts "scan_stitch: $domain chains on scan_in\[$first\] to scan_in\[$last\]"
+  incr index $count
 }
 
 # scan enable
@@ -260,7 +302,7 @@ set tie_cells {}
 set records {}
 set index -1
 foreach chain $chains {
-  lassign $chain center domain order
+  lassign $chain domain order
   incr index
   set input_port [$block findBTerm "scan_in\[$index\]"]
   set previous [$input_port getNet]
@@ -348,9 +390,14 @@ foreach chain $chains {
 
   set length [llength $order]
   lappend records [list $index $domain $length $length $wire $order]
-  puts [format "scan_stitch: chain %2d %-9s %5d flops, %5d inversions, %8.1f um, first %s, last %s" \
-    $index $domain $length $length [expr {$wire / double([$block getDbUnitsPerMicron])}] \
-    [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [scan_port_location $input_port] port_x port_y
+  set input_distance [expr {(abs([lindex $order 0 1] - $port_x) + abs([lindex $order 0 2] - $port_y)) / $units}]
+  lassign [scan_port_location $output_port] port_x port_y
+  set output_distance [expr {(abs([lindex $order end 1] - $port_x) + abs([lindex $order end 2] - $port_y)) / $units}]
+  puts [format "scan_stitch: chain %2d %-9s %5d flops, %5d inversions, %8.1f um, first %s %.1f um from its port, last %s %.1f um from its port" \
+    $index $domain $length $length [expr {$wire / $units}] \
+    [[lindex $order 0 0] getName] $input_distance [[lindex $order end 0] getName] $output_distance]
 }
 
 # ties and buffers left without loads
