@@ -20,7 +20,8 @@ module correction_store
   logic              gated_clk;
   logic              active;
   logic              gate_open;
-  logic              engine_pending;
+  logic              request_clk;
+  logic              request_open;
   logic              access_lookup;
   logic              access_capture;
   logic              access_at_pins;
@@ -30,20 +31,24 @@ module correction_store
   logic [31:0]       held_data;
   logic [3:0][3:0]   merge_select;
   logic [3:0][3:0]   answer_select;
-  logic [31:0]       answer_word;
+  logic [1:0][31:0]  column_answer;
+  logic [1:0][31:0]  answer_word;
   logic [3:0][127:0] merged_word;
   logic [3:0]        macro_enable;
   logic [3:0]        macro_write;
+  logic [3:0]        macro_read;
   logic [3:0][7:0]   macro_row;
   logic [3:0][127:0] macro_data;
   logic [3:0][127:0] read_word;
+  logic [1:0]        read_open;
+  logic [1:0]        answer_open;
 
-  // region clock
-  // the enable is a flop set a cycle ahead of every step of an engine read or an access
-  assign active = |engine_read | engine_pending | access_valid | access_lookup | access_capture | access_done;
+  // region clock for the macros and the access sequence
+  // the enable is a flop set a cycle ahead of every engine read and every step of an access
+  assign active = |engine_read | access_valid | access_lookup | access_capture | access_done;
 
   always_ff @(posedge clk) begin
-    gate_open <= engine_wake | (|engine_read) | access_wake | access_valid | access_lookup | access_capture | !rst_n;
+    gate_open <= engine_wake | access_wake | access_valid | access_lookup | access_capture | !rst_n;
   end
 
   clock_gate u_clock_gate (
@@ -56,37 +61,46 @@ module correction_store
   // access sequence: lookup, capture, then done with the write at the pins
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      engine_pending <= 1'b0;
       access_lookup <= 1'b0;
       access_capture <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      engine_pending <= |engine_read;
       access_lookup <= access_valid;
       access_capture <= access_lookup;
       access_done <= access_capture;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (access_valid) begin
-      held_write <= access_write;
-      held_bank <= word_bank(access_position[11:2]);
-      held_row <= access_position[11:4];
-      held_data <= access_write_data;
-    end
+  // request registers
+  // The gate opens only in the cycle after a correction request, and the bridge never sends
+  // a request while an access is in flight, so the registers load on every open edge. A
+  // refused request loads them too, and nothing reads them until the next access.
+  always_ff @(posedge clk) begin
+    request_open <= access_wake | !rst_n;
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_open),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    held_write <= access_write;
+    held_bank <= word_bank(access_position[11:2]);
+    held_row <= access_position[11:4];
+    held_data <= access_write_data;
   end
 
   // one-hot selects, decoded with the request
-  // The element select is kept once for each bank and the answer select once for each word,
+  // The element select is kept once for each bank and the answer select once for each field,
   // so that no select flop drives more than 32 bits and no decode sits on the read or merge path.
-  always_ff @(posedge gated_clk) begin
-    if (access_valid) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int element = 0; element < 4; element++) begin
-          merge_select[bank][element] <= access_position[1:0] == 2'(element);
-          answer_select[bank][element] <= word_bank(access_position[11:2]) == 2'(bank) && access_position[1:0] == 2'(element);
-        end
+  always_ff @(posedge request_clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int element = 0; element < 4; element++) begin
+        merge_select[bank][element] <= access_position[1:0] == 2'(element);
+        answer_select[bank][element] <= word_bank(access_position[11:2]) == 2'(bank) && access_position[1:0] == 2'(element);
       end
     end
   end
@@ -99,6 +113,7 @@ module correction_store
     for (int bank = 0; bank < 4; bank++) begin
       macro_enable[bank] = rst_n & (engine_read[bank] | (access_at_pins & held_bank == 2'(bank)));
       macro_write[bank] = access_done & held_write & held_bank == 2'(bank);
+      macro_read[bank] = macro_enable[bank] & !macro_write[bank];
       macro_row[bank] = access_at_pins ? held_row : engine_row[8*bank +: 8];
     end
   end
@@ -113,28 +128,77 @@ module correction_store
     end
   end
 
+  // answer field of each macro column, taken from the macro outputs in the capture cycle
   always_comb begin
-    answer_word = 32'd0;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int element = 0; element < 4; element++) begin
-        answer_word = answer_word | ({32{answer_select[bank][element]}} & read_word[bank][32*element +: 32]);
+    for (int column = 0; column < 2; column++) begin
+      column_answer[column] = 32'd0;
+      for (int bank = 2*column; bank < 2*column + 2; bank++) begin
+        for (int element = 0; element < 4; element++) begin
+          column_answer[column] = column_answer[column] | ({32{answer_select[bank][element]}} & macro_data[bank][32*element +: 32]);
+        end
       end
     end
   end
 
-  assign access_read_data = answer_word;
+  // column registers
+  // Banks 0 and 1 stand in the west column and banks 2 and 3 in the east one. Each column
+  // registers its own read words and answer field beside its macros, so only the 32-bit
+  // answers cross the die. Both answer registers load at every capture, and the column
+  // without the addressed bank loads zero.
+  for (genvar column = 0; column < 2; column++) begin : g_column
+    logic              read_clk;
+    logic              answer_clk;
+    logic [1:0][127:0] column_word;
+    logic [31:0]       answer_register;
 
-  // read register
-  always_ff @(posedge gated_clk) begin
-    read_word <= macro_data;
+    always_ff @(posedge clk) begin
+      read_open[column] <= (|macro_read[2*column +: 2]) | !rst_n;
+      answer_open[column] <= access_lookup | !rst_n;
+    end
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_open[column]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (answer_open[column]),
+      .test_enable (scan_en),
+      .gated_clk   (answer_clk)
+    );
+
+    // read register, loaded only in the cycle after a read of the column
+    always_ff @(posedge read_clk) begin
+      column_word <= macro_data[2*column +: 2];
+    end
+
+    always_ff @(posedge answer_clk) begin
+      answer_register <= column_answer[column];
+    end
+
+    assign read_word[2*column +: 2] = column_word;
+    assign answer_word[column] = answer_register;
+
+    read_clock : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|macro_read[2*column +: 2]) |=> read_open[column])
+      else $error("correction column %0d read with its read register gate closed", column);
   end
 
   assign engine_data = read_word;
+  assign access_read_data = answer_word[0] | answer_word[1];
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!active || gate_open)
         else $error("correction store active with its clock gate closed");
+      assert (!access_valid || request_open)
+        else $error("correction request registers loaded with their clock gate closed");
+      assert (!access_capture || &answer_open)
+        else $error("correction answer captured with its clock gate closed");
+      assert (!(access_wake && (access_valid || access_lookup || access_capture || access_done)))
+        else $error("correction request during an access");
     end
   end
 
