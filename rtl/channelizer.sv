@@ -174,7 +174,6 @@ module channelizer
   );
 
   logic [3:0]   correction_read;
-  logic         correction_wake;
   logic [31:0]  correction_row;
   logic [511:0] correction_data;
 
@@ -183,7 +182,6 @@ module channelizer
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .engine_read       (correction_read),
-    .engine_wake       (correction_wake),
     .engine_row        (correction_row),
     .engine_data       (correction_data),
     .access_valid      (access_valid),
@@ -366,7 +364,6 @@ module channelizer
     .busy                (engine_busy),
     .busy_buffers        (engine_buffers),
     .correction_read     (correction_read),
-    .correction_wake     (correction_wake),
     .correction_row      (correction_row),
     .correction_rotation (correction_rotation),
     .read_valid          (read_valid),

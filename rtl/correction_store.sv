@@ -5,7 +5,6 @@ module correction_store
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [3:0]   engine_read,
-  input  logic         engine_wake,
   input  logic [31:0]  engine_row,
   output logic [511:0] engine_data,
   input  logic         access_valid,
@@ -17,9 +16,6 @@ module correction_store
   output logic [31:0]  access_read_data
 );
 
-  logic              gated_clk;
-  logic              active;
-  logic              gate_open;
   logic              request_clk;
   logic              request_open;
   logic              access_lookup;
@@ -43,23 +39,10 @@ module correction_store
   logic [1:0]        read_open;
   logic [1:0]        answer_open;
 
-  // region clock for the macros and the access sequence
-  // the enable is a flop set a cycle ahead of every engine read and every step of an access
-  assign active = |engine_read | access_valid | access_lookup | access_capture | access_done;
-
-  always_ff @(posedge clk) begin
-    gate_open <= engine_wake | access_wake | access_valid | access_lookup | access_capture | !rst_n;
-  end
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (gate_open),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
   // access sequence: lookup, capture, then done with the write at the pins
-  always_ff @(posedge gated_clk) begin
+  // The macros and these three flops take the ungated clock, as the segment macros do, so
+  // that each memory is clocked from a tree net near its pins. ce_in is low when not accessed.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_lookup <= 1'b0;
       access_capture <= 1'b0;
@@ -191,8 +174,6 @@ module correction_store
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!active || gate_open)
-        else $error("correction store active with its clock gate closed");
       assert (!access_valid || request_open)
         else $error("correction request registers loaded with their clock gate closed");
       assert (!access_capture || &answer_open)
@@ -204,7 +185,7 @@ module correction_store
 
   // macros
   sram_256x128 u_correction0 (
-    .clk        (gated_clk),
+    .clk        (clk),
     .enable     (macro_enable[0]),
     .write      (macro_write[0]),
     .row        (macro_row[0]),
@@ -213,7 +194,7 @@ module correction_store
   );
 
   sram_256x128 u_correction1 (
-    .clk        (gated_clk),
+    .clk        (clk),
     .enable     (macro_enable[1]),
     .write      (macro_write[1]),
     .row        (macro_row[1]),
@@ -222,7 +203,7 @@ module correction_store
   );
 
   sram_256x128 u_correction2 (
-    .clk        (gated_clk),
+    .clk        (clk),
     .enable     (macro_enable[2]),
     .write      (macro_write[2]),
     .row        (macro_row[2]),
@@ -231,7 +212,7 @@ module correction_store
   );
 
   sram_256x128 u_correction3 (
-    .clk        (gated_clk),
+    .clk        (clk),
     .enable     (macro_enable[3]),
     .write      (macro_write[3]),
     .row        (macro_row[3]),

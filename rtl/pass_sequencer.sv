@@ -15,7 +15,6 @@ module pass_sequencer
   output logic                          busy,
   output logic [2:0]                    busy_buffers,
   output logic [3:0]                    correction_read,
-  output logic                          correction_wake,
   output logic [31:0]                   correction_row,
   output logic [1:0]                    correction_rotation,
   output logic                          read_valid,
@@ -444,8 +443,6 @@ module pass_sequencer
       correction_valid[2] <= 1'b0;
     end
   end
-
-  assign correction_wake = correction_valid[2];
 
   always_ff @(posedge clk) begin
     correction_rotation <= word_digit_sum(correction_words[0]);
