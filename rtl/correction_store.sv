@@ -125,9 +125,9 @@ module correction_store
 
   // column registers
   // Banks 0 and 1 stand in the west column and banks 2 and 3 in the east one. Each column
-  // registers its own read words and answer field beside its macros, so only the 32-bit
-  // answers cross the die. Both answer registers load at every capture, and the column
-  // without the addressed bank loads zero.
+  // registers its own read words and its own answer field, so the read words serve only the
+  // merge and the engine, and the bus read-back carries two 32-bit answers. Both answer
+  // registers load at every capture, and the column without the addressed bank loads zero.
   for (genvar column = 0; column < 2; column++) begin : g_column
     logic              read_clk;
     logic              answer_clk;
