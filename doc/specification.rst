@@ -493,13 +493,73 @@ all ones, so the carry out of the low nibble alone decides the increments of
 bits 15:4 and of bits 31:16. Every part changes at the same edge, and a read
 always sees the exact count.
 
-The correction store serves a register access in three steps on its own
-clock: a read of the macro word, the capture of the read word, and for a write
-the merged word at the macro pins. A write is therefore a read-modify-write of
-the whole word, and each macro merges into its own read word. The merge and the
-read answer select their 32-bit field with one-hot flops loaded with the
-request, one element select for each bank and one answer select for each field
-of the four read words, so no decode lies on the read or merge path.
+The correction store serves a register access in three steps after the
+request: a read of the macro word (lookup), the capture of the read, and the
+done step, in which a write presents the merged word at the macro pins. A write
+is therefore a read-modify-write of the whole word, and each macro merges into
+its own read word. The merge and the read answer select their 32-bit field with
+one-hot flops loaded with the request, one element select for each bank and one
+answer select for each field of the four words, so no decode lies on the read
+or merge path.
+
+Banks 0 and 1 stand in the west macro column and banks 2 and 3 in the east one,
+at opposite edges of the die. Each column therefore has its own read words and
+its own 32-bit answer register, loaded only from the macros of that column. The
+read words feed only the merge and the engine. The answer register takes the
+addressed field straight from the macro outputs in the capture cycle, and the
+column without the addressed bank loads zero. The bridge samples the OR of the
+two answers in the done cycle, so an access has the same length and answers in
+the same cycle as with a single read word.
+
+.. list-table:: Correction access
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - step
+     - loaded at the end of the cycle
+   * - 0
+     - request (``access_valid``)
+     - request registers
+   * - 1
+     - lookup, macro read
+     - none
+   * - 2
+     - capture
+     - read words of the addressed column, both answer registers
+   * - 3
+     - done, merged word at the macro pins for a write
+     - answer register of the bridge
+
+Each register group of the store is clocked only in the cycles that load it,
+behind a clock gate of its own:
+
+.. list-table:: Correction store registers
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - group
+     - flops
+     - gate open in
+   * - read words of a column
+     - 256
+     - the cycle after a read of the column by the engine or a lookup
+   * - answer register of a column
+     - 32
+     - the capture cycle
+   * - request registers (bank, row, write flag, write data, selects)
+     - 75
+     - the cycle after a correction request
+   * - access steps
+     - 3
+     - every cycle, not gated
+
+The request registers load on every correction request, including one that
+gets ERROR, because the bridge never sends a request while an access is in
+flight. A design assertion checks that, and one at each gate checks that no
+load meets a closed gate. The macros take the ungated clock, as the segment
+macros do, with ``ce_in`` low when not accessed, so that the clock tree step
+finds a tree net near each macro (``runs/readback-1.rst``).
 
 Pipeline and segment time
 -------------------------
@@ -705,9 +765,10 @@ Clock gating and power
 
 A clock gate sits near the root of each large region: each butterfly unit with
 its twiddle generators, the leg 0 multipliers, the engine lanes of the
-crossbar, the framer, the drain, the pin-channel registers of each buffer and
-the correction store. Synthesis adds no finer gates below them, because every
-register is kept for the RTL check and keeps its enable multiplexer
+crossbar, the framer, the drain, the pin-channel registers of each buffer, and
+the read words, answer registers and request registers of the correction
+store. Synthesis adds no finer gates below them, because every register is
+kept for the RTL check and keeps its enable multiplexer
 (``runs/route-11.rst``), so every flop of an open region is clocked each
 cycle. Every macro has
 ``ce_in`` low when it is not accessed. Every clock gate takes ``scan_en`` on its
@@ -716,14 +777,16 @@ test enable.
 Each gate's enable is a flop (two through an OR at the framer), set in the
 cycle before its region's work from the state that announces it: the issue and
 shift-choice flags for a unit, stage 5 of a correction for leg 0, the busy flag
-for the engine lanes, a copy of the drain's running flag for the drain, and the
-engine and register requests for the correction store. A gate therefore opens
-up to a cycle early and closes a cycle late. A pin channel's gate is open for
+for the engine lanes, a copy of the drain's running flag for the drain, and a
+read of the column, the lookup and the register request for the correction
+store's groups. A gate therefore opens up to a cycle early and closes a cycle
+late. A pin channel's gate is open for
 the whole of a transform or a drain in its buffer, while the framer holds a
 word for that buffer, and while a pin register holds an access. A design
 assertion at each gate checks that no cycle of work meets a closed gate. When
 the input stops, the engine finishes, the drain empties and every gate closes,
-so only the clock tree above the gates toggles.
+so only the clock tree above the gates, the memories' clock pins and the
+correction store's three access-step flops toggle.
 
 Standard-cell power with no valid input and clocks running must stay within
 15% of full load. The ratio is taken on the final netlist with the activity of
@@ -857,7 +920,10 @@ estimate of 300 ps of insertion, that costs 300 x (1.113 - 0.95) = 49 ps and
 leaves 621 ps of derated delay, or 621 / 1.113 = 558 ps of underated cell delay
 including the flop overhead. The macro's read access of 218 ps becomes 254 ps
 late, so the read register sits in the pin channel and the read stage holds
-nothing else.
+nothing else. The one exception is the answer register of a correction column,
+whose read stage also holds the AND-OR of the column's eight 32-bit fields, two
+gate levels. It is used only by register accesses, and at global routing it
+kept 71.6 ps of setup slack (``runs/readback-1.rst``).
 
 .. list-table:: Port budgets (``func``)
    :header-rows: 1

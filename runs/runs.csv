@@ -60,3 +60,6 @@ route-11-7,GDS,24.0,,11.7,34,0,14726,96609,route-11.rst
 route-11-8,global route,,,,343,,,,route-11.rst
 signoff-9,sign-off,24.0,,11.7,34,0,14726,96609,signoff-9.rst
 signoff-10,sign-off,24.0,,11.7,34,0,14726,96609,signoff-10.rst
+readback-1-a,global route,-576.9,-288920,2.5,17,,,,readback-1.rst
+readback-1-b,global route,22.0,0,8.9,31,,14331,,readback-1.rst
+readback-1-c,global route,21.4,0,5.2,24,,,,readback-1.rst
