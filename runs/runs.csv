@@ -62,3 +62,6 @@ signoff-9,sign-off,24.0,,11.7,34,0,14726,96609,signoff-9.rst
 signoff-10,sign-off,24.0,,11.7,34,0,14726,96609,signoff-10.rst
 gating-1,global route,31.5,0,10.2,51,,13847,87196,gating-1.rst
 gating-1-frozen,global route,15.8,0,10.0,73,,13775,88702,gating-1.rst
+readback-1-a,global route,-576.9,-288920,2.5,17,,,,readback-1.rst
+readback-1-b,global route,22.0,0,8.9,31,,14331,,readback-1.rst
+readback-1-c,global route,21.4,0,5.2,24,,,,readback-1.rst
