@@ -9,7 +9,11 @@ and the bench run (``test=NAME``) or check that covers it, with its outcome.
 Rows DR1 to DR12 come from the first reading and R2-1 to R2-4 from a second
 reading of the plan. R3-1 and R3-2 came up while the bounds of
 ``doc/specification.rst`` and the rules of ``doc/interface.rst`` were derived.
-R5-1 to R5-5 come from the reading of release 1.2.
+R5-1 to R5-5 come from the reading of release 1.2. R6-1 to R6-8 come from the
+reading of the release 1.4 changes, on commit 6f4791a for the group clock gates
+and on commit aa5d215 for the registers of the correction store. The runs that
+these rows name, other than those of gating-1, were made on that RTL or on
+copies of it and have no record in ``runs/``.
 
 A run named here is the one of its record in ``runs/``, on the commit that the
 record gives: function-2 (the twelve bench runs, coverage and mutants on the
@@ -21,7 +25,8 @@ route-10 (trial 3, the layout of release 1.2) and signoff-7 (the whole sign-off
 run on route-10, SIGNOFF PASS), and route-11 (trial 7, the layout of release
 1.3) with signoff-9 (``make signoff`` with ``--record`` on route-11, SIGNOFF
 PASS) and signoff-10 (``make signoff`` with the release bars from a clean
-checkout).
+checkout), and gating-1 (the function checks and global routing of the group
+clock gates).
 The test command's pass on commit f979374 and the project's own checks on
 route-4 are those that the README reports, since no record in ``runs/`` holds
 their lines. "Not run" gives the reason that no run
@@ -54,16 +59,18 @@ covers a case.
        with no input, so the flops behind it keep their power-up state and
        gate-level runs from random or all-ones starts fail.
      - high
-     - The enable of each clock gate is a flop, set one cycle ahead of its
-       region's work and also set by the reset. The first edge of the
+     - The enable of each region clock gate is a flop, set one cycle ahead of
+       its region's work and also set by the reset. The first edge of the
        synchronized reset opens the gates and the second resets the flops
-       behind them. The synchronizer always gives these two edges.
+       behind them. The synchronizer always gives these two edges. The group
+       gates of release 1.4 take their load conditions as enables, which the
+       reset does not set, and clock only registers without a reset (R6-3).
      - Gate-level runs of every bench run on the synthesized and final
        netlists, from three random starts and from all ones, passed in
        signoff-2. Four-state simulation of the final netlist of route-4
        (``scripts/four_state_check``), passed as the README reports. A design
-       assertion at each gate checks that no work meets a closed gate, passed
-       in function-2.
+       assertion at each region gate checks that no work meets a closed gate,
+       passed in function-2.
    * - DR3
      - A synchronizer on ``hresetn`` held the slave in reset for two cycles
        after the master left reset, so a write in the first cycle got OKAY and
@@ -326,3 +333,142 @@ covers a case.
        seed and output folder.
      - signoff-9 and the draws with seeds 1 and 2 (``runs/signoff-9.rst``):
        no violation beyond the stock rules in any draw.
+   * - R6-1
+     - A wrong group enable passes every design assertion and every bench run.
+       With the term ``head_valid & head_sob`` left out of ``half_open`` in
+       the framer, sign-off's bench check passed and no assertion fired. In a
+       four-state lockstep run against the RTL before the group gates (seed 5,
+       ``in_sob`` about once in 2,500 beats, 300,000 cycles), a block that
+       ``in_sob`` started after an odd number of beats of a partial segment
+       (cycle 12,614) kept a stale ``low_half``. The first word of the block
+       carried it into ``new_data``, the pin-channel data registers and the
+       collection register, and ``out_data`` differed in 58,085 cycles. The
+       group assertions follow from the region assertions and the signals'
+       definitions, and the one on ``low_half`` looks only at ``take_even``,
+       while a restart also loads a value that is used. No bench run starts a
+       block after an odd number of beats: ``test=blocks`` cuts its partial
+       block after 700 beats, ``test=leading`` drops its 41 beats while
+       waiting for ``in_sob``, and ``test=registers`` checks no output after
+       its beats with ``in_sob``. The same error on release 1.3's hold
+       multiplexer would pass the bench as well.
+     - medium
+     - None yet. The committed enable carries the term, and the lockstep run
+       without the mutant showed no difference. Proposed: a check of each
+       group's value at its use (for ``low_half``, a simulation-only copy
+       loaded on ``take_even`` or a restart and compared with ``low_half`` at
+       ``take_odd``), or an equivalence proof of the RTL before and after the
+       group gates, and a bench case with ``in_sob`` after an odd number of
+       beats of a partial segment, which waits for the testbench and
+       ``tests/cases/`` to be unlocked.
+     - Open, because no check can catch a wrong group enable. Sign-off's
+       bench check and the lockstep run above, on commit 6f4791a.
+   * - R6-2
+     - Three design assertions added with the group gates cannot fail. At the
+       framer's port gate, ``!port_load || in_ready_raw`` holds by the
+       definition of ``port_load``, which contains ``in_ready_raw``. The one on
+       the skid entries holds because ``port_valid`` and ``port_wake`` are
+       both registered copies of ``port_load``. In ``buffer_control``,
+       ``!drain_ready || !drain_open`` holds because each term that sets
+       ``drain_open`` leaves ``drain_running`` at 1 or no result in the next
+       cycle. The framer's assertions on the low half, the packed word, the
+       tail, the overlap row, the fill head and the spare, and the crossbar's
+       on the data window and the collection register, follow from the older
+       activity assertions. Of the buffer control's three assertions, only
+       those on the segment descriptors and the exponents check the buffer
+       roles, while the specification claimed all three. With the port gate's
+       enable tied to 0, ``test=short`` fails on its watchdog in a two-state
+       run and the port assertion never fires.
+     - low
+     - None in the RTL. ``doc/specification.rst`` now names the buffer
+       control's assertions that check the buffer roles and says that several
+       gate assertions cannot fail. Checks of each group's value at its use
+       (R6-1) would replace them.
+     - Open. Reading of the RTL on commit 6f4791a, and the run with the port
+       gate held closed.
+   * - R6-3
+     - Row DR2 said that the enable of every clock gate is a flop, also set
+       by the reset, with an assertion at each gate that no work meets it
+       closed. Since release 1.4 this holds for the region gates only. The 66
+       group gates take their load conditions as enables, which the reset
+       does not set. No group register has a reset, so the group gates need
+       not open in reset.
+     - low
+     - DR2's text now names the region gates and the group gates.
+     - Gate-level runs of every bench run on a synthesized netlist of commit
+       6f4791a, from three random starts and from all ones, and the
+       four-state check, passed. Not run on the RTL after the pin-channel data
+       gates moved to the free clock (commit 77831a0) or after the correction
+       store's gates.
+   * - R6-4
+     - The specification said that with the input stopped only the clock tree
+       above the gates, the memories' clock pins and the correction store's
+       three access-step flops toggle. The framer's port gate sits on the free
+       clock with ``in_ready_raw`` as its enable, which stays 1 while
+       CONTROL.enable is 1 and the block waits for input, so the 75 flops of ``port_beat`` load on every
+       idle cycle. The gate enables, the pass sequencer, the buffer control,
+       the control registers, the core half of the bridge and the
+       synchronizers also run on the free clock and were left out.
+     - low
+     - The idle paragraph of the specification's clock gating section names
+       the flops on the free clock and the port register.
+     - gating-1: in the idle window of ``test=workload`` in an RTL simulation,
+       the port register alone of the gated groups is still clocked, because
+       ``in_ready`` stays high. The idle power ratio was not measured.
+   * - R6-5
+     - A core reset asserted near the done cycle of a correction write. The
+       synchronized reset, which ``u_core_reset`` clears asynchronously, is
+       taken as data at two places that must agree at one edge: the enable of
+       the correction macros (``ce_in``), which the reset cuts, and the
+       bridge's error answer (``answer_error``), which takes the reset's
+       inverse. If ``ce_in`` falls before the edge while the bridge still sees
+       the core out of reset, the answer is OKAY and the word is not written.
+       In the other order the answer is ERROR and the word is written. If
+       ``ce_in`` falls within the macro's setup or hold window, all 128 bits
+       of the word are undefined. The store has no reset, so a wrong
+       coefficient stays until the store is loaded again. The outcome depends
+       on the skew between the two reset paths, while ``doc/interface.rst``
+       gives ERROR with no effect or OKAY with the write done, and the false
+       path from ``core_rst_n`` to every register data pin in
+       ``constraints/resets.sdc`` assumes that the edge at which each register
+       takes the reset does not matter. The case predates release 1.4.
+     - medium
+     - None yet. Proposed: the macros' enable and the bridge's
+       ``core_rst_n_sync`` take one copy of the synchronized reset whose
+       assertion is synchronized too (two flops on the free clock with no
+       asynchronous clear), and the asynchronous copies stay on the
+       ``in_ready`` and ``out_valid`` pin gates.
+     - Not run, open. RTL simulation has no delays and cannot show the skew.
+       The covering run is a gate-level run with delays that sweeps the
+       assertion of ``core_rst_n`` across the done cycle in 5 ps steps and
+       passes when OKAY comes with the new word and ERROR with the old one, or
+       a timing report that compares the arrival from the clear pin of
+       ``u_core_reset.second`` at the correction macros' ``ce_in`` with that at
+       ``u_register_bridge.answer_error``.
+   * - R6-6
+     - The specification gave three flops of the correction store on the free
+       clock. The RTL has eight: the three access steps, ``request_open``, and
+       ``read_open`` and ``answer_open`` of each column.
+     - low
+     - The clock gating section and the table of the store's registers in
+       ``doc/specification.rst`` give the eight flops.
+     - Not a run; the RTL and ``doc/specification.rst``.
+   * - R6-7
+     - The enables of the correction store's gates (``request_open``,
+       ``read_open`` and ``answer_open``) each OR in the inverted synchronized
+       reset, so every gate of the store opens in every reset cycle. The
+       specification's table left this out, although its rule is that gates
+       in front of registers without a reset need not open during a reset.
+     - low
+     - The specification's text and table say that the store's gates also
+       open during a reset. The RTL keeps the terms.
+     - A four-state comparison bench of the store against the one before the
+       change, with the three reset terms removed, gave the same results and
+       no error on seeds 1 to 3, on commit aa5d215.
+   * - R6-8
+     - The mutant that holds the test enable of a pin-channel data gate at 1
+       shows only in scan mode. Every bench run holds ``scan_en`` and
+       ``test_mode`` at 0, so no functional test can kill it.
+     - low
+     - None. It is listed as a survivor.
+     - gating-1: sign-off's mutant draw set it aside by its rules and drew
+       another in its place, so the mutant score does not count it. Open.

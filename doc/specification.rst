@@ -532,7 +532,10 @@ the same cycle as with a single read word.
      - answer register of the bridge
 
 Each register group of the store is clocked only in the cycles that load it,
-behind a clock gate of its own:
+behind a clock gate of its own on the free clock. The enable of each gate is a
+flop, and each of these flops is also set while the synchronized reset is low,
+so every gate of the store opens in every reset cycle, although none of its
+registers has a reset.
 
 .. list-table:: Correction store registers
    :header-rows: 1
@@ -543,15 +546,20 @@ behind a clock gate of its own:
      - gate open in
    * - read words of a column
      - 256
-     - the cycle after a read of the column by the engine or a lookup
+     - the cycle after a read of the column by the engine or a lookup, and
+       during a reset
    * - answer register of a column
      - 32
-     - the capture cycle
+     - the capture cycle, and during a reset
    * - request registers (bank, row, write flag, write data, selects)
      - 75
-     - the cycle after a correction request
-   * - access steps
+     - the cycle after a correction request, and during a reset
+   * - access steps (``access_lookup``, ``access_capture``, ``access_done``)
      - 3
+     - every cycle, not gated
+   * - gate enables (``request_open``, ``read_open`` and ``answer_open`` of
+       each column)
+     - 5
      - every cycle, not gated
 
 The request registers load on every correction request, including one that
@@ -709,12 +717,12 @@ can neither lose nor add a beat.
 
 The enable of every region clock gate comes from a flop (two at the framer),
 which is set one cycle ahead of the region's work and is also set while the
-synchronized reset is low. The group gates below them clock only registers
-without a reset. The first ``core_clk`` edge of the reset
-sets it and opens the gate, and the second edge resets the flops behind the
-gate. The synchronizer always gives these two
-edges, because its output stays low until the second edge after ``core_rst_n``
-rises. ``test_mode`` = 1 bypasses the reset synchronizers for scan.
+synchronized reset is low. The first ``core_clk`` edge of the reset sets it and
+opens the gate, and the second edge resets the flops behind the gate. The
+synchronizer always gives these two edges, because its output stays low until
+the second edge after ``core_rst_n`` rises. The group gates and the gates of the
+correction store clock only registers without a reset. ``test_mode`` = 1
+bypasses the reset synchronizers for scan.
 
 A core reset alone leaves the fabric side running. The fabric sees the core
 reset through a synchronizer and answers every access to a core register with
@@ -767,10 +775,11 @@ Clock gating and power
 A clock gate sits near the root of each large region: each butterfly unit with
 its twiddle generators, the leg 0 multipliers, the engine lanes of the
 crossbar, the framer, the drain and the pin-channel registers of each buffer.
-The correction store has no region gate. Its macros and its three access-step
-flops take the free clock, and its read words, answer registers and request
-registers have gates of their own (see the correction store). Every macro has
-``ce_in`` low when it is not accessed.
+The correction store has no region gate. Its macros, its three access-step
+flops and the five enable flops of its gates take the free clock, and its read
+words, answer registers and request registers have gates of their own on the
+free clock (see the correction store). Every macro has ``ce_in`` low when it is
+not accessed.
 
 Each region gate's enable is a flop (two through an OR at the framer), set in
 the cycle before its region's work from the state that announces it: the issue
@@ -787,8 +796,14 @@ registers load on every clock edge that passes, with no hold multiplexer. A
 closed gate holds the group as a low load enable did, so every register has
 the same value in every cycle as with an enable. A group gate inside a region
 takes the region's gated clock, so its registers load only while both gates
-are open. None of these groups has a reset, so their gates need not open
-during a reset.
+are open. The pin-channel data and read data gates are the exception. They
+take the free clock, with their channel's enable ``channel_open`` ANDed into
+their own, so that the registers at the macro pins are clocked through one
+gate, as the macros are. Behind two gates the read data registers were clocked
+later than their memory, and the hold repair padded the memories' read data
+(``runs/gating-1.rst``). The framer's port gate and the gates of the buffer
+control stand outside every region and take the free clock as well. None of
+these groups has a reset, so their gates need not open during a reset.
 
 .. list-table:: Group clock gates
    :header-rows: 1
@@ -802,13 +817,14 @@ during a reset.
    * - ``bank_crossbar``
      - ``data_register`` of each macro
      - 12 x 128
-     - pin channel
-     - engine write to the macro, or the fill head addressed to it
+     - ``core_clk``
+     - ``channel_open`` and either an engine write to the macro or the fill
+       head addressed to it
    * - ``bank_crossbar``
      - ``read_data_register`` of each macro
      - 12 x 128
-     - pin channel
-     - ``pending_register``
+     - ``core_clk``
+     - ``channel_open`` and ``pending_register``
    * - ``bank_crossbar``
      - ``data_window_new``, one gate for each lane
      - 4 x 128
@@ -909,16 +925,26 @@ enables as in functional operation.
 
 A design assertion at each region gate checks that no cycle of work meets a
 closed gate. A design assertion at each group gate checks that its load
-condition never meets a closed region gate above it, where the group loads
-only for work. Where a group also loads on idle cycles (``low_half``, the
-packed word, the fill head and spare, the output entries), the assertion
-takes the cycles in which the loaded value is used. The gates of the buffer
-control, which sit on the free clock, are checked against the buffer roles:
-a descriptor is loaded only while no unit still reads the one that it
-replaces. When the input stops, the engine finishes, the drain empties and
-every region gate closes, so only the clock tree above the gates, the
-memories' clock pins and the correction store's three access-step flops
-toggle.
+condition never meets a closed region gate above it, where the group loads only
+for work, and at the pin-channel data and read data gates that it never meets a
+closed ``channel_open``. Where a group also loads on idle cycles (``low_half``,
+the packed word, the fill head and spare, the output entries), the assertion
+takes the cycles in which a step relies on the load. For ``low_half`` these are
+the cycles of ``take_even``, which leave out the load at a block restart,
+although that value is used too. The segment descriptors and exponents of the
+buffer control are checked against the buffer roles: a descriptor is loaded
+only while no unit still reads the one that it replaces. These assertions do
+not show that an enable is the right one, and several of them cannot fail
+(``doc/design_review.rst``, R6-1 and R6-2).
+
+When the input stops, the engine finishes, the drain empties and every region
+gate closes. The clock tree up to the gates, the memories' clock pins and the
+flops on the free clock still toggle. These include the gate enables, the pass
+sequencer, the buffer control, the control registers, the core half of the
+bridge, the synchronizers and the correction store's eight free-clock flops.
+The framer's port gate has ``in_ready_raw`` as its enable, which stays high
+while CONTROL.enable is 1 and the block waits for input, so the 75 flops of
+``port_beat`` load on every idle cycle.
 
 Standard-cell power with no valid input and clocks running must stay within
 15% of full load. The ratio is taken on the final netlist with the activity of
