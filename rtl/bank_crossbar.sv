@@ -173,13 +173,11 @@ module bank_crossbar
       end
 
       // write data register
-      // The pin-channel gates take the free clock with the channel enable folded in, so that the
-      // registers at the macro pins are clocked through one gate, as close in the tree as the macro.
       assign data_load = engine_write_hit[M] | fill_here[M];
 
       clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (channel_open & data_load),
+        .clk         (channel_clk[x]),
+        .enable      (data_load),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
       );
@@ -190,8 +188,8 @@ module bank_crossbar
 
       // read data register
       clock_gate u_read_data_gate (
-        .clk         (clk),
-        .enable      (channel_open & pending_register),
+        .clk         (channel_clk[x]),
+        .enable      (pending_register),
         .test_enable (scan_en),
         .gated_clk   (read_data_clk)
       );
