@@ -396,9 +396,8 @@ covers a case.
      - DR2's text now names the region gates and the group gates.
      - Gate-level runs of every bench run on a synthesized netlist of commit
        6f4791a, from three random starts and from all ones, and the
-       four-state check, passed. Not run on the RTL after the pin-channel data
-       gates moved to the free clock (commit 77831a0) or after the correction
-       store's gates.
+       four-state check, passed. The release netlist's own four-state and
+       scan shift checks run in ``make signoff`` (``runs/signoff-11.rst``).
    * - R6-4
      - The specification said that with the input stopped only the clock tree
        above the gates, the memories' clock pins and the correction store's

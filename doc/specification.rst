@@ -796,13 +796,13 @@ registers load on every clock edge that passes, with no hold multiplexer. A
 closed gate holds the group as a low load enable did, so every register has
 the same value in every cycle as with an enable. A group gate inside a region
 takes the region's gated clock, so its registers load only while both gates
-are open. The pin-channel data and read data gates are the exception. They
-take the free clock, with their channel's enable ``channel_open`` ANDed into
-their own, so that the registers at the macro pins are clocked through one
-gate, as the macros are. Behind two gates the read data registers were clocked
-later than their memory, and the hold repair padded the memories' read data
-(``runs/gating-1.rst``). The framer's port gate and the gates of the buffer
-control stand outside every region and take the free clock as well. None of
+are open. The read data registers therefore sit two gates deep and are clocked
+later than the memory that they capture from, and the hold repair pads part of
+the memories' read data (``runs/gating-1.rst``). Taking the pin-channel gates
+onto the free clock with ``channel_open`` in their enables removed that padding
+but cost setup margin and routing room (``runs/route-12.rst``), so they stay
+under the channel gates. The framer's port gate and the gates of the buffer
+control stand outside every region and take the free clock. None of
 these groups has a reset, so their gates need not open during a reset.
 
 .. list-table:: Group clock gates
@@ -817,14 +817,13 @@ these groups has a reset, so their gates need not open during a reset.
    * - ``bank_crossbar``
      - ``data_register`` of each macro
      - 12 x 128
-     - ``core_clk``
-     - ``channel_open`` and either an engine write to the macro or the fill
-       head addressed to it
+     - pin channel
+     - an engine write to the macro, or the fill head addressed to it
    * - ``bank_crossbar``
      - ``read_data_register`` of each macro
      - 12 x 128
-     - ``core_clk``
-     - ``channel_open`` and ``pending_register``
+     - pin channel
+     - ``pending_register``
    * - ``bank_crossbar``
      - ``data_window_new``, one gate for each lane
      - 4 x 128
@@ -926,8 +925,7 @@ enables as in functional operation.
 A design assertion at each region gate checks that no cycle of work meets a
 closed gate. A design assertion at each group gate checks that its load
 condition never meets a closed region gate above it, where the group loads only
-for work, and at the pin-channel data and read data gates that it never meets a
-closed ``channel_open``. Where a group also loads on idle cycles (``low_half``,
+for work. Where a group also loads on idle cycles (``low_half``,
 the packed word, the fill head and spare, the output entries), the assertion
 takes the cycles in which a step relies on the load. For ``low_half`` these are
 the cycles of ``take_even``, which leave out the load at a block restart,
