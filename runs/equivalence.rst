@@ -80,3 +80,76 @@ off, so those are not checked here. Scan mode (``scan_en`` high) and the
 chains are not part of the proof. The start states are not compared, since
 the RTL may start in whichever state matches the netlist. The reset inputs
 are compared as any other input.
+
+RTL of release 1.3 against the group clock gates
+------------------------------------------------
+
+Commit a838bb9 replaced the load-enable multiplexers of the wide register
+groups with clock gates of their own, each enabled on the group's load
+condition. ``make -f tools/equiv.mk equiv-rtl BASE=bda2dcc`` compares the RTL
+of release 1.3 (bda2dcc) as the golden with the present RTL as the candidate.
+The claim is one way, as for the netlists. Registers are free, the clock gates
+are read as the library's ICG cells, and ``scan_en`` is held low. The
+candidate's reference is lowered to gate cells before the check, and its x
+values are set to 0.
+
+The changed units are compared one by one, and the top then once more with
+these units as black boxes, so that the remaining modules are compared inside
+the top job. A proof of the whole design in one job was tried first and gave
+no answer. With only the correction store boxed it found no relation between
+the registers in 105 s, and none in 744 s with both resets named and the clock
+gates read as load enables. With the butterfly units boxed too and the gates
+read as load enables, it found none in 70 s. A top job with only the buffer
+control boxed was later proved in 38 s with the gates read as cells, which
+suggests that the multipliers and the reading as enables stopped the search,
+not the size of the design. The jobs of the target are listed below.
+
+===============  ===================  ==========  ======
+job              stores               result      time
+===============  ===================  ==========  ======
+framer           1,271 / 1,281        proved      2 s
+bank_crossbar    4,789 / 4,833        proved      8 s
+buffer_control   305 / 310            proved      1 s
+output_drain     802 / 809            proved      6 s
+pass_sequencer   636 / 636            proved      1 s
+top              390 / 384            proved      1 s
+===============  ===================  ==========  ======
+
+Stores are the state elements that the check counted in the base and the
+candidate. The whole target took 23 s with 4 threads, and the same result was
+obtained against main at b911980, whose ``rtl/`` is the same as that of
+aa5d215.
+
+The following were left out or changed before the check:
+
+* The correction store, which was rebuilt with answer registers per macro
+  column and macros on the ungated clock, is a black box at the top and has no
+  job of its own. Its ``engine_wake`` input, which the new RTL lacks, is cut
+  off, and so is the ``correction_wake`` output of the pass sequencer, which
+  drove it.
+* The butterfly unit is a black box at the top. Its files and those below it
+  (``channelizer_pkg``, ``complex_multiplier``, ``twiddle_generator`` and the
+  two twiddle ROMs) are checked to be the same in both revisions.
+* The ``scan_en`` input that the buffer control gained is tied low in its own
+  job and cut off its box at the top.
+
+A copy of the RTL with the ``(head_valid & head_sob)`` term taken out of the
+framer's ``half_open`` enable was refused, as expected. The framer job failed
+after 2 s, first at ``u_overlap.u_macro.wd_in[184]`` in frame 14, and the
+other five jobs passed. The testbench was not run on this copy.
+
+Branch gating2 (75fd565, not merged), with its group gates on the domain clock
+and the region enable folded into their enables, was compared too. Four units
+and the top were proved. The framer job gave no answer after 5 s, because
+the rule against glitches on clocks found no partner in the golden for the
+region gate ``u_clock_gate``. Run by hand with that rule off, the same job found
+no register relation in 154 s. With the rule off and both framer resets held
+for 2 cycles, it was proved in 11 s. The framer of gating2 is therefore not
+proved under the target's settings.
+
+Not checked here: scan mode, the inside of the correction store, glitches on
+the gated clocks at the top (two clocks, so the rule against them is off there),
+and the direction from the old RTL to the new one. Each unit is compared with
+free inputs, which is stronger than in the design, and bank_crossbar and
+pass_sequencer are compared with their default ``UNITS``, which is the value
+that the top gives them.
