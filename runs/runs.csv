@@ -65,3 +65,6 @@ gating-1-frozen,global route,15.8,0,10.0,73,,13775,88702,gating-1.rst
 readback-1-a,global route,-576.9,-288920,2.5,17,,,,readback-1.rst
 readback-1-b,global route,22.0,0,8.9,31,,14331,,readback-1.rst
 readback-1-c,global route,21.4,0,5.2,24,,,,readback-1.rst
+route-12-3,GDS,22.4,,11.0,,0,,,route-12.rst
+route-12-4,GDS,21.0,,11.7,64,0,13780,84494,route-12.rst
+route-12-5,GDS,7.5,,10.4,61,0,,,route-12.rst
