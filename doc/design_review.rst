@@ -352,16 +352,19 @@ covers a case.
        its beats with ``in_sob``. The same error on release 1.3's hold
        multiplexer would pass the bench as well.
      - medium
-     - None yet. The committed enable carries the term, and the lockstep run
-       without the mutant showed no difference. Proposed: a check of each
-       group's value at its use (for ``low_half``, a simulation-only copy
-       loaded on ``take_even`` or a restart and compared with ``low_half`` at
-       ``take_odd``), or an equivalence proof of the RTL before and after the
-       group gates, and a bench case with ``in_sob`` after an odd number of
-       beats of a partial segment, which waits for the testbench and
-       ``tests/cases/`` to be unlocked.
-     - Open, because no check can catch a wrong group enable. Sign-off's
-       bench check and the lockstep run above, on commit 6f4791a.
+     - The RTL of release 1.3 (commit bda2dcc) is proved equal to the RTL with
+       the group gates by the equivalence checker, unit by unit and at the
+       top with the units boxed (``make -f tools/equiv.mk equiv-rtl
+       BASE=bda2dcc``), so each gate's enable is proved to be the load
+       enable it replaced. The check refuses a copy with the term left out.
+       The correction store and scan mode lie outside that proof. Proposed
+       still: a bench case with ``in_sob`` after an odd number of beats of a
+       partial segment, which waits for the testbench and ``tests/cases/`` to
+       be unlocked.
+     - ``runs/equivalence.rst``: PASS on main, and the copy without the term
+       not equivalent in the framer. The bench gap itself stays open: no
+       bench run or design assertion catches such an error, in release 1.3's
+       hold multiplexer as in a gate.
    * - R6-2
      - Three design assertions added with the group gates cannot fail. At the
        framer's port gate, ``!port_load || in_ready_raw`` holds by the
