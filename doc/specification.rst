@@ -662,7 +662,9 @@ macros and the clock gates.
      - 52,686 over
 
 One unit lies nearest 80,000, so the planned size is one unit and about 66,000
-synthesized cells.
+synthesized cells. Release 1.4's synthesis (route-12) gives 59,738 cells
+against release 1.3's 66,057, mainly because the group clock gates replaced
+the hold multiplexers of the enable flops (``runs/gating-1.rst``).
 
 Clocks and resets
 -----------------
@@ -948,7 +950,7 @@ Standard-cell power with no valid input and clocks running must stay within
 15% of full load. The ratio is taken on the final netlist with the activity of
 the bench run ``test=workload``, whose figures ``load_start_ns`` and
 ``load_end_ns`` mark the load window and ``idle_start_ns`` and ``idle_end_ns``
-the idle window. It is to be measured.
+the idle window. The measured ratio is given in ``doc/integration.rst``.
 
 Floorplan and clocking
 ----------------------
@@ -990,8 +992,8 @@ bands from the macro sizes on the kit's grids of 0.432 um in x and 2.16 um in
 y. A column with its channel, 16.72 + 8 um, is rounded up to 25.056 um, so the
 eight columns take 200.448 um of width. The input band at the west edge is
 8.208 um wide and the drain band at the east edge about 8 um. The engine band
-takes the rest of the core width, 69.984 um of the 286.416 um core, and holds
-the 64x256 (33.25 um by 46.8 um) with its 8 um channel at its south end. The
+takes the rest of the core width, 66.960 um of route-12's 283.392 um core, and
+holds the 64x256 (33.25 um by 46.8 um) with its 8 um channel at its south end. The
 south row starts at the core's lower edge and the north row follows a corridor
 of 8.64 um, which the grid rounds to 8.88 um, so the macros reach 176.88 um and
 the north band takes the rest of the height. The script stops when the engine
@@ -1005,9 +1007,14 @@ band and every column behind the s columns, and with about 850 cells in each of
 those stretches global routing overflowed there and the router led short nets
 round them (runs/route-9.rst). Global routing holds a tenth of M6 in reserve
 and a quarter of every other layer, since M6 has no pins to leave room for
-over the memories (runs/route-10.rst). The core is sized from the cell area of the first
-synthesis at a starting utilization of 62% and an aspect of 1.5 : 1, and the
-outline of the RTL freeze (die 290.736 um by 196.560 um) is kept.
+over the memories (runs/route-10.rst).
+
+The core is sized from the cell area of each synthesis, macros included, at a
+starting utilization of 62% and an aspect of 1.5 : 1, and the die adds 2.16 um
+on every side, so the outline follows the netlist. Release 1.4's smaller
+netlist gives route-12 a core of 283.392 um by 190.080 um and a die of
+287.712 um by 194.400 um (55,931 um2), against 290.736 um by 196.560 um in
+release 1.3. The pins keep their edges and their order.
 
 An earlier floorplan gave the overlap store a band of its own at the west edge,
 41.5 um wide, beside the input registers. That band held 467 um2 of cells while
@@ -1057,6 +1064,18 @@ separately for each clock domain, with at most 1,500 flops a chain and
 a stage that drives a scan output no longer has the structure of a
 synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low until
 the chains are stitched.
+
+Every scan port sits in the test pin row at the north edge. The stitch first
+takes, for each chain, the free flop of its domain nearest its ``scan_in`` as
+its first flop and the free flop nearest its ``scan_out`` as its last, and
+then cuts the rest of the domain into vertical stripes from west to east, one
+for each chain. A chain runs south on the west half of its stripe and north on
+the east half. The long hop between the pin row and a stripe therefore lies
+between two flops, on a path that only ``shift`` times, and not between a flop
+and a port. The second global placement starts again from the centre and
+would pull the end flops toward their stripes, so the stitch holds these flops
+in place and the resize step after that placement releases them
+(``flow/scan_stitch.tcl``, ``flow/place_resize.tcl``).
 
 The mode ``shift`` runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1
 and ``test_mode`` = 1, and holds both resets inactive by case analysis.
@@ -1176,8 +1195,27 @@ applies.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bda2dcc. Its routed layout (route-4) has a die of
-290.736 x 196.560 um (57,147 um2) and a core of 286.416 x 192.240 um
-(55,061 um2), which the outline keeps from here on. A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, given in
-its commit.
+The RTL was frozen at commit bda2dcc and stayed so through release 1.3. Its
+routed layout (route-4) had a die of 290.736 x 196.560 um (57,147 um2) and a
+core of 286.416 x 192.240 um (55,061 um2), which the outline kept up to
+release 1.3. A change to ``rtl/`` after the freeze needs a reason from a
+report, a review or a failing test, given in its commit.
+
+Release 1.4 changed the RTL for two such reasons, both from release 1.3's
+layout. The power report of signoff-9 gave 59.51 mW for the standard cells
+against the aim of 57.8 mW, and the buffer report (``runs/buffers-2.rst``)
+traced the repair buffers to the enable nets of the hold multiplexers and to
+the correction store's read words. Commit a838bb9 gives the wide register
+groups clock gates of their own (``runs/gating-1.rst``), and commits a6454ba
+and 2d22ed9 register the correction store's read words and answers by macro
+column, with its macros on the free clock (``runs/readback-1.rst``). The wait
+states at the AHB-Lite port are unchanged. The scan stitch of the flow changed
+too (commit 7c6dfdd), because the views check failed on the early
+clock-to-output arc of ``scan_out[1]``. Release 1.4 was built from the RTL of
+commit 4df2dda, and its outline follows the netlist (see Floorplan and
+clocking).
+
+``make -f tools/equiv.mk equiv-rtl BASE=bda2dcc`` proves the RTL of release 1.4
+against that of release 1.3 unit by unit and then at the top, with ``scan_en``
+low and in one direction only (``runs/equivalence.rst``). The correction store
+is left out, since it was rebuilt, and scan mode is not part of the proof.
