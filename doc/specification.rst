@@ -662,9 +662,9 @@ macros and the clock gates.
      - 52,686 over
 
 One unit lies nearest 80,000, so the planned size is one unit and about 66,000
-synthesized cells. Release 1.4's synthesis (route-12) gives 59,738 cells
-against release 1.3's 66,057, mainly because the group clock gates replaced
-the hold multiplexers of the enable flops (``runs/gating-1.rst``).
+synthesized cells. Release 1.4's synthesis (route-12) gives 59,738 cells with
+the macros against release 1.3's 66,074, mainly because the group clock gates
+replaced the hold multiplexers of the enable flops (``runs/gating-1.rst``).
 
 Clocks and resets
 -----------------
