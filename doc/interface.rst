@@ -354,10 +354,10 @@ Colliding requests
        if it had. An OKAY write has taken effect, so a CORRECTION write keeps
        its new value, while a control register is then cleared by the reset.
        The registers hold their reset values after the release. When the
-       reset is asserted within a few tens of picoseconds of the edge that
-       ends the done cycle of a CORRECTION write, the memory's enable and the
-       bridge's answer take it at that edge by two paths, so an OKAY without
-       the write, or an ERROR with it, is not excluded
+       reset is asserted close to the edge that ends the done cycle of a
+       CORRECTION write, the memory's enable and the bridge's answer take it
+       at that edge by two paths, so an OKAY without the write, or an ERROR
+       with it, is not excluded
        (``doc/design_review.rst``, R6-5, open).
    * - An AHB access in the first ``hclk`` cycles after the core reset.
      - ERROR when the address phase is in the first 2 cycles after
