@@ -5,7 +5,8 @@ Sign-off's drc check runs the deck on a fifth of the die's windows and keeps
 one clip of the layout for each (drc/window*.gds), but does not name the
 window. The die is cut into COLUMNS x ROWS windows; each clip holds the shapes
 of its window and a small halo, so the window is the one that holds most of
-the clip's small shapes.
+the clip's small shapes. Where two clips of one draw fall in one window, both
+are left out, and the count is a lower bound.
 
 Usage: drc_windows.py NAME=FOLDER ... (each FOLDER a sign-off run's drc/)
 """
@@ -57,10 +58,11 @@ def main():
     parser.add_argument("--columns", type=int, default=30)
     parser.add_argument("--rows", type=int, default=20)
     parser.add_argument("--clips", type=int, default=120, help="clips a draw must hold")
-    parser.add_argument("--least-share", type=float, default=0.6)
+    parser.add_argument("--least-share", type=float, default=0.5)
     arguments = parser.parse_args()
 
     covered = set()
+    unsure = 0
     print("draw\twindows\tnew\tcovered")
     for entry in arguments.draws:
         name, separator, folder = entry.partition("=")
@@ -69,13 +71,21 @@ def main():
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if len(clips) != arguments.clips:
             fail(f"{folder}: {len(clips)} clips, {arguments.clips} expected")
-        windows = {window_of(clip, arguments.columns, arguments.rows, arguments.least_share) for clip in clips}
-        if len(windows) != len(clips):
-            fail(f"{folder}: {len(clips)} clips fall in {len(windows)} windows")
+        placed = [window_of(clip, arguments.columns, arguments.rows, arguments.least_share) for clip in clips]
+        # Over a memory a clip holds few shapes of its own, and its halo can
+        # outvote them; two clips of one draw in one window are therefore
+        # counted as neither, so that the union is a lower bound.
+        seen = Counter(placed)
+        windows = {window for window in placed if seen[window] == 1}
+        clashes = len(clips) - len(windows)
+        if clashes:
+            unsure += clashes
+            print(f"{name}: {clashes} clips share a window with another and are left out")
         new = windows - covered
         covered |= windows
         print(f"{name}\t{len(windows)}\t{len(new)}\t{len(covered)}")
-    print(f"covered {len(covered)} of {arguments.columns * arguments.rows} windows")
+    bound = "at least " if unsure else ""
+    print(f"covered {bound}{len(covered)} of {arguments.columns * arguments.rows} windows")
 
 
 if __name__ == "__main__":
