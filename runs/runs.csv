@@ -69,3 +69,4 @@ route-12-3,GDS,22.4,,11.0,,0,,,route-12.rst
 route-12-4,GDS,21.0,,11.7,64,0,13780,84494,route-12.rst
 route-12-5,GDS,7.5,,10.4,61,0,,,route-12.rst
 signoff-11,sign-off,21.0,,10.5,64,0,13683,84494,signoff-11.rst
+signoff-12,sign-off,21.0,,10.5,64,0,13683,84494,signoff-12.rst
