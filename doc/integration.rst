@@ -764,6 +764,7 @@ stay on M5 to M7 beyond their pin access (clock-layer check passed in
 signoff-11).
 
 The design rules at an abutted edge and the dynamic drop were not measured.
-The DRC deck of signoff-11 ran on 116 of the die's 580 windows. Equivalence was
+The DRC deck of signoff-11 ran on 116 of the die's 580 windows, and with twelve
+further draws on at least 374 (``runs/drc-1.rst``). Equivalence was
 checked with ``scan_en`` at 0 only, and the sign-off's own check also with
 ``test_mode`` at 0, so scan mode rests on the shift check.
