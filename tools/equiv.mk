@@ -110,13 +110,13 @@ endef
 # runs.
 define equiv_rtl_job
 	@echo "equivalence: rtl job $(1) in $(EQUIV_RTL_ROOT)/$(1)"
-	@( set -e; folder=$(EQUIV_RTL_ROOT)/$(1); rm -rf $$folder; mkdir -p $$folder/work; \
-	$(call equiv_rtl_reference,$(EQUIV_RTL_ROOT)/base,$(2),$(3),$$folder/work/base.v); \
-	$(call equiv_rtl_reference,$(EQUIV_RTL_ROOT)/candidate,$(2),$(3),$$folder/work/candidate_words.v); \
-	TMPDIR=/tmp yosys -q -l $$folder/work/lower.log -p "read_verilog -icells $$folder/work/candidate_words.v; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $$folder/work/candidate.v" > /dev/null \
+	@( set -e; folder=$(EQUIV_RTL_ROOT)/$(1); rm -rf $$folder; mkdir -p $$folder/netlists; \
+	$(call equiv_rtl_reference,$(EQUIV_RTL_ROOT)/base,$(2),$(3),$$folder/netlists/base.v); \
+	$(call equiv_rtl_reference,$(EQUIV_RTL_ROOT)/candidate,$(2),$(3),$$folder/netlists/candidate_words.v); \
+	TMPDIR=/tmp yosys -q -l $$folder/netlists/lower.log -p "read_verilog -icells $$folder/netlists/candidate_words.v; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $$folder/netlists/candidate.v" > /dev/null \
 		|| { echo "equivalence: FAIL, $(1): the candidate was not lowered to gates"; exit 1; }; \
-	$(PYTHON) $(EQUIV_JOB) pair --folder $$folder --top $(2) --golden $$folder/work/base.v \
-		--candidate $$folder/work/candidate.v --candidate-boxes $$folder/work/candidate_words.v.boxes \
+	$(PYTHON) $(EQUIV_JOB) pair --folder $$folder --top $(2) --golden $$folder/netlists/base.v \
+		--candidate $$folder/netlists/candidate.v --candidate-boxes $$folder/netlists/candidate_words.v.boxes \
 		$(foreach constant,$(EQUIV_RTL_CONSTANTS),--constant $(constant)) $(EQUIV_RTL_LIBS) \
 		$(foreach clock,$(if $(filter $(DESIGN),$(2)),$(EQUIV_CLOCKS),clk),--clock $(clock)) \
 		--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S); \
