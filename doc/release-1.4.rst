@@ -5,7 +5,8 @@ Release 1.4 of ``channelizer`` is the 4,096-point overlapped fine channelizer
 hardened flat on ASAP7 at 1.45 GHz (690 ps) to the long-life grade, with one
 radix-4 butterfly unit and 17 SRAM macros. Release 1.4 is commit 79984fc,
 with the RTL, flow and layout of commit 4df2dda (route-12, trial 4); the
-commits after it change documents and run records only. Its RTL gives the
+commits after it change documents, run records and the folder names of the
+RTL-to-RTL equivalence target only. Its RTL gives the
 wide register groups clock gates of their own and registers the correction
 store's read data by macro column, so that its standard cells draw a fifth
 less power and its layout carries a fifth fewer repair buffers than release
