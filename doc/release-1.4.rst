@@ -221,20 +221,29 @@ No sign-off check fails. Open, each in ``signoff/pending``:
   margin, slew and overflow (trial 5, not kept).
 * Instances: 87,886 against about 80,000 planned; the repair buffers are the
   excess.
-* DRC windows: sign-off's draw and twelve further draws covered at least 374
-  of the die's 580 windows against the aim of 570. The draws favour windows
-  with many shapes, so the windows over the memories are seldom drawn
-  (``runs/drc-1.rst``).
+* DRC windows: sign-off's draw and thirteen further draws covered at least
+  378 of the die's 580 windows against the aim of 570. The draws favour
+  windows with many shapes, so the windows over the memories are seldom
+  drawn (``runs/drc-1.rst``).
 * Global-route overflow: 64 tracks after the first route and 44 handed to
   detailed routing, single tracks mostly in the pin channel of the s1 column
   by the row corridor and beside the overlap store. The router leaves no
-  violation before or after the ECO.
+  violation before or after the ECO. After the release, eleven trials aimed
+  at it (``runs/route-13.rst``). A row corridor of 10.80 um and via stacks of
+  four or two rows in the memories' grid brought it to 14 to 39 tracks after
+  the first route. None was kept, since those layouts missed the drop,
+  setup or slew limits or carried up to 8,780 more repair buffers.
 
 Known weaknesses
 ----------------
 
 *Margins.* The static drop lies 0.06 points (VDD) and 0.02 points (VSS) under
-3%, leaving the chip's top almost nothing. The idle ratio lies 0.41 points
+3%, leaving the chip's top almost nothing. Its worst lies in the engine band
+above the overlap store, which the grid script takes for a macro column and
+gives a column's M5 straps (two pairs over 33 um) instead of the engine's.
+With the engine's straps over the whole band, a trial layout had 2.33% and
+2.08% (``runs/route-13.rst``, trial 10). That change is not in this
+release's flow. The idle ratio lies 0.41 points
 under 15%. Setup at SS is +21.0 ps and hold +10.5 ps.
 
 *Memory power.* The four correction memories take the free clock, and their

@@ -7,7 +7,9 @@ signoff-11's own draw, twelve further runs on the same layout, ``signoff run
 signoff/channelizer.toml -j 3 --only drc --seed N`` for N = 1 to 12, each with
 an output folder of its own, passed like sign-off's own draw: no violation
 beyond the stock rules. Two more draws (seeds 13 and 14) were stopped
-unfinished and are not counted.
+unfinished and are not counted. The pending row's draw was tried again on
+the same layout and the same sign-off version (1.6d) with seed 21, on
+2026-12-25: it passed and added 4 windows (378 of 580).
 
 The runs name no windows, so ``scripts/drc_windows.py`` tells them apart by
 the window that holds most of each clip's small shapes. In seed 4 two clips
@@ -29,7 +31,8 @@ voted for one window; both are left out, so the union is a lower bound:
    seed-10     116      6    358
    seed-11     116      8    366
    seed-12     116      8    374
-   covered at least 374 of 580 windows
+   seed-21     116      4    378
+   covered at least 378 of 580 windows
 
 The draws are not uniform. Uniform draws of 116 would have covered about 550
 windows after thirteen, and the later seeds add under ten each. Counted from

@@ -70,3 +70,14 @@ route-12-4,GDS,21.0,,11.7,64,0,13780,84494,route-12.rst
 route-12-5,GDS,7.5,,10.4,61,0,,,route-12.rst
 signoff-11,sign-off,21.0,,10.5,64,0,13683,84494,signoff-11.rst
 signoff-12,sign-off,21.0,,10.5,64,0,13683,84494,signoff-12.rst
+route-13-1,global route,17.5,,,81,,,,route-13.rst
+route-13-2,global route,-6.4,,,43,,,,route-13.rst
+route-13-3,global route,-29.4,,,97,,,,route-13.rst
+route-13-4,global route,,,,880,,,,route-13.rst
+route-13-5,global route,23.3,,,31,,,,route-13.rst
+route-13-6,GDS,9.3,,11.3,39,0,,,route-13.rst
+route-13-7,global route,19.4,,,55,,,,route-13.rst
+route-13-8,GDS,10.3,,10.9,24,0,,,route-13.rst
+route-13-9,GDS,-4.8,,12.7,14,0,,,route-13.rst
+route-13-10,GDS,28.1,,11.8,28,0,,93154,route-13.rst
+route-13-11,GDS,,,,21,1,,,route-13.rst
