@@ -218,7 +218,10 @@ No sign-off check fails. Open, each in ``signoff/pending``:
   they are clocked well after the memory that they capture from, and 1,157
   hold buffers pad the read data of memories a3, b3, s3 and s1. Taking those
   gates onto the free clock removed most of the hold buffers but cost setup
-  margin, slew and overflow (trial 5, not kept).
+  margin, slew and overflow (trial 5, not kept). The later trials of
+  ``runs/route-13.rst`` show the repairs adding setup buffers in lots of
+  several thousand wherever sizing leaves a few picoseconds short, which
+  route-12 escaped.
 * Instances: 87,886 against about 80,000 planned; the repair buffers are the
   excess.
 * DRC windows: sign-off's draw and thirteen further draws covered at least

@@ -10,7 +10,9 @@ in a build of its own (four threads; trial 2 on eight threads gave the same
 figures), and was judged at global routing; the promising ones
 were routed and judged with sign-off's slack, clocks, electrical, power and
 ir checks (``signoff run ... --only slack,clocks,electrical,ir,power``, each
-with its own ``--out``). Overflow is counted from the router's reports
+with its own ``--out``). Trials 12 to 15 took trial 10's grid rule, which
+cures the thin drop, back to route-12's floorplan, and 14 and 15 went after
+the setup buffers. Overflow is counted from the router's reports
 (``congestion.rpt`` after the first route, ``congestion_post_recover_power.rpt``
 as handed on), buffers from ``5_1_grt.def`` by name, as in
 ``scripts/instance_classes.py``.
@@ -121,6 +123,26 @@ route-12's 22,663 and 87,886 (``scripts/instance_classes.py``).
 *Trial 11, trial 10 with the memory stacks of two rows (grid, not kept).* 21
 and 36 tracks, and one router violation left after the ECO.
 
+*Trials 12 and 13, trial 10's grid rule alone and with the taller corridor
+(grid, not kept).* On route-12's floorplan the rule alone gave 61 and 70
+tracks, with the corridor 57 and 83, and the repairs added 10,356 and 16,455
+setup buffers. Routed, trial 12 passed sign-off's slack and ir checks (setup +25.9 ps,
+hold +8.9 ps) with a drop of 2.38% on VDD and 2.10% on VSS, against
+route-12's 2.94% and 2.98%: the rule alone cures the thin drop. Trial 13 was stopped in its ECO.
+
+*Trials 14 and 15, the handshake pins side by side (floorplan, not kept).*
+In name order ``in_valid`` stood 26 um from ``in_ready`` and ``out_valid``
+31 um from ``out_ready``, so the register that takes one and drives the other
+(``u_framer.in_ready_raw``, ``u_output_drain.out_valid_raw``) could not sit by
+both; those two were the worst ends after sizing in route-12 and in most
+trials. Trial 14 put each valid pin beside its ready pin, on trial 12's
+grid, and its repair after placement added 7,272 setup buffers at once, so it
+was stopped there. Trial 15 added the option that bars buffering in the
+repairs after placement and in the tree step: the repair after placement
+added the same 7,272 buffers regardless, and global routing ended with
+11,589 setup buffers and 52 and 37 tracks, though neither handshake register
+was among the worst ends any more. It was stopped in detailed routing.
+
 Figures at global routing
 -------------------------
 
@@ -155,6 +177,12 @@ r12    route-12, release 1.4                       64 / 44     0 / 15,297 / 6,75
                                                                = 30,661
 11     10 + memory stacks of two rows              21 / 36     6,160 / 14,497 / 7,375     21.8
                                                                = 28,032
+12     route-12 + overlap store makes no column    61 / 70     10,356 / 12,846 / 5,342    26.3
+                                                               = 28,544
+13     12 + corridor 10.80 um                      57 / 83     16,455 / 11,712 / 7,957    23.0
+                                                               = 36,124
+15     12 + handshake pins side by side, no        52 / 37     11,589 / 13,185 / 6,240    18.1
+       setup buffering before global routing                   = 31,014
 =====  ==========================================  ==========  =========================  ======
 
 Routed trials, sign-off's partial checks:
@@ -168,10 +196,11 @@ r12    +21.0 / +10.5     pass              2.94% / 2.98% (signoff-11)     0 / 15
 8      +10.3 / +10.9     pass              3.012% / 3.006% (both fail)    6,228 / 14,417 / 8,243
 9      -4.8 / +12.7      electrical fail   3.013% (fail) / 2.72%          4,733 / 15,018 / 4,896
 10     +28.1 / +11.8     pass              2.33% / 2.08%                  10,697 / 13,558 / 7,188
+12     +25.9 / +8.9      not run           2.38% / 2.10%                  10,356 / 12,855 / 5,958
 =====  ================  ================  =============================  ========================
 
-The VSS figures of trials 6, 9 and 10 are the solver's own summary in the
-ir check's log, rounded to 0.01%.
+The VSS figures of trials 6, 9, 10 and 12 and trial 12's VDD figure are
+the solver's own summary in the ir check's log, rounded to 0.01%.
 
 What the trials show
 --------------------
@@ -181,9 +210,14 @@ What the trials show
   trial 7, whose drain FIFO moved the crossings (55). The handed-on figure
   follows less steadily (8 to 45).
 * The repairs' setup buffers do not follow the cause under test. They come
-  in lots of 4,700 to 6,600, from the repair after placement (trials 2, 5
-  and 10) or after global routing (trials 5 and 7 to 11), or not at all
-  (route-12, trials 1, 3 and 6). At global routing a lot came wherever the
+  in lots of 4,700 to 18,200, from the repair after placement (trials 2, 5,
+  10, 12, 14 and 15: 5,364 to 9,656, although its move list leaves buffering
+  out, and in trial 15 with buffering barred as well),
+  from the clock tree step's hold repair (trial 13: 18,208, while mending
+  the setup that its hold buffers took) or after global routing (trials 5
+  and 7 to 11), or not at all (route-12, trials 1, 3 and 6). The worst
+  endpoints before each lot are the same few: the correction macros' write
+  data, enable and address pins and ``u_framer.in_ready_raw``. At global routing a lot came wherever the
   sizing step left the worst slack below -9 ps: ``u_framer.in_ready_raw``
   (from the ``in_valid`` port) at -17 to -40 ps in trials 7, 8, 9 and 11, a
   correction macro's enable at -57 and -106 ps in trials 5 and 10. Any
@@ -204,9 +238,46 @@ No trial is kept for a release: trial 6 misses the drop limit, trials 8
 and 9 miss it and trial 9 misses setup and slew too, and trial 10, which
 passes every check that was run and lowers both the overflow and the drop,
 carries 8,780 more repair buffers and 8,660 more instances than route-12,
-against the release aims of 19,800 buffers and about 80,000 instances. The
-release stays route-12 (release 1.4). The overflow target stays in
+against the release aims of 19,800 buffers and about 80,000 instances.
+Trials 12 to 15 carried as many setup buffers or more. The release stays
+route-12 (release 1.4). The overflow target stays in
 ``signoff/pending`` with route-12's figure and, as the best figure reached,
 trial 9's 14 and 8 at global routing (not signed off). The grid's treatment
 of the overlap store is listed as a weakness of release 1.4 with its fix
 (trial 10's rule), which is not in the release's flow.
+
+Left for the next release
+-------------------------
+
+The setup buffer lots have three causes that the trials name. The repair
+after placement buffers where sizing leaves a few picoseconds short, whatever
+its move list and options say (trials 14 and 15). The correction macros'
+enable, address and write data cross from the engine to the die's west and
+east edges through logic alone; a register stage at each column needs the
+engine's correction read a cycle earlier (an RTL change). The handshake
+registers are cured by the pin order of trials 14 and 15. Trial 10's grid
+rule and the pin order cost nothing in area.
+
+Trial 10's changes
+------------------
+
+On the flow of commit 4df2dda, as the next release may take them up:
+
+* ``flow/floorplan.py``: ``ROW_CORRIDOR = 10.80`` (was 8.64).
+* ``flow/pdn.tcl``, memory grid: ``add_pdn_connect -grid memories -layers
+  {M5 M8} -cut_pitch 0.078 -max_rows 4`` (was 8).
+* ``flow/pdn.tcl``, ahead of the pin-side test in the loop over the column
+  spans: a span whose macros take under half of the core's height is
+  skipped, so that it makes no column and no pin channel.
+
+.. code-block:: tcl
+
+   set height 0.0
+   foreach macro $macros {
+     if {[lindex $macro 0] >= $low && [lindex $macro 1] <= $high} {
+       set height [expr {$height + [lindex $macro 3] - [lindex $macro 2]}]
+     }
+   }
+   if {$height < 0.5 * ($core_y1 - $core_y0)} {
+     continue
+   }

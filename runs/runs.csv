@@ -81,3 +81,7 @@ route-13-8,GDS,10.3,,10.9,24,0,,,route-13.rst
 route-13-9,GDS,-4.8,,12.7,14,0,,,route-13.rst
 route-13-10,GDS,28.1,,11.8,28,0,,93154,route-13.rst
 route-13-11,GDS,,,,21,1,,,route-13.rst
+route-13-12,GDS,25.9,,8.9,61,,,,route-13.rst
+route-13-13,detailed routing,23.0,,,57,,,,route-13.rst
+route-13-14,placement,,,,,,,,route-13.rst
+route-13-15,detailed routing,18.1,,,52,,,,route-13.rst
