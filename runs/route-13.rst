@@ -72,7 +72,7 @@ registers in its pin channel; in route-12 the placer had pulled those of the
 a and b banks into the engine. Twelve regions of 8.3 x 84 um held the 269
 registers and two gates of each bank. The first route ended with 880
 tracks over capacity, and the detailed placement after the repair failed
-(DPL-0036, 150,913 sites short): the regions kept every other cell out of
+with 150,913 sites short: the regions kept every other cell out of
 the channels.
 
 *Trial 5, the memory grid's stacks of four rows (grid).* Half as tall, so
@@ -162,7 +162,7 @@ r12    route-12, release 1.4                       64 / 44     0 / 15,297 / 6,75
                                                                = 25,624
 3      b columns upside down                       97 / 65     1 / 17,438 / 8,378         -29.4
                                                                = 25,817
-4      pin registers fenced in their channels      failed      (DPL-0036)
+4      pin registers fenced in their channels      880 / -     (placement failed)
 5      memory stacks of four rows                  31 / 45     11,111 / 13,250 / 8,111    23.3
                                                                = 32,472
 6      2 + 5                                       39 / 18     0 / 15,339 / 5,251         20.2
