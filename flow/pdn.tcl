@@ -64,9 +64,25 @@ proc fill_gaps {pieces low high role} {
 }
 
 # columns, west to east, each with its pin side
+# A macro column stands over most of the core's height. A lone macro that
+# takes only part of it (the overlap store, at the south end of the engine
+# band) makes no column: the band above it is the engine's and takes the
+# engine's straps. Counted as a column, it left the engine band west of x =
+# 152 um with a column's straps, and route-12 had its largest drop there
+# (2.94% on VDD at 127.4, 52.7 um, above the overlap store).
 set columns {}
 foreach span [merge_spans [lmap macro $macros {lrange $macro 0 1}]] {
   lassign $span low high
+  set height 0.0
+  foreach macro $macros {
+    if {[lindex $macro 0] >= $low && [lindex $macro 1] <= $high} {
+      set height [expr {$height + [lindex $macro 3] - [lindex $macro 2]}]
+    }
+  }
+  if {$height < 0.5 * ($core_y1 - $core_y0)} {
+    puts [format "pdn: macros from %.3f to %.3f take %.1f um of the core's height and make no column" $low $high $height]
+    continue
+  }
   set sides [lsort -unique [lmap macro $macros {
     expr {[lindex $macro 0] >= $low && [lindex $macro 1] <= $high ? [lindex $macro 4] : [continue]}
   }]]
@@ -163,4 +179,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {0 0 0 0}
 add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 4.032 -offset 1.000
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+# Over a macro M6 is the only east-west layer, and stacks of eight rows left
+# one to three of its tracks in a gcell at the strap rows, so the memories'
+# stacks take four.
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
