@@ -83,12 +83,15 @@ comes nearer than that to its edge.
 
 ``flow/floorplan.py`` places the pins of each row at equal steps along its
 span, in dictionary order of their names, from south to north on the west and
-east edges and from west to east on the north edge. The sample rows run from
-8 um above the core's lower edge to the top of the north macro row. The
-positions below are the pin centres in the LEF of route-12 (``views/``), after
-the snap to the routing tracks, and the pitch is the mean step between them.
-The pins keep the edges, layers and order of release 1.3, and the north rows
-moved with the centre of the narrower die.
+east edges and from west to east on the north edge, except that each
+handshake's valid pin follows its ready pin (``in_valid`` after ``in_ready``
+at y = 155.676 um, ``out_valid`` after ``out_ready`` at y = 150.396 um). The
+sample rows run from 8 um above the core's lower edge to the top of the north
+macro row. The positions below are the pin centres in the LEF of route-14
+(``views/``), after the snap to the routing tracks, and the pitch is the mean
+step between them. Against release 1.4 the pins keep their edges and layers,
+the two valid pins moved beside their ready pins, and the sample rows reach
+2.16 um further north with the taller row corridor.
 
 .. list-table::
    :header-rows: 1
@@ -104,15 +107,15 @@ moved with the centre of the narrower die.
      - M4
      - ``in_valid``, ``in_ready``, ``in_data``, ``in_sob``, ``in_tag``
      - 77
-     - y = 11.244 to 177.948
-     - 2.193
+     - y = 11.292 to 180.108
+     - 2.221
    * - east
      - M4
      - ``out_valid``, ``out_ready``, ``out_data``, ``out_subband``,
        ``out_exponent``, ``out_tag``, ``out_start``
      - 86
-     - y = 11.148 to 178.044
-     - 1.963
+     - y = 11.148 to 180.204
+     - 1.989
    * - north
      - M5
      - AHB-Lite pins and ``hresetn``

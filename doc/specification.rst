@@ -995,8 +995,11 @@ eight columns take 200.448 um of width. The input band at the west edge is
 takes the rest of the core width, 66.960 um of route-12's 283.392 um core, and
 holds the 64x256 (33.25 um by 46.8 um) with its 8 um channel at its south end. The
 south row starts at the core's lower edge and the north row follows a corridor
-of 8.64 um, which the grid rounds to 8.88 um, so the macros reach 176.88 um and
-the north band takes the rest of the height. The script stops when the engine
+of 10.80 um, which the grid rounds to 11.04 um, so the macros reach 181.20 um
+and the north band takes the rest of the height, 11.04 um on route-14. The
+corridor carries most of the wires that cross the s columns, since they
+gather at the die's middle; at 8.64 um its gcells over the s columns
+overflowed (runs/route-13.rst). The script stops when the engine
 band beside the overlap store is under 20 um or the north band under 10 um. The
 macros are placed by the script and fixed, so placement and the later stages
 never move them (they are FIXED in the DEF). The sixteen 256x128 macros and the
@@ -1014,7 +1017,11 @@ starting utilization of 62% and an aspect of 1.5 : 1, and the die adds 2.16 um
 on every side, so the outline follows the netlist. Release 1.4's smaller
 netlist gives route-12 a core of 283.392 um by 190.080 um and a die of
 287.712 um by 194.400 um (55,931 um2), against 290.736 um by 196.560 um in
-release 1.3. The pins keep their edges and their order.
+release 1.3. The pins keep their edges. Along each edge they stand in name
+order, except that each handshake's valid pin follows its ready pin
+(``in_valid`` after ``in_ready``, ``out_valid`` after ``out_ready``), so that
+the register that takes one and drives the other (``in_ready_raw``,
+``out_valid_raw``) can sit by both.
 
 An earlier floorplan gave the overlap store a band of its own at the west edge,
 41.5 um wide, beside the input registers. That band held 467 um2 of cells while
@@ -1046,11 +1053,15 @@ to M8. The M5 straps are needed because M1, M2 and M8 all run horizontally. The
 grid script lays the straps out from the placed macros. Each pin channel has a
 pair of M5 straps in its middle, the engine band has pairs about 10 um apart,
 and every other strip of the core has pairs at most 20.16 um apart, which over
-a macro column stand only in the corridor and the north band. Over each macro,
+a macro column stand only in the corridor and the north band. The overlap
+store takes under half of the core's height and makes no column, so the
+engine band above it has the engine's straps. Over each macro,
 M5 straps 4.032 um apart reach its M4 pins. M8 pairs lie at most 20.16 um apart
 over each macro row, and one pair lies over the corridor and one over the north
 band. A via stack takes at most eight rows of cuts, so that its M6 and M7
-pieces stay within the 0.64 um M6 width limit. Signals use M1 to M7. Static IR drop is held to 3% per rail with
+pieces stay within the 0.64 um M6 width limit, and over the memories at most
+four, so that M6, the only east-west layer there, keeps more of its tracks at
+the strap rows. Signals use M1 to M7. Static IR drop is held to 3% per rail with
 4 mW for every 256x128 macro and 3 mW for the 64x256.
 
 Scan and test

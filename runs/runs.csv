@@ -85,3 +85,5 @@ route-13-12,GDS,25.9,,8.9,61,,,,route-13.rst
 route-13-13,detailed routing,23.0,,,57,,,,route-13.rst
 route-13-14,placement,,,,,,,,route-13.rst
 route-13-15,detailed routing,18.1,,,52,,,,route-13.rst
+route-14,GDS,19.8,,11.8,35,0,13498,85276,route-14.rst
+signoff-13,sign-off,34.1,,4.0,35,0,13498,85276,signoff-13.rst
