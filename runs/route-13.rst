@@ -244,7 +244,10 @@ route-12 (release 1.4). The overflow target stays in
 ``signoff/pending`` with route-12's figure and, as the best figure reached,
 trial 9's 14 and 8 at global routing (not signed off). The grid's treatment
 of the overlap store is listed as a weakness of release 1.4 with its fix
-(trial 10's rule), which is not in the release's flow.
+(trial 10's rule), which is not in that release's flow. Route-14
+(``runs/route-14.rst``) later took up trial 10's grid rule, the corridor, the
+memory stacks of four rows and trial 15's pin order, with the early repairs'
+setup buffers taken out, and became release 1.5.
 
 Left for the next release
 -------------------------
