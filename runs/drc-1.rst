@@ -44,3 +44,22 @@ the windows never drawn lie mostly over the memories, where only the routing
 and the grid cross. The router's own check of every routed layer over the
 whole die found no violation before or after the ECO (route-12); the deck's
 other rules on the windows never drawn were not checked.
+
+Release 1.5's layout
+--------------------
+
+Route-14 has the same die and windows. Sign-off's own draw (signoff-13, and
+the same windows again in signoff-14) took 116 of them, 55 over a bank
+macro, where the memories' via stacks changed to four rows. Two further
+draws on route-14 (seeds 1 and 2, each with its own output folder) passed
+like it:
+
+.. code-block:: text
+
+   draw        windows  new  covered
+   signoff-13  116      116  116
+   signoff-14  116      0    116
+   seed-1      116      71   187
+   seed-2      116      39   226
+   covered 226 of 580 windows
+
