@@ -759,7 +759,7 @@ signoff-13).
 
 The design rules at an abutted edge and the dynamic drop were not measured.
 The DRC deck of signoff-13 ran on 116 of the die's 580 windows of route-14,
-55 of them over a bank macro, and with two further draws on 226; on route-12
+55 of them over a bank macro, and with four further draws on 292; on route-12
 fourteen draws covered at least 378
 (``runs/drc-1.rst``). Equivalence was
 checked with ``scan_en`` at 0 only, and the sign-off's own check also with

@@ -154,7 +154,7 @@ No sign-off check fails. Open, each in ``signoff/pending``:
   detailed routing, single tracks at the south end of the s3 column's west
   side and in the a3 pin channel by the corridor. The router leaves no
   violation before or after the ECO.
-* DRC windows: sign-off's own draw and two further draws covered 226 of the
+* DRC windows: sign-off's own draw and four further draws covered 292 of the
   die's 580 windows on the release layout, 55 of sign-off's 116 over a bank
   macro. The draws favour windows
   with many shapes, so the aim of 570 is out of reach by draws

@@ -50,8 +50,8 @@ Release 1.5's layout
 
 Route-14 has the same die and windows. Sign-off's own draw (signoff-13, and
 the same windows again in signoff-14) took 116 of them, 55 over a bank
-macro, where the memories' via stacks changed to four rows. Two further
-draws on route-14 (seeds 1 and 2, each with its own output folder) passed
+macro, where the memories' via stacks changed to four rows. Four further
+draws on route-14 (seeds 1 to 4, each with its own output folder) passed
 like it:
 
 .. code-block:: text
@@ -61,5 +61,7 @@ like it:
    signoff-14  116      0    116
    seed-1      116      71   187
    seed-2      116      39   226
-   covered 226 of 580 windows
+   seed-3      116      42   268
+   seed-4      116      24   292
+   covered 292 of 580 windows
 
