@@ -11,9 +11,10 @@ if {$sdc_mode ne "shift"} {
   # Outside scan, core_rst_n acts only through the synchronizers' clear pins;
   # the test-mode bypass that synthesis merges into the next gates is held
   # off. Assertion then reaches the synchronous resets, the clock gate
-  # enables, in_ready and out_valid without a clock. The reset is held for at
-  # least 16 cycles, so the edge at which each register takes it does not
-  # matter, and the two ports fall asynchronously by design.
+  # enables, in_ready and out_valid without a clock, and the access reset
+  # copy through its own two flops. The reset is held for at least 16 cycles,
+  # so the edge at which each register takes it does not matter, and the two
+  # ports fall asynchronously by design.
   set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
   set_false_path -from $reset_port -to [concat [all_registers -data_pins] $gate_enables [all_outputs]]
 }

@@ -350,15 +350,13 @@ Colliding requests
        new segment has a zero overlap whatever part of the copy was made, and
        is not counted as discarded.
    * - An AHB access waiting in the bridge when the core reset is asserted.
-     - ERROR with no effect if the core half had not yet done the access, OKAY
-       if it had. An OKAY write has taken effect, so a CORRECTION write keeps
-       its new value, while a control register is then cleared by the reset.
-       The registers hold their reset values after the release. When the
-       reset is asserted close to the edge that ends the done cycle of a
-       CORRECTION write, the memory's enable and the bridge's answer take it
-       at that edge by two paths, so an OKAY without the write, or an ERROR
-       with it, is not excluded
-       (``doc/design_review.rst``, R6-5, open).
+     - The core half of the bridge and the correction store see the reset at
+       the second or third ``core_clk`` edge after the assertion. An access
+       that the core half has finished by then gets OKAY and has taken
+       effect, so a CORRECTION write keeps its new value, while a control
+       register is then cleared by the reset. Any other access gets ERROR
+       with no effect. The registers hold their reset values after the
+       release.
    * - An AHB access in the first ``hclk`` cycles after the core reset.
      - ERROR when the address phase is in the first 2 cycles after
        ``core_rst_n`` rises, OKAY from the fifth cycle on, either one in the

@@ -693,9 +693,11 @@ lists every crossing (``[[crossing]]`` in ``signoff/channelizer.toml``).
    * - ``core_rst_n``
      - asserted asynchronously, released through ``reset_synchronizer``
        (2 stages on ``core_clk``), ``u_core_reset`` for the core and
-       ``u_input_reset`` and ``u_output_reset`` for the two port gates
+       ``u_input_reset`` and ``u_output_reset`` for the two port gates; the
+       correction store and the bridge's core half take ``u_access_reset``,
+       2 more stages behind ``u_core_reset``
      - framer (to WAIT_SOB), buffer roles, engine, drain, counters, CONTROL,
-       STATUS
+       STATUS, the correction store's access steps, the bridge's core half
      - 16 ``core_clk`` cycles
    * - ``hresetn``
      - released on an ``hclk`` edge, used directly as a synchronous reset in
@@ -725,6 +727,18 @@ synchronizer always gives these two edges, because its output stays low until
 the second edge after ``core_rst_n`` rises. The group gates and the gates of the
 correction store clock only registers without a reset. ``test_mode`` = 1
 bypasses the reset synchronizers for scan.
+
+The correction store and the core half of the bridge take their reset from
+``u_access_reset``, a 2-stage ``bit_synchronizer`` without a clear behind
+``u_core_reset``. Its output falls at the second or third ``core_clk`` edge
+after the assertion and rises two edges after the synchronized reset. A
+CORRECTION write enables its memory in the done cycle, and the bridge takes its
+answer at the edge that ends that cycle, so both must see the reset at the same
+edge. Both take it from the one flop, and the write is done exactly when the
+answer is OKAY. The control registers and the bridge's fabric side keep the
+synchronized reset itself. A request needs more than 5 ns after the
+synchronized reset rises to cross from the fabric to the core half, so the two
+cycles by which the copy is later never meet a request.
 
 A core reset alone leaves the fabric side running. The fabric sees the core
 reset through a synchronizer and answers every access to a core register with
@@ -1090,6 +1104,9 @@ in place and the resize step after that placement releases them
 
 The mode ``shift`` runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1
 and ``test_mode`` = 1, and holds both resets inactive by case analysis.
+``test_mode`` bypasses the reset synchronizers but not ``u_access_reset``,
+whose two flops are scan flops, so in capture the correction store and the
+bridge's core half take their reset from the chain.
 
 Timing budgets
 --------------
@@ -1161,7 +1178,8 @@ paths to register data inputs, clock-gate enables and outputs are false paths,
 with the reason written in ``constraints/resets.sdc``. Outside scan the
 assertion acts only through the synchronizers' clear pins, and from there it
 reaches the synchronous resets, the gate enables, ``in_ready`` and
-``out_valid`` without a clock. The reset is held for at least 16 cycles, so the
+``out_valid`` without a clock, and ``u_access_reset`` through its two flops,
+which take it as a synchronizer does. The reset is held for at least 16 cycles, so the
 edge at which each register takes it does not matter, and the two ports fall
 asynchronously by design. The release leaves the synchronizers' second stages
 and is timed as an ordinary ``core_clk`` path. The bench run

@@ -45,6 +45,21 @@ module channelizer
     .rst_out_n (rst_n)
   );
 
+  // access reset
+  // The correction store and the bridge's core half take the synchronized reset through two more
+  // flops without a clear, so that its assertion reaches them at a clock edge too. A correction
+  // write's macro enable and the bridge's answer then take the reset from one flop at one edge:
+  // an access cut by the reset gets ERROR and writes nothing, and one that gets OKAY has written.
+  // The copy releases two cycles after the core; the bridge's fabric side still takes the
+  // synchronized reset itself, and a request needs more than two core cycles to cross to the core half.
+  logic access_rst_n;
+
+  bit_synchronizer u_access_reset (
+    .clk (core_clk),
+    .d   (rst_n),
+    .q   (access_rst_n)
+  );
+
   // port resets
   // the pin gates of in_ready and out_valid take a reset copy for each edge, to keep them off the
   // core reset tree. the copies release in the same or in adjacent cycles, and the framer and the
@@ -137,6 +152,7 @@ module channelizer
     .response_read_data (response_read_data),
     .core_clk           (core_clk),
     .core_rst_n_sync    (rst_n),
+    .access_rst_n       (access_rst_n),
     .reg_request        (reg_request),
     .reg_write          (reg_write),
     .reg_address        (reg_address),
@@ -179,7 +195,7 @@ module channelizer
 
   correction_store u_correction_store (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (access_rst_n),
     .scan_en           (scan_en),
     .engine_read       (correction_read),
     .engine_row        (correction_row),

@@ -11,6 +11,7 @@ module register_bridge (
   output logic [31:0] response_read_data,
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        access_rst_n,
   output logic        reg_request,
   output logic        reg_write,
   output logic [15:0] reg_address,
@@ -116,7 +117,9 @@ module register_bridge (
 
   // core half
   assign start = !busy & !acknowledge & request_core;
-  assign finish = (start & !core_rst_n_sync) | (busy & (reg_response | !core_rst_n_sync));
+  // the core half takes the reset copy that the correction store takes, so that an access and its
+  // answer see the reset at the same edge
+  assign finish = (start & !access_rst_n) | (busy & (reg_response | !access_rst_n));
 
   // the held command changes only while request is low and is read only after request_core is seen high
   always_ff @(posedge core_clk) begin
@@ -134,8 +137,8 @@ module register_bridge (
       busy <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      reg_request <= start & core_rst_n_sync;
-      if (start && core_rst_n_sync) begin
+      reg_request <= start & access_rst_n;
+      if (start && access_rst_n) begin
         busy <= 1'b1;
       end else if (finish) begin
         busy <= 1'b0;
@@ -151,7 +154,7 @@ module register_bridge (
   // a core in reset answers every access with an error
   always_ff @(posedge core_clk) begin
     if (finish) begin
-      answer_error <= reg_error | !core_rst_n_sync;
+      answer_error <= reg_error | !access_rst_n;
       answer_data <= reg_read_data;
     end
   end
