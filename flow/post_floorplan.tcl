@@ -13,6 +13,16 @@ foreach inst [$block getInsts] {
     error "post_floorplan: clock gate [$inst getName] has no test enable"
   }
   if {$net eq $scan_enable} continue
+
+  # the floorplan's timing repair may already have buffered scan_en
+  set source $net
+  set driver [$source getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+    set driver [$source getFirstOutput]
+  }
+  if {$source eq $scan_enable} continue
+
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
     error "post_floorplan: test enable of [$inst getName] is on [$net getName], neither scan_en nor a tie"
