@@ -32,7 +32,7 @@ bench: $(BENCH_BINARY)
 	  name=$$(printf '%s' "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_LOGS)/$$name.log; \
 	  start=$$(date +%s%N); \
-	  ./$(BENCH_BINARY) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  $(abspath $(BENCH_BINARY)) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 	  status=$$?; \
 	  elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  total=$$(( total + elapsed )); \
