@@ -88,3 +88,4 @@ route-13-15,detailed routing,18.1,,,52,,,,route-13.rst
 route-14,GDS,19.8,,11.8,35,0,13498,85276,route-14.rst
 signoff-13,sign-off,34.1,,4.0,35,0,13498,85276,signoff-13.rst
 signoff-14,sign-off,34.1,,4.0,35,0,13498,85276,signoff-14.rst
+signoff-15,sign-off,34.1,,4.0,35,0,13498,85276,signoff-15.rst
