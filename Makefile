@@ -96,7 +96,7 @@ $(KEYS)/floorplan.done: $(KEYS)/floorplan.key
 
 floorplan: $(KEYS)/floorplan.done
 
-PLACE_INPUTS = flow/config.mk flow/place.mk flow/first_placement.tcl flow/place_repair.tcl flow/read_constraints.tcl flow/signal_wires.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = flow/config.mk flow/place.mk flow/first_placement.tcl flow/place_repair.tcl flow/setup_repeaters.tcl flow/read_constraints.tcl flow/signal_wires.tcl flow/scan_stitch.tcl \
 	flow/place_resize.tcl flow/scan_enable_tree.tcl \
 	$(LAYOUT_TOOL_INPUTS)
 

@@ -219,17 +219,9 @@ repair_timing_helper -hold
 
 # The hold repair also mends the setup that its hold buffers take, once with
 # 18,208 buffers (route-13, trial 13); setup waits for the global routes, so
-# those buffers are taken out again.
-set setup_buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(rebuffer|split|wire)[0-9]} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend setup_buffers [$inst getName]
-  }
-}
-if {[llength $setup_buffers] > 0} {
-  remove_buffers {*}$setup_buffers
-}
-puts "clock tree: [llength $setup_buffers] setup buffers taken out"
+# those buffers and inverters are taken out again.
+source [file join [file dirname [info script]] setup_repeaters.tcl]
+remove_setup_repeaters "clock tree"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

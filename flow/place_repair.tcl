@@ -9,14 +9,8 @@ repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,vt_swap"
 
 # The move list does not keep the repair from buffering where sizing leaves
 # a few picoseconds short (route-13: 5,364 to 9,656 setup buffers in six
-# trials), so the setup buffers that it added are taken out again.
-set setup_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(rebuffer|split|wire)[0-9]} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend setup_buffers [$inst getName]
-  }
-}
-if {[llength $setup_buffers] > 0} {
-  remove_buffers {*}$setup_buffers
-}
-puts "place_repair: [llength $setup_buffers] setup buffers taken out"
+# trials), so the setup buffers that it added are taken out again, with the
+# inverters that only repeat a net (route-15: 4,009 of a lot of 8,308 were
+# inverters, and 2,109 of these came out).
+source [file join [file dirname [info script]] setup_repeaters.tcl]
+remove_setup_repeaters place_repair

@@ -12,7 +12,7 @@ define stage_done
 endef
 
 # clock tree
-CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/signal_wires.tcl flow/tree_clearance.tcl flow/scan_reorder.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/setup_repeaters.tcl flow/signal_wires.tcl flow/tree_clearance.tcl flow/scan_reorder.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/cts.key: $(KEYS)/place.done FORCE
 	$(call write_key,$(KEYS)/place.done $(CTS_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
