@@ -31,13 +31,24 @@ if {$violations_before > 0} {
   puts "eco: warning: $violations_before router violations in the routed layout, listed in 5_4_eco_drc_before.rpt"
 }
 
+# The timer gives the nets that case analysis holds no slew, so the nets
+# below test_mode, which the constraints hold at 0, are counted and repaired
+# with it free. Sign-off checks their slew in every mode (route-15: 205 ps on
+# the inverted test_mode at a reset synchronizer's bypass).
+set ::test_mode [get_ports test_mode]
+proc ::eco_electrical_misses {} {
+  unset_case_analysis $::test_mode
+  set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 $::test_mode
+  return $misses
+}
+
 # misses on extracted parasitics
 define_process_corner -ext_model_index 0 X
 ::eco_extract 5_4_eco_before
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-set slew_misses [sta::max_slew_violation_count]
-set capacitance_misses [sta::max_capacitance_violation_count]
+lassign [::eco_electrical_misses] slew_misses capacitance_misses
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses before" \
   [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $slew_misses $capacitance_misses]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
@@ -81,7 +92,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
   # vias' resistance, which this one leaves out, and read route-8's last slew
   # misses 2 to 6 ps slower (70.4 to 70.8 ps, against 64.0 to 68.4 ps here).
   if {$slew_misses > 0 || $capacitance_misses > 0} {
+    unset_case_analysis $::test_mode
     repair_design -slew_margin 10
+    set_case_analysis 0 $::test_mode
   }
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
   foreach inst $fixed {
@@ -138,7 +151,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
     ::eco_extract 5_4_eco_repaired
     puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew misses after the slew repair" \
       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-      [sta::max_slew_violation_count]]
+      [lindex [::eco_electrical_misses] 0]]
     remove_fillers
     source $::env(ECO_REPAIR_TCL)
   }
@@ -167,6 +180,6 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
     ::eco_extract 5_4_eco_after
     puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses after" \
       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+      {*}[::eco_electrical_misses]]
   }
 }
