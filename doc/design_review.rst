@@ -11,9 +11,10 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
 ``doc/specification.rst`` and the rules of ``doc/interface.rst`` were derived.
 R5-1 to R5-5 come from the reading of release 1.2. R6-1 to R6-8 come from the
 reading of the release 1.4 changes, on commit 6f4791a for the group clock gates
-and on commit aa5d215 for the registers of the correction store. The runs that
-these rows name, other than those of gating-1, were made on that RTL or on
-copies of it and have no record in ``runs/``.
+and on commit aa5d215 for the registers of the correction store. R7-1 comes
+from the reading of the access reset copy (R6-5's fix) on commit c281a39. The
+runs that these rows name, other than those of gating-1, were made on that RTL
+or on copies of it and have no record in ``runs/``.
 
 A run named here is the one of its record in ``runs/``, on the commit that the
 record gives: function-2 (the twelve bench runs, coverage and mutants on the
@@ -434,18 +435,20 @@ covers a case.
        ``constraints/resets.sdc`` assumes that the edge at which each register
        takes the reset does not matter. The case predates release 1.4.
      - medium
-     - None yet. Proposed: the macros' enable and the bridge's
-       ``core_rst_n_sync`` take one copy of the synchronized reset whose
-       assertion is synchronized too (two flops on the free clock with no
-       asynchronous clear), and the asynchronous copies stay on the
-       ``in_ready`` and ``out_valid`` pin gates.
-     - Not run, open. RTL simulation has no delays and cannot show the skew.
-       The covering run is a gate-level run with delays that sweeps the
-       assertion of ``core_rst_n`` across the done cycle in 5 ps steps and
-       passes when OKAY comes with the new word and ERROR with the old one, or
-       a timing report that compares the arrival from the clear pin of
-       ``u_core_reset.second`` at the correction macros' ``ce_in`` with that at
-       ``u_register_bridge.answer_error``.
+     - Since commit c281a39 the correction store and the bridge's core half
+       take their reset from ``u_access_reset``, two flops on the free clock
+       without a clear behind ``u_core_reset``. The macros' enable and the
+       bridge's answer take the reset from that one flop, each by an ordinary
+       ``core_clk`` path. The fabric side and the control registers keep the
+       synchronized reset.
+     - The twelve bench runs pass on commit c281a39. An RTL sweep of the
+       assertion across a CORRECTION write and read (request to one cycle
+       after done) and a control register write and read, three phases each,
+       gave OKAY exactly with the new word and ERROR exactly with the old one.
+       It was run on a copy of c281a39 and has no record in ``runs/``. A
+       gate-level run with delays was not made. The two paths from
+       ``u_access_reset`` are timed by sign-off's setup and hold checks
+       (signoff-17). Closed for resets of at least the minimum length (R7-1).
    * - R6-6
      - The specification gave three flops of the correction store on the free
        clock. The RTL has eight: the three access steps, ``request_open``, and
@@ -474,3 +477,21 @@ covers a case.
      - None. It is listed as a survivor.
      - gating-1: sign-off's mutant draw set it aside by its rules and drew
        another in its place, so the mutant score does not count it. Open.
+   * - R7-1
+     - A core reset pulse shorter than the minimum of 16 cycles during a
+       control register write. With a pulse of 0.1 ns in the cycle in which
+       the request is synchronized, the control registers are in reset for
+       one cycle, while ``u_access_reset`` passes the pulse two cycles later.
+       The core half starts the write with the copy still high, the control
+       registers take it once out of reset (CONTROL.bypass set), and the copy
+       then falls before the response, so the transfer gets ERROR with the
+       write done. Before commit c281a39 the same case gave ERROR and no
+       write. CORRECTION accesses stay consistent, because the store itself
+       is reset by the copy. Within the minimum length the control registers
+       are cleared after any such write, so the case cannot be seen.
+     - low
+     - None. ``doc/interface.rst`` requires at least 16 cycles of core reset.
+       A fix needs the control registers' writes and the bridge's answer to
+       take the copy at one edge, as the correction store does.
+     - RTL runs of a pulse at three phases on a copy of commit c281a39, with
+       no record in ``runs/``. Open.

@@ -6,17 +6,17 @@ channelizer,bench_input_msps,525
 channelizer,bench_load_end_ns,94455
 channelizer,bench_load_start_ns,74022
 channelizer,bench_segment_cycles,9871
-channelizer,cell_area_um2,13498.4
+channelizer,cell_area_um2,13836.4
 channelizer,core_area_um2,53867.2
 channelizer,die_area_um2,55931.2
-channelizer,excepted_endpoints,2315
+channelizer,excepted_endpoints,2174
 channelizer,exceptions,21
-channelizer,hold_slack_ns,0.003979
+channelizer,hold_slack_ns,0.011844
 channelizer,max_delays_ns,0.69
 channelizer,period_ns,0.69
-channelizer,power_mw,182.678
+channelizer,power_mw,182.469
 channelizer,segment_unit_cycles,9871
-channelizer,setup_slack_ns,0.034113
-channelizer,synth_cells,59721
-channelizer,timed_endpoints,57840
-channelizer,wire_length_um,932407
+channelizer,setup_slack_ns,0.001722
+channelizer,synth_cells,59612
+channelizer,timed_endpoints,57847
+channelizer,wire_length_um,922660
