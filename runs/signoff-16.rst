@@ -1,5 +1,5 @@
 signoff-16: the whole sign-off run on route-15, failed on slew
-=============================================================
+==============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` on route-15 (commit 1f57a2c, eight
 threads), in 62 minutes. The verdict:
