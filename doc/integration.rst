@@ -8,17 +8,20 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-The block is signed off. Release 1.5 carries the layout of route-14, with the
-flow and layout of commit 4b50608 and the RTL of commit 4df2dda. Its whole
-sign-off run signoff-13 (``make signoff`` with ``--record``) says SIGNOFF PASS
-with 29 checks passed and the specification's static drop of 3% per rail in
-the limits, and every project check that the target runs passes, the
-clock-layer check and the equivalence of the final netlist included. Release
-1.4 (commit 79984fc) carried the layout of route-12, signed off by signoff-11,
-and its notes and those of releases 1.0 to 1.3 are kept in ``doc/``.
+The block is signed off. Release 1.6 is commit 778da3b and carries the
+layout of route-15, with the RTL of commit c281a39 and the flow and layout of
+commit 14bec67. Its whole sign-off run signoff-17 (``make signoff`` with
+``--record``) says SIGNOFF PASS with 29 checks passed and the specification's
+static drop of 3% per rail in the limits, and every project check that the
+target runs passes, the clock-layer check and the equivalence of the final
+netlist included. The release run signoff-18 (``make signoff`` with
+``--release``) rebuilt the block from a clean checkout of commit 778da3b,
+and ``runs/signoff-18.rst`` records its outcome. Release 1.5 (commit 71bca04)
+carried the layout of route-14, signed off by signoff-13 and signoff-14, and
+its notes and those of releases 1.0 to 1.4 are kept in ``doc/``.
 
 Every figure below names the run that made it, each recorded in ``runs/``. A
-figure of an older run stands only where route-14 and signoff-13 give none.
+figure of an older run stands only where route-15 and signoff-17 give none.
 "Not measured" marks a figure that no run gives, and "constraints" or
 "specification" marks a value that the design sets rather than measures.
 
@@ -26,12 +29,12 @@ Hand-off views
 --------------
 
 The Makefile builds the views from a clean checkout (``make views``). The
-LEF and the two Liberty models of release 1.5 are kept in ``views/``, with
-the checksums of the GDS, netlist and SPEF of route-14's build in
-``views/manifest.sha256``. The rebuilt check of signoff-13 found the kept LEF
+LEF and the two Liberty models of release 1.6 are kept in ``views/``, with
+the checksums of the GDS, netlist and SPEF of route-15's build in
+``views/manifest.sha256``. The rebuilt check of signoff-17 found the kept LEF
 and models equal to those of the layout that it signed off, and the GDS that
-signoff-13 read has the checksum of the manifest. The GDS records the time of
-its merge, so its checksum holds for route-14's build only, and a rebuild of
+signoff-17 read has the checksum of the manifest. The GDS records the time of
+its merge, so its checksum holds for route-15's build only, and a rebuild of
 the same DEF writes a GDS with another one.
 
 .. list-table::
@@ -60,7 +63,7 @@ Outline and pins
 ----------------
 
 The floorplan script sizes the outline from the cell area of each synthesis,
-so release 1.4's and 1.5's die is smaller than release 1.3's (290.736 x
+so the die of releases 1.4 to 1.6 is smaller than release 1.3's (290.736 x
 196.560 um).
 The core lies 2.16 um inside the die on every side, so no cell of the block
 comes nearer than that to its edge.
@@ -74,13 +77,13 @@ comes nearer than that to its edge.
      - run
    * - die
      - 287.712 x 194.400 um (55,931 um2)
-     - signoff-13
+     - signoff-17
    * - core
      - 283.392 x 190.080 um (53,867 um2)
-     - signoff-13
+     - signoff-17
    * - starting utilization
-     - 61.5%
-     - route-14
+     - 61.4%
+     - route-15
 
 ``flow/floorplan.py`` places the pins of each row at equal steps along its
 span, in dictionary order of their names, from south to north on the west and
@@ -88,11 +91,12 @@ east edges and from west to east on the north edge, except that each
 handshake's valid pin follows its ready pin (``in_valid`` after ``in_ready``
 at y = 155.676 um, ``out_valid`` after ``out_ready`` at y = 150.396 um). The
 sample rows run from 8 um above the core's lower edge to the top of the north
-macro row. The positions below are the pin centres in the LEF of route-14
+macro row. The positions below are the pin centres in the LEF of route-15
 (``views/``), after the snap to the routing tracks, and the pitch is the mean
-step between them. Against release 1.4 the pins keep their edges and layers,
-the two valid pins moved beside their ready pins, and the sample rows reach
-2.16 um further north with the taller row corridor.
+step between them. Every signal and supply pin lies where it lay in release
+1.5. Against release 1.4 the pins keep their edges and layers, the two valid
+pins moved beside their ready pins, and the sample rows reach 2.16 um further
+north with the taller row corridor.
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +143,12 @@ the two valid pins moved beside their ready pins, and the sample rows reach
 The supply pins are the M9 straps of the block's grid (``flow/pdn.tcl``).
 Fourteen VDD and fourteen VSS straps, 1.6 um wide and 1.0 um apart, repeat
 every 20.16 um from the VSS strap at x = 6.36 um and run over the whole height
-of the die (route-14's LEF). The top's grid feeds them from above.
+of the die (route-15's LEF). The top's grid feeds them from above.
 
 The block's keep-out is its whole die. Its signal wiring uses M1 to M7 anywhere
 in the core and its M8 and M9 straps run across it, so the top places no cell
 and routes no wire over the block, and reaches M9 only at the supply pins. The
-LEF of route-14 does not carry that keep-out by itself. It obstructs M1 and M2
+LEF of route-15 does not carry that keep-out by itself. It obstructs M1 and M2
 over the whole core, M3 to M7 only where the block has shapes, M8 at the
 twelve strap pairs and M9 at the fourteen strap pairs, and it leaves tracks
 free between them. The top must
@@ -160,13 +164,13 @@ the supply pins.
      - run
    * - area of sixteen dies
      - 894,899 um2 (16 x 55,931.21 um2)
-     - signoff-13
+     - signoff-17
    * - row of sixteen, abutted
      - 4,603.4 x 194.4 um
-     - signoff-13
+     - signoff-17
    * - array of four by four, abutted
      - 1,150.8 x 777.6 um
-     - signoff-13
+     - signoff-17
    * - channel between two instances
      - set by the top's routing
      -
@@ -207,25 +211,25 @@ is on a divided or generated clock.
      - 60 ps, 8 ps
      - constraints
    * - insertion delay after the clock tree stage
-     - 331.9 to 349.5 ps
-     - 94.2 to 94.9 ps
-     - route-14
+     - 334.9 to 353.2 ps
+     - 75.2 to 75.6 ps
+     - route-15
    * - skew after the clock tree stage
-     - 17.6 ps
-     - 0.7 ps
-     - route-14
+     - 18.2 ps
+     - 0.4 ps
+     - route-15
    * - mean arrival at the registers, extracted
-     - 335.2 ps at SS, 253.8 ps at TT, 209.9 ps at FF
-     - 89.5 ps at SS, 69.2 ps at TT, 58.3 ps at FF
-     - signoff-13
+     - 338.2 ps at SS, 257.5 ps at TT, 213.9 ps at FF
+     - 72.8 ps at SS, 55.8 ps at TT, 46.7 ps at FF
+     - signoff-17
    * - port registers from the mean arrival, SS
-     - 21.6 ps, 263 registers (limit 34.5 ps)
-     - 1.3 ps, 84 registers (limit 100 ps)
-     - signoff-13
+     - 28.8 ps, 263 registers (limit 34.5 ps)
+     - 0.6 ps, 84 registers (limit 100 ps)
+     - signoff-17
    * - port registers from the mean arrival, TT and FF
-     - 20.9 ps and 20.4 ps
-     - 1.1 ps and 1.0 ps
-     - signoff-13
+     - 24.4 ps and 21.9 ps
+     - 0.6 ps and 0.6 ps
+     - signoff-17
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The top must therefore deliver each clock to the block's pin early by
@@ -236,7 +240,7 @@ extracted mean arrival that the sign-off times against is the figure to use,
 at the corner that the top times.
 
 The spread of the block's own port registers around the mean arrival is inside
-its budgets. The room of at least 12.9 ps that signoff-13 leaves under the
+its budgets. The room of at least 5.7 ps that signoff-17 leaves under the
 34.5 ps bound belongs to the block and is not offered to the top. The budgets
 hold no allowance for skew between the top's registers and an instance, or
 between instances, because the uncertainty is spent inside the block. Any
@@ -307,14 +311,14 @@ own hold requirement and skew. Every input is modelled as driven by a
 
 In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
-AHB-Lite path 1,140 ps. Every port path meets these budgets in signoff-13.
-At TT and FF an input path sets the worst setup slack of the whole block, and
-at SS a path inside the butterfly unit's twiddle generator (+34.1 ps), one
-input path at SS coming within 0.9 ps of it. The table gives the worst slack
-of each kind of port path, from the sign-off's slack items and its timing of
-each endpoint.
+AHB-Lite path 1,140 ps. Every port path meets these budgets in signoff-17.
+At every corner an input path sets the worst setup slack of the whole block,
+at SS by only 1.7 ps. The worst path inside the block, into the write data of
+a correction memory, has +19.4 ps at SS, an estimate on the memory's
+typical-only view. The table gives the worst slack of each kind of port path,
+from the sign-off's slack items and its timing of each endpoint.
 
-.. list-table:: Worst port slacks in ``func``, signoff-13
+.. list-table:: Worst port slacks in ``func``, signoff-17
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -323,39 +327,39 @@ each endpoint.
      - TT
      - FF
    * - input to register, setup
-     - +35.0 ps
-     - +124.0 ps
-     - +167.5 ps
+     - +1.7 ps
+     - +99.2 ps
+     - +151.5 ps
    * - register to output, setup
-     - +77.4 ps
-     - +144.3 ps
-     - +179.5 ps
+     - +62.8 ps
+     - +159.0 ps
+     - +207.6 ps
    * - input to register, hold
-     - +47.9 ps
-     - +26.0 ps
-     - +4.0 ps
+     - +43.4 ps
+     - +23.4 ps
+     - +12.2 ps
    * - register to output, hold
-     - +112.2 ps
-     - +73.3 ps
-     - +50.9 ps
+     - +113.1 ps
+     - +74.9 ps
+     - +52.9 ps
 
-The worst input path at SS runs from ``in_data[63]`` into
-``u_framer.port_beat[63]``, and at TT and FF from ``out_ready`` to
-``u_output_drain.send_pointer[0]``. The worst output path runs from
-``u_output_drain.g_entry[1].data[13]`` to ``out_data[13]`` at SS, and from
-``u_output_drain.send_pointer[0]`` to ``out_data[5]`` at TT and FF. For hold,
-the worst input path is ``hwdata[22]`` into ``u_register_bridge.held_data[22]``
-at SS and TT, and ``in_tag[5]`` into ``u_framer.port_beat[69]`` at FF, which
-is also the worst hold slack of the block (+4.0 ps): that register is clocked
-20.4 ps after the mean arrival at FF. The worst output path for hold ends at
-``hresp`` at every corner. The 35.0 ps behind the input budgets at SS are the
-block's margin and not part of the budget, so the top must keep within the
-input delay.
+The worst input path at SS runs from ``in_data[58]`` into
+``u_framer.port_beat[58]`` through six hold buffers, and at TT and FF from
+``out_ready`` to ``u_output_drain.out_valid_raw``. The worst output path runs
+from ``u_output_drain.send_pointer[2]`` to ``out_data[40]`` at SS and TT, and
+from ``u_output_drain.send_pointer[0]`` to ``out_data[6]`` at FF. For hold,
+the worst input path is ``hwdata[24]`` into ``u_register_bridge.held_data[24]``
+at every corner, and the worst output path runs from
+``u_register_bridge.response_read_data[14]`` to ``hrdata[14]`` at every
+corner. The worst hold slack of the block (+11.8 ps at FF) lies inside it, on
+the scan input of a sample port register. The 1.7 ps behind the input budgets
+at SS are the block's margin and not part of the budget, so the top must keep
+within the input delay.
 
 ``core_rst_n`` is the exception. Its input delay counts from the ideal
 ``core_clk`` edge and not from the mean arrival, and the block bounds its own
 path to the three reset synchronizers so that both parts together stay within
-690 ps (met by 55.8 ps at SS in signoff-13). ``hresetn`` is an AHB-Lite input
+690 ps (met by 106.5 ps at SS in signoff-17). ``hresetn`` is an AHB-Lite input
 with the bus budget of 800 ps, and the block samples it on ``hclk`` before its
 crossing into ``core_clk``.
 
@@ -376,7 +380,7 @@ derated in this way, against flat timing of the final netlist with the same
 parasitics and constraints, and allows 2 ps or 2% for each arc. The table gives
 the median of model over flat and the worst difference of the model.
 
-.. list-table:: Models against flat timing, route-14 (``make views-check`` on the views of signoff-13's layout)
+.. list-table:: Models against flat timing, route-15 (``make views-check`` on the views of signoff-17's layout)
    :header-rows: 1
    :widths: 24 10 10 14 14 14 14
 
@@ -391,57 +395,57 @@ the median of model over flat and the worst difference of the model.
      - slow
      - 260
      - 0.897
-     - 0.999
-     - -8.52 ps
+     - 0.998
+     - -5.75 ps
      - 0
    * - clock to output, early
      - slow
      - 260
-     - 1.046
-     - 0.993
-     - -9.56 ps
+     - 1.044
+     - 0.992
+     - -7.42 ps
      - 0
    * - setup
      - slow
      - 286
-     - 1.000
-     - 1.000
-     - +0.11 ps
+     - 0.999
+     - 0.999
+     - +0.15 ps
      - 0
    * - hold
      - slow
      - 290
-     - 1.000
-     - 1.000
-     - -0.15 ps
+     - 0.999
+     - 0.999
+     - -0.21 ps
      - 0
    * - clock to output, late
      - fast
      - 260
      - 0.900
      - 1.002
-     - +2.70 ps
+     - +2.49 ps
      - 0
    * - clock to output, early
      - fast
      - 260
-     - 1.046
-     - 0.994
-     - -4.36 ps
+     - 1.045
+     - 0.993
+     - -3.49 ps
      - 0
    * - setup
      - fast
      - 286
      - 1.000
      - 1.000
-     - +0.09 ps
+     - +0.06 ps
      - 0
    * - hold
      - fast
      - 290
      - 1.000
      - 1.000
-     - -0.03 ps
+     - -0.07 ps
      - 0
 
 The check passes at both corners, with all 1,096 arcs of each model within
@@ -452,10 +456,10 @@ Each chain now ends on a flop near its ``scan_out`` (see Test), and that arc
 is among those that pass. The models are written with the inputs of a gate
 that one signal drives timed one by one, as the sign-off times them
 (``tools/README.rst``), so their setup and hold arcs agree with flat timing
-to 0.15 ps at both corners. On route-9's views, written with such inputs
+to 0.21 ps at both corners. On route-9's views, written with such inputs
 taken as switching together, the same check failed on 343 arcs at the slow
 corner and 311 at the fast one, each on the safe side. The LEF's pins pass
-their own check on the views of signoff-13's layout. OpenSTA's own model
+their own check on the views of signoff-17's layout. OpenSTA's own model
 writer, tried on route-9's netlist and parasitics, missed flat timing on 834
 arcs at each corner (``tools/README.rst``), so it does not write the models.
 
@@ -479,14 +483,14 @@ synchronous input of both clocks, which it is not.
 Power and supply
 ----------------
 
-Power was taken in signoff-13 on the final netlist of route-14 at the typical
+Power was taken in signoff-17 on the final netlist of route-15 at the typical
 corner (TT, 0.70 V), in mode ``func``, with the activity of the bench run
 ``test=workload`` over its load window (74,022 to 94,455 ns, inputs at full
 rate). The idle figures come from the power check that the same ``make
 signoff`` ran next on the same layout over the idle window of that run
 (102,709 to 104,809 ns, no valid input, clocks running), as ``signoff run
 --only power -D window=idle``, and the idle ratio is that of
-``scripts/idle_ratio.py`` on the two reports of signoff-13. The memories'
+``scripts/idle_ratio.py`` on the two reports of signoff-17. The memories'
 views are typical only, and the sign-off adds the specification's estimate of
 4 mW for each 256x128 macro and 3 mW for the 64x256 to the power of each
 memory, so every figure that includes the memories is an estimate. Glitch
@@ -502,68 +506,68 @@ delays.
      - sixteen instances
      - run
    * - standard cells under load
-     - 46.55 mW
-     - 744.8 mW
-     - signoff-13
+     - 46.34 mW
+     - 741.5 mW
+     - signoff-17
    * - of which the clock network
-     - 10.63 mW
-     - 170.1 mW
-     - signoff-13
+     - 10.47 mW
+     - 167.4 mW
+     - signoff-17
    * - memories under load, estimate
      - 136.13 mW
-     - 2,178.1 mW
-     - signoff-13
+     - 2,178.0 mW
+     - signoff-17
    * - of which the added estimate
      - 67 mW (16 x 4 mW + 3 mW)
      - 1,072 mW
      - specification
    * - whole instance under load, estimate
-     - 182.68 mW
-     - 2,922.8 mW
-     - signoff-13
+     - 182.47 mW
+     - 2,919.5 mW
+     - signoff-17
    * - supply current under load, estimate
-     - 261.0 mA
-     - 4,176 mA
-     - signoff-13
+     - 260.7 mA
+     - 4,171 mA
+     - signoff-17
    * - standard cells idle
-     - 6.79 mW
-     - 108.6 mW
-     - signoff-13
+     - 6.43 mW
+     - 102.8 mW
+     - signoff-17
    * - idle over load, standard cells
-     - 14.58% (limit 15%)
+     - 13.87% (limit 15%)
      - the same
-     - signoff-13
+     - signoff-17
    * - memories idle, estimate
      - 131.57 mW
      - 2,105.1 mW
-     - signoff-13
+     - signoff-17
    * - whole instance idle, estimate
-     - 138.36 mW
-     - 2,213.7 mW
-     - signoff-13
+     - 137.99 mW
+     - 2,207.9 mW
+     - signoff-17
    * - supply current idle, estimate
-     - 197.7 mA
-     - 3,162 mA
-     - signoff-13
+     - 197.1 mA
+     - 3,154 mA
+     - signoff-17
 
 The sixteen-instance figures are sixteen times those of one instance. The
 supply current is the power divided by the 0.70 V of the typical corner at
 which the sign-off took it. The standard cells' share is the sign-off's
-clock, sequential and combinational power (10.63, 18.23 and 17.69 mW), and
+clock, sequential and combinational power (10.47, 17.60 and 18.28 mW), and
 the memories' share is the rest, 69.13 mW from their own views and the added
 67 mW. The memories' idle figure holds 64.57 mW from their own views and the
 same added 67 mW, since the estimate takes no account of activity. The
-sign-off takes power at the typical corner only. Against release 1.4
-(signoff-11) the standard cells draw 0.47 mW less under load, and the idle
-ratio lies 0.42 points under its limit.
+sign-off takes power at the typical corner only. Against release 1.5
+(signoff-13) the standard cells draw 0.21 mW less under load and 0.36 mW less
+idle, and the idle ratio lies 1.13 points under its limit.
 
 The static drop is measured from the block's M9 pins, taken as ideal supplies,
 to the cells at the power of the load window. The drop of the top's grid up to
 the M9 pins adds to it, so the top must keep its own share. Both rails meet the
-specification's 3% per rail, the limit that signoff-13 judged them against.
+specification's 3% per rail, the limit that signoff-17 judged them against.
 Where the 3% is shared between the block and the top, the top's grid has
-0.53% (3.7 mV) left on VDD and 0.97% (6.8 mV) on VSS (signoff-11 left 0.06%
-and 0.02%).
+1.00% (7.0 mV) left on VDD and 0.93% (6.5 mV) on VSS (signoff-13 left 0.53%
+and 0.97%).
 
 .. list-table::
    :header-rows: 1
@@ -573,12 +577,12 @@ and 0.02%).
      - worst static drop inside the block
      - run
    * - VDD
-     - 2.47% (17.3 mV), at a clock tree leaf buffer in the engine band,
-       (119.3, 50.5) um
-     - signoff-13
+     - 2.00% (14.0 mV), at a repair inverter in the pin channel of the S2
+       memory column, (185.9, 132.0) um
+     - signoff-17
    * - VSS
-     - 2.03% (14.2 mV), at the same buffer, (119.3, 50.2) um
-     - signoff-13
+     - 2.07% (14.5 mV), at an inverter in the engine band, (139.3, 130.1) um
+     - signoff-17
 
 Resets
 ------
@@ -650,32 +654,32 @@ at ``scan_in`` and gives its output at ``scan_out`` of the same index.
      - run
    * - 0 to 8
      - ``core_clk``
-     - 1,449
-     - route-14
+     - 1,449 (1,450 in chains 4 and 8)
+     - route-15
    * - 9
      - ``hclk``
      - 89
-     - route-14
+     - route-15
 
-The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,130 flops,
-13,041 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
-a chain. The lengths are counted from the stitch's chain list of route-14's
+The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,132 flops,
+13,043 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
+a chain. The lengths are counted from the stitch's chain list of route-15's
 layout, and the order of the flops in each chain comes with the final netlist.
-The project's shift check passed on the final netlist of route-14's layout,
+The project's shift check passed on the final netlist of route-15's layout,
 where it traced every chain at the length above and shifted all ten for
-1,705 cycles without an error (signoff-13).
+1,706 cycles without an error (signoff-17).
 
 All scan ports stand in the test pin row at the north edge (see Outline
 and pins). Each chain starts on the flop of its clock domain nearest its
 ``scan_in`` and ends on the one nearest its ``scan_out``, so the long wire
 between the pin row and the rest of the chain lies between two flops and not
-at a port. In route-14's final layout the first flops of chains 0 to 8 lie
-7.1 to 15.2 um from their ``scan_in`` and the last flops 15.9 to 25.6 um from
-their ``scan_out``. The ``hclk`` chain's ends lie 59.7 and 86.9 um from its
+at a port. In route-15's final layout the first flops of chains 0 to 8 lie
+9.1 to 19.7 um from their ``scan_in`` and the last flops 13.3 to 27.2 um from
+their ``scan_out``. The ``hclk`` chain's ends lie 60.8 and 88.1 um from its
 ports, at the register bridge. The distances are taken from the flop's origin
 to the pin's centre along x and y.
 
-Of the 13,136 flops of route-14's final netlist, the six below are on no chain.
+Of the 13,138 flops of route-15's final netlist, the six below are on no chain.
 They are the only flops that are not scan flops.
 
 .. list-table:: Flops on no chain
@@ -710,10 +714,10 @@ One instance has one butterfly unit. A segment of 3,584 new input samples
      - run
    * - segment time at one unit
      - 9,871 cycles (limit 10,400 x units)
-     - signoff-13
+     - signoff-17
    * - input samples per second per instance at 1.45 GHz
      - 525 MS/s
-     - signoff-13
+     - signoff-17
    * - bank read to bank write
      - 14 cycles (limit 14)
      - function-2
@@ -727,7 +731,7 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-Release 1.5 leaves these open. Each stands in ``signoff/pending`` with its
+Release 1.6 leaves these open. Each stands in ``signoff/pending`` with its
 figure and cause.
 
 .. list-table::
@@ -738,29 +742,30 @@ figure and cause.
      - figure
      - run
    * - instances against about 80,000 planned
-     - 88,668 in the final layout for 59,721 synthesized cells, of which
-       3,392 taps (87,886 on route-12)
-     - route-14
+     - 97,801 in the final layout for 59,612 synthesized cells, of which
+       3,392 taps (88,668 on route-14)
+     - route-15
    * - repair buffers against the aim of 19,800
-     - 23,435 (1,429 setup, 14,751 slew and 7,255 hold buffers), against
-       22,663 on route-12
-     - route-14
+     - 32,842 (6,853 setup, 17,475 slew and 8,514 hold buffers), against
+       23,435 on route-14
+     - route-15
    * - global-route overflow
-     - 35 tracks after the first route and 61 handed to detailed routing,
-       one track each, with no router violation (64 and 44 on route-12)
-     - route-14
+     - 25 tracks after the first route and 53 handed to detailed routing,
+       one track each, with no router violation (35 and 61 on route-14)
+     - route-15
 
-The sign-off's own RTL check still rests 92 of its 42,018 compare points on
+The sign-off's own RTL check still rests 100 of its 42,024 compare points on
 20,000 random cycles without a proof, but the equivalence step of ``make
 signoff`` proves the whole final netlist, after the ECO, equal to the RTL with
-``scan_en`` at 0 (signoff-13). The clock trunk wires above the leaf buffers
+``scan_en`` at 0 (signoff-17). The clock trunk wires above the leaf buffers
 stay on M5 to M7 beyond their pin access (clock-layer check passed in
-signoff-13).
+signoff-17).
 
 The design rules at an abutted edge and the dynamic drop were not measured.
-The DRC deck of signoff-13 ran on 116 of the die's 580 windows of route-14,
-55 of them over a bank macro, and with four further draws on 292; on route-12
-fourteen draws covered at least 378
+The DRC deck of signoff-17 ran on 116 of the die's 580 windows of route-15,
+and two further draws brought the cover to 234 windows. On route-14, with
+the same die, sign-off's own draw and four further draws
+covered 292 windows, and on route-12 fourteen draws covered at least 378
 (``runs/drc-1.rst``). Equivalence was
 checked with ``scan_en`` at 0 only, and the sign-off's own check also with
 ``test_mode`` at 0, so scan mode rests on the shift check.

@@ -65,3 +65,18 @@ like it:
    seed-4      116      24   292
    covered 292 of 580 windows
 
+
+Release 1.6's layout
+--------------------
+
+Route-15 has the same die and windows. Sign-off's own draw in signoff-17
+took 116 of them, and further draws on the same build (seed 1 and seed 2,
+each with its own output folder) passed like it:
+
+.. code-block:: text
+
+   draw        windows  new  covered
+   signoff-17  116      116  116
+   seed-1      116      75   191
+   seed-2      116      43   234
+   covered 234 of 580 windows

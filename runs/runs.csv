@@ -89,3 +89,8 @@ route-14,GDS,19.8,,11.8,35,0,13498,85276,route-14.rst
 signoff-13,sign-off,34.1,,4.0,35,0,13498,85276,signoff-13.rst
 signoff-14,sign-off,34.1,,4.0,35,0,13498,85276,signoff-14.rst
 signoff-15,sign-off,34.1,,4.0,35,0,13498,85276,signoff-15.rst
+route-15-1,GDS,6.5,,11.2,40,0,,95117,route-15.rst
+route-15,GDS,4.4,,12.1,25,0,13836,94409,route-15.rst
+signoff-16,sign-off,1.7,,11.8,25,0,13836,94404,signoff-16.rst
+signoff-17,sign-off,1.7,,11.8,25,0,13836,94409,signoff-17.rst
+signoff-18,sign-off,1.7,,11.8,25,0,13836,94409,signoff-18.rst
