@@ -20,6 +20,14 @@ have the same checksums.
 The record check found every figure of ``runs/signoff.csv`` (written by
 signoff-17) within 2%, and the lock check found the locked limits unchanged.
 
-The idle power run and the project's own checks of the same target were
-still running when this record was written; on the same layout they all
-passed in signoff-17.
+The project's own checks, run by the same target, which ended without an
+error 95 minutes after the start:
+
+.. code-block:: text
+
+   scan_shift_check: PASS, 10 chains, 13132 scan flops, 1706 cycles
+   four_state_check: PASS, in_ready, out_valid, hreadyout, hresp, out_start known from the end of the minimum reset on
+   slvt_share: PASS, SLVT 9.35 % of cells, limit 32 %
+   idle_ratio: PASS, idle 13.87 % of load, limit 15 %
+   clock_layers: PASS, every trunk wire is on M5 to M7 or within its pin access
+   equivalence: PASS, final in 20 s
