@@ -113,4 +113,5 @@ place: $(KEYS)/place.done
 include flow/stages.mk
 include flow/views_check.mk
 include flow/route_checks.mk
+include eco/eco.mk
 include tests/test.mk

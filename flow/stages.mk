@@ -3,7 +3,7 @@
 include tools/layout.mk
 include tools/views.mk
 
-.PHONY: cts grt route eco final views picture signoff
+.PHONY: cts grt route eco final views picture signoff-base
 all: final
 
 define stage_done
@@ -112,7 +112,7 @@ SIGNOFF_FLAGS ?=
 IDLE_LOAD_REPORT ?= $(SIGNOFF_OUT)/report.json
 IDLE_IDLE_REPORT ?= build/signoff/$(DESIGN)-idle/report.json
 
-signoff: views
+signoff-base: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 8 --only power -D window=idle --out $(dir $(IDLE_IDLE_REPORT)) || status=1; \
