@@ -12,9 +12,11 @@ SCRIPTS = REPOSITORY / "scripts"
 CASES = REPOSITORY / "tests" / "cases" / "checks"
 sys.path.insert(0, str(SCRIPTS))
 from def_layout import Lef, kit_lef_paths
-from gate_netlist import CheckError, Graph, Netlist, cell_models
+from gate_netlist import SCAN_FLOP_CELL, CheckError, Graph, Netlist, cell_models
+from spare_map import read_spares
 
 RESULTS = REPOSITORY / "build" / "channelizer" / "results" / "asap7" / "channelizer" / "base"
+SPARES = REPOSITORY / "build" / "channelizer" / "spares"
 
 
 class Missing(Exception):
@@ -97,7 +99,7 @@ def scan_cut_chain(arguments, work):
     text = replace_pin(netlist_path.read_text(), victim, "SI", "1'b0")
     bad = work / "cut_chain.v"
     bad.write_text(text)
-    return expect_failure([SCAN_SHIFT, bad, chains, "--work", work / "run"], work,
+    return expect_failure([SCAN_SHIFT, bad, chains, "--work", work / "run", "--jobs", arguments.jobs], work,
                           [r"scan_shift: FAIL", rf"chain {longest}: .* reaches 0 scan inputs"])
 
 
@@ -109,14 +111,124 @@ def scan_enable_tied(arguments, work):
     text = replace_pin(netlist_path.read_text(), victim, "SE", "1'b0")
     bad = work / "enable_tied.v"
     bad.write_text(text)
-    return expect_failure([SCAN_SHIFT, bad, chains, "--work", work / "run"], work,
+    return expect_failure([SCAN_SHIFT, bad, chains, "--work", work / "run", "--jobs", arguments.jobs], work,
                           [r"scan_shift: FAIL", r"do not take scan_en on SE"])
 
 
 def scan_record_missing(arguments, work):
     netlist_path = need(arguments.final_netlist)
-    return expect_failure([SCAN_SHIFT, netlist_path, work / "absent.tsv", "--work", work / "run"], work,
-                          [r"chain record .* not found"])
+    command = [SCAN_SHIFT, netlist_path, work / "absent.tsv", "--work", work / "run", "--jobs", arguments.jobs]
+    return expect_failure(command, work, [r"chain record .* not found"])
+
+
+# spare flops in the scan shift check
+def scan_spare_in_use(arguments, work):
+    netlist_path = need(arguments.spare_netlist)
+    chains = need(arguments.chains)
+    spares = need(arguments.spare_list)
+    victim = next((spare["instance"] for spare in read_spares(spares) if SCAN_FLOP_CELL.match(spare["master"])), None)
+    if victim is None:
+        raise Missing(f"no spare scan flop in {spares}")
+    flop = next(line.split("\t")[3] for line in chains.read_text().splitlines() if line.startswith("flop\t"))
+    text = netlist_path.read_text()
+    begin, end = instance_statement(text, flop)
+    live = re.search(r"\.D\(\s*([^)]*)\)", text[begin:end])
+    if live is None:
+        raise Missing(f"no D net on {flop}")
+    bad = work / "spare_in_use.v"
+    bad.write_text(replace_pin(text, victim, "D", live.group(1)))
+    (work / "edit.txt").write_text(f"{victim}: D takes {live.group(1)}, the D net of {flop}\n")
+    command = [SCAN_SHIFT, bad, chains, "--spares", spares, "--work", work / "run", "--jobs", arguments.jobs]
+    return expect_failure(command, work, [rf"spare {re.escape(victim)} is in use without being listed as used: D on",
+                                          r"scan_shift_check: FAIL"])
+
+
+def scan_spare_missing(arguments, work):
+    netlist_path = need(arguments.spare_netlist)
+    spares = need(arguments.spare_list)
+    island = read_spares(spares)[0]["island"]
+    bad = work / "spares.tsv"
+    bad.write_text(spares.read_text() + f"{island}\tspare_{island}_absent\tNAND2x1_ASAP7_75t_R\t0.000\t0.000\n")
+    command = [SCAN_SHIFT, netlist_path, need(arguments.chains), "--spares", bad, "--work", work / "run", "--jobs", arguments.jobs]
+    return expect_failure(command, work, [rf"not in the netlist, such as spare_{island}_absent", r"scan_shift_check: FAIL"])
+
+
+# spare map
+def spare_map_command(arguments, spares, *options):
+    return [SCRIPTS / "spare_map.py", need(arguments.spare_def), spares,
+            "--max-distance", str(arguments.spare_max_distance), *options]
+
+
+def spare_lines(arguments):
+    spares = need(arguments.spare_list)
+    lines = spares.read_text().splitlines(keepends=True)
+    first = read_spares(spares)[0]
+    return lines, first
+
+
+def spare_map_island_incomplete(arguments, work):
+    lines, first = spare_lines(arguments)
+    victim = next((line for line in lines if line.split()[:1] == [first["island"]] and line.split()[2].startswith("XOR2")), None)
+    if victim is None:
+        raise Missing(f"no XOR2 in island {first['island']}")
+    bad = work / "spares.tsv"
+    bad.write_text("".join(line for line in lines if line is not victim))
+    return expect_failure(spare_map_command(arguments, bad), work,
+                          [rf"island {first['island']} lacks XOR2x1_ASAP7_75t_R", r"spare_map: FAIL"])
+
+
+def spare_map_moved(arguments, work):
+    lines, first = spare_lines(arguments)
+    index = next(index for index, line in enumerate(lines) if line.split()[1:2] == [first["instance"]])
+    fields = lines[index].rstrip("\n").split("\t")
+    fields[3] = f"{float(fields[3]) + 1.08:.3f}"
+    lines[index] = "\t".join(fields) + "\n"
+    bad = work / "spares.tsv"
+    bad.write_text("".join(lines))
+    return expect_failure(spare_map_command(arguments, bad), work,
+                          [rf"{first['instance']} is at \(.*\) in the DEF, listed at", r"spare_map: FAIL"])
+
+
+def spare_map_too_far(arguments, work):
+    command = spare_map_command(arguments, need(arguments.spare_list))[:-2] + ["--max-distance", "5"]
+    return expect_failure(command, work, [r"largest distance [\d.]+ um, limit 5 um", r"spare_map: FAIL"])
+
+
+def spare_map_area_outside(arguments, work):
+    command = spare_map_command(arguments, need(arguments.spare_list), "--area-range", "3", "4")
+    return expect_failure(command, work, [r"outside 3 to 4 %", r"spare_map: FAIL"])
+
+
+def spare_map_overlap(arguments, work):
+    # a spare moves onto its neighbour in the same row, in the DEF and the list alike
+    spares = read_spares(need(arguments.spare_list))
+    pair = next(((one, other) for one in spares for other in spares
+                 if one is not other and one["island"] == other["island"] and one["y"] == other["y"]), None)
+    if pair is None:
+        raise Missing("no two spares of one island share a row")
+    moved, target = pair
+    text = need(arguments.spare_def).read_text()
+    match = re.search(r"^(\s*- " + re.escape(moved["instance"]) + r" \S+ .*?PLACED \( )(-?\d+) (-?\d+)( \))", text, flags=re.M)
+    if match is None:
+        raise Missing(f"{moved['instance']} is not placed in the DEF")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x, y = round(target["x"] * units), round(target["y"] * units)
+    bad_def = work / "overlap.def"
+    bad_def.write_text(text[:match.start(2)] + f"{x} {y}" + text[match.end(3):])
+    lines = need(arguments.spare_list).read_text().splitlines(keepends=True)
+    bad_list = work / "spares.tsv"
+    bad_list.write_text("".join(line.replace(f"\t{moved['x']:.3f}\t", f"\t{target['x']:.3f}\t")
+                                if line.split()[1:2] == [moved["instance"]] else line for line in lines))
+    (work / "edit.txt").write_text(f"{moved['instance']} moved onto {target['instance']}\n")
+    return expect_failure([SCRIPTS / "spare_map.py", bad_def, bad_list, "--max-distance", str(arguments.spare_max_distance)],
+                          work, [r"overlaps", r"spare_map: FAIL"])
+
+
+def spare_list_unparsed(arguments, work):
+    lines, first = spare_lines(arguments)
+    bad = work / "spares.tsv"
+    bad.write_text("".join(lines) + f"{first['island']}\tspare_{first['island']}_nand2\t1.000\n")
+    return expect_failure(spare_map_command(arguments, bad), work, [r"unparsed line \d+ of", r"spare_map: FAIL"])
 
 
 # four-state
@@ -344,7 +456,9 @@ def floorplan_chain_ends_on_synchronizer(arguments, work):
 SCAN_SHIFT = SCRIPTS / "scan_shift_check"
 FOUR_STATE = SCRIPTS / "four_state_check"
 TESTS = [
-    scan_cut_chain, scan_enable_tied, scan_record_missing,
+    scan_cut_chain, scan_enable_tied, scan_record_missing, scan_spare_in_use, scan_spare_missing,
+    spare_map_island_incomplete, spare_map_moved, spare_map_too_far, spare_map_area_outside, spare_map_overlap,
+    spare_list_unparsed,
     four_state_unreset_flop, four_state_gate_without_reset,
     slvt_share_over_limit, slvt_share_missing,
     clock_trunk_on_low_layer, clock_layers_unrouted,
@@ -363,17 +477,30 @@ def main():
     parser.add_argument("--placed-def", default=str(RESULTS / "3_place.def"))
     parser.add_argument("--routed-def", default=str(REPOSITORY / "build" / "channelizer" / "final" / "channelizer.def"))
     parser.add_argument("--settings", default=str(REPOSITORY / "flow" / "config.mk"))
+    parser.add_argument("--spare-netlist", default=str(SPARES / "channelizer.v"))
+    parser.add_argument("--spare-def", default=str(SPARES / "channelizer.def"))
+    parser.add_argument("--spare-list", default=str(SPARES / "spares.tsv"))
+    parser.add_argument("--spare-max-distance", type=float, default=20.0)
     parser.add_argument("--set", nargs="*", default=[])
     parser.add_argument("--top", default="channelizer")
     parser.add_argument("--rtl", default=None, help="RTL folder for the floorplan check; default: rtl")
     parser.add_argument("--work", default=str(REPOSITORY / "build" / "checks" / "bad_inputs"))
     parser.add_argument("--only", nargs="*", default=None, help="names of the tests to run")
+    parser.add_argument("--jobs", type=int, default=4, help="build jobs of each scan shift simulation")
     arguments = parser.parse_args()
+
+    # a name is a test or the start of tests' names; one that selects nothing fails
+    if arguments.only is not None:
+        names = [test.__name__ for test in TESTS]
+        unmatched = [name for name in arguments.only if not any(test == name or test.startswith(name + "_") for test in names)]
+        if unmatched or not arguments.only:
+            print(f"no test is named {' '.join(unmatched) or '(nothing)'}")
+            return 1
 
     passed = 0
     failed = 0
     for test in TESTS:
-        if arguments.only and test.__name__ not in arguments.only:
+        if arguments.only and not any(test.__name__ == name or test.__name__.startswith(name + "_") for name in arguments.only):
             continue
         work = Path(arguments.work) / test.__name__
         shutil.rmtree(work, ignore_errors=True)
