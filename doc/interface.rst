@@ -357,6 +357,12 @@ Colliding requests
        register is then cleared by the reset. Any other access gets ERROR
        with no effect. The registers hold their reset values after the
        release.
+   * - A core reset pulse shorter than the minimum during a control register
+       write.
+     - ERROR with no effect, or OKAY with the write done. A reset that reaches
+       the control registers at or after the edge of the write clears them
+       again, as any core reset does, and sets STATUS.reset_seen. Before
+       release 1.7 such a pulse could give ERROR with the write done.
    * - An AHB access in the first ``hclk`` cycles after the core reset.
      - ERROR when the address phase is in the first 2 cycles after
        ``core_rst_n`` rises, OKAY from the fifth cycle on, either one in the

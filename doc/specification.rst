@@ -493,6 +493,11 @@ all ones, so the carry out of the low nibble alone decides the increments of
 bits 15:4 and of bits 31:16. Every part changes at the same edge, and a read
 always sees the exact count.
 
+A read of a control register takes its value in the cycle after the request,
+and a write to CONTROL or STATUS takes effect one cycle later, in the response
+cycle, at the edge at which the bridge takes its answer (see Clocks and
+resets).
+
 The correction store serves a register access in three steps after the
 request: a read of the macro word (lookup), the capture of the read, and the
 done step, in which a write presents the merged word at the macro pins. A write
@@ -739,6 +744,15 @@ answer is OKAY. The control registers and the bridge's fabric side keep the
 synchronized reset itself. A request needs more than 5 ns after the
 synchronized reset rises to cross from the fabric to the core half, so the two
 cycles by which the copy is later never meet a request.
+
+Since release 1.7 (the ECO of ``eco/rtl.patch``) a write to CONTROL or STATUS
+takes effect at the edge that ends the response cycle, at which the bridge
+takes its answer, and only while the copy is high. The write strobe is
+``response & access_rst_n`` in place of ``reg_request``, one cycle later than
+before. The write is therefore done exactly when the answer is OKAY, for a
+core reset of any length, also one shorter than the minimum (design review
+R7-1). A core reset that reaches the control registers at or after that edge
+clears them again, as any core reset does, and sets STATUS.reset_seen.
 
 A core reset alone leaves the fabric side running. The fabric sees the core
 reset through a synchronizer and answers every access to a core register with
@@ -1217,9 +1231,35 @@ the targets that it does not measure:
      - idle power of the standard cells at most 15% of full load
    * - ``scripts/clock_layers.py``
      - no clock trunk wire below M5
+   * - ``scripts/spare_map.py``
+     - every spare island holds the whole mix, spares take 1 to 2% of the
+       standard-cell area, and no standard cell lies more than 20 um from a
+       spare
 
 The block is one flat level, so no check of flat timing across a hierarchy
 applies.
+
+The released layout takes late changes as engineering change orders on its
+routed database (``doc/eco.rst``). ``make signoff`` signs off the last of
+them, the fix of R7-1 (``signoff/channelizer_r7_1.toml``), and ``make
+signoff-spares`` the spare base (``signoff/channelizer_spares.toml``). Both
+include the locked limits. The base layout keeps its own configuration and
+target (``make signoff-base``). On a layout with spares, the scan shift check
+holds each unused spare flop to having its clock, data, scan input and scan
+enable tied, and every other scan flop to its chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.7 adds 110 islands of 17 spare cells to route-15's fill, 1,870
+cells and 243.8 um2, 1.76% of the standard-cell area, without moving a cell
+(``runs/eco-1.rst``). Each island holds two sizes of inverter and buffer, a
+NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, OAI21 and AOI21, a scan flop, a
+flop with asynchronous set and reset, and a tie-high and tie-low cell. Fifteen
+islands stand among the registers of the control registers, the register
+bridge, the framer, the output drain, the pass sequencer and the buffer
+control, where late fixes are likely. The mix, the placement rules and what
+the spares can build are given in ``doc/eco.rst``.
 
 RTL freeze
 ----------

@@ -2,7 +2,7 @@
 # design review R7-1 as a metal-only change on them. The base layout is
 # rebuilt by the stages above and is never changed here.
 
-.PHONY: eco-source eco-synth spares spares-views fix fix-views signoff-spares signoff-base
+.PHONY: eco-source eco-synth spares fix eco-paths signoff-spares
 
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
@@ -143,3 +143,13 @@ signoff-spares: $(ECO_KEYS)/spares.done
 # the release: the fix of R7-1 on the spare base
 signoff: $(ECO_KEYS)/fix.done eco-synth
 	$(call eco_signoff,channelizer_r7_1,channelizer-r7-1,$(FIX_DIR),--spares $(SPARE_LIST) --spares-used $(SPARES_USED),$(ECO_RTL_SOURCES))
+
+# slack through the pins that the fix of R7-1 moves or loads, before and after
+ECO_PATCH_PINS = _100822_/D _100849_/D u_control_registers.response*/QN rebuffer288882/Y u_register_bridge.reg_request*/QN
+
+eco-paths: $(ECO_KEYS)/fix.done
+	for variant in spares r7_1; do \
+		$(ECO_FLOW) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/eco/patch_paths.tcl RUN_LOG_NAME_STEM=patch_paths \
+			PATCH_PATHS=$(CURDIR)/$(ECO_RESULTS)/$$variant/patch_paths.txt 'PATCH_PINS=$(ECO_PATCH_PINS)' || exit 1; \
+		cat $(ECO_RESULTS)/$$variant/patch_paths.txt; \
+	done

@@ -78,11 +78,11 @@ modes = ["func"]
 reason = "outside scan, core_rst_n reaches core registers only through the reset synchronizers' test-mode bypass, which test_mode = 0 holds off; synthesis writes that multiplexer as a hazard-free gate whose consensus term keeps a structural path from core_rst_n"
 
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/r7_1/*.lef"
 built = "build/channelizer/r7_1/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/r7_1/*.lib"
 built = "build/channelizer/r7_1/views/*.lib"
 
 # the fix of R7-1 on the spare cells of the spare base; only metal and vias may change
