@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import json
 import sys
 from pathlib import Path
@@ -10,6 +11,12 @@ def moved(path, root):
     if path.startswith(("rtl/", "tb/", "tests/cases")):
         return f"{root}/{path}"
     return path
+
+
+def differs(comparison):
+    if comparison.left_only or comparison.right_only or comparison.diff_files or comparison.funny_files:
+        return True
+    return any(differs(sub) for sub in comparison.subdirs.values())
 
 
 def main():
@@ -24,8 +31,14 @@ def main():
     for key in ("files", "inc"):
         design[key] = [moved(path, root) for path in design.get(key, [])]
     bench = design["bench"]
-    for key in ("files", "inc", "data"):
+    for key in ("files", "inc"):
         bench[key] = [moved(path, root) for path in bench.get(key, [])]
+    # The bench finds its cases under tests/cases from where it runs, so a
+    # patch may not change them, and the design file keeps the project's.
+    for path in bench.get("data", []):
+        if differs(filecmp.dircmp(path, f"{root}/{path}")):
+            print(f"eco_design: the patches change {path}, which the bench reads in place")
+            return 1
     for path in design["files"] + bench["files"] + bench["data"]:
         if not Path(path).exists():
             print(f"eco_design: {path} not found")

@@ -5,10 +5,10 @@ TEST_OUT ?= build/test
 TEST_LAST_STAGE ?= 5_3_fillcell
 TEST_METRICS = $(BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
-.PHONY: test test-model test-function test-layout test-early test-floorplan test-gate test-equivalence test-checks
+.PHONY: test test-model test-function test-eco-function test-layout test-early test-floorplan test-gate test-equivalence test-checks
 
-test: test-model test-function test-views-cases test-layout
-	@echo "test: 9 passed, 0 failed"
+test: test-model test-function test-eco-function test-views-cases test-layout
+	@echo "test: 10 passed, 0 failed"
 
 # reference model against floating point, and the bank mapping
 test-model:
@@ -17,6 +17,10 @@ test-model:
 # testbench, coverage and mutants on the RTL
 test-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(TEST_OUT)/function
+
+# the ECO's patched testbench on its patched RTL
+test-eco-function: eco-source
+	$(SIGNOFF) run signoff/$(DESIGN)_r7_1.toml --only design,bench --out $(TEST_OUT)/eco-function
 
 # the flow at full size through detailed routing, then the checks on it
 test-layout: route
