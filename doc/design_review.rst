@@ -12,7 +12,8 @@ reading of the plan. R3-1 and R3-2 came up while the bounds of
 R5-1 to R5-5 come from the reading of release 1.2. R6-1 to R6-8 come from the
 reading of the release 1.4 changes, on commit 6f4791a for the group clock gates
 and on commit aa5d215 for the registers of the correction store. R7-1 comes
-from the reading of the access reset copy (R6-5's fix) on commit c281a39. The
+from the reading of the access reset copy (R6-5's fix) on commit c281a39,
+and release 1.7 fixes it as an ECO. The
 runs that these rows name, other than those of gating-1, were made on that RTL
 or on copies of it and have no record in ``runs/``.
 
@@ -358,14 +359,16 @@ covers a case.
        top with the units boxed (``make -f tools/equiv.mk equiv-rtl
        BASE=bda2dcc``), so each gate's enable is proved to be the load
        enable it replaced. The check refuses a copy with the term left out.
-       The correction store and scan mode lie outside that proof. Proposed
-       still: a bench case with ``in_sob`` after an odd number of beats of a
-       partial segment, which waits for the testbench and ``tests/cases/`` to
-       be unlocked.
+       The correction store and scan mode lie outside that proof. Release 1.7
+       adds a bench case with ``in_sob`` after an odd number of beats of a
+       partial segment, as a patch to the locked testbench
+       (``eco/tb.patch``).
      - ``runs/equivalence.rst``: PASS on main, and the copy without the term
-       not equivalent in the framer. The bench gap itself stays open: no
-       bench run or design assertion catches such an error, in release 1.3's
-       hold multiplexer as in a gate.
+       not equivalent in the framer. Since release 1.7, ``test=blocks`` of
+       ``eco/tb.patch`` restarts a block after 1,091 beats of a first segment
+       and after 23 beats of a second one; it fails from the restarted
+       block's first output beat on a framer without the term and passes on
+       the RTL (``runs/function-3.rst``). Closed for the bench.
    * - R6-2
      - Three design assertions added with the group gates cannot fail. At the
        framer's port gate, ``!port_load || in_ready_raw`` holds by the
@@ -490,8 +493,13 @@ covers a case.
        is reset by the copy. Within the minimum length the control registers
        are cleared after any such write, so the case cannot be seen.
      - low
-     - None. ``doc/interface.rst`` requires at least 16 cycles of core reset.
-       A fix needs the control registers' writes and the bridge's answer to
-       take the copy at one edge, as the correction store does.
-     - RTL runs of a pulse at three phases on a copy of commit c281a39, with
-       no record in ``runs/``. Open.
+     - Fixed in release 1.7 as an ECO (``eco/rtl.patch``). A write to
+       CONTROL or STATUS takes effect at the edge at which the bridge takes
+       its answer, and only while the reset copy is high, so the write is done
+       exactly when the answer is OKAY. The layout takes the change on two
+       spare cells, metal only (``eco/r7_1.tcl``).
+     - ``test=bridge_resets`` of ``eco/tb.patch``: 600 writes with a pulse
+       shorter than the minimum, failing on release 1.6's RTL with ERROR and
+       the write done, passing on the patched RTL (``runs/function-3.rst``).
+       The final netlist proved equal to the patched RTL and signed off
+       (``runs/eco-1.rst``, signoff-20). Closed.

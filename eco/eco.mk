@@ -2,7 +2,7 @@
 # design review R7-1 as a metal-only change on them. The base layout is
 # rebuilt by the stages above and is never changed here.
 
-.PHONY: eco-source eco-synth spares fix eco-paths signoff-spares
+.PHONY: eco-source eco-synth spares fix eco-paths eco-picture signoff-spares
 
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
@@ -153,3 +153,9 @@ eco-paths: $(ECO_KEYS)/fix.done
 			PATCH_PATHS=$(CURDIR)/$(ECO_RESULTS)/$$variant/patch_paths.txt 'PATCH_PINS=$(ECO_PATCH_PINS)' || exit 1; \
 		cat $(ECO_RESULTS)/$$variant/patch_paths.txt; \
 	done
+
+# layout picture of the release, the fix of R7-1
+eco-picture: $(ECO_KEYS)/fix.done flow/views_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		PICTURE_DEF=$(FIX_DIR)/$(DESIGN).def PICTURE_FILE=$(PICTURE) \
+		$(PICTURE_EXE) -exit -no_splash flow/views_picture.tcl
