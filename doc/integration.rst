@@ -8,17 +8,18 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-The block is signed off. Release 1.6 is commit 778da3b and carries the
-layout of route-15, with the RTL of commit c281a39 and the flow and layout of
-commit 14bec67. Its whole sign-off run signoff-17 (``make signoff`` with
-``--record``) says SIGNOFF PASS with 29 checks passed and the specification's
-static drop of 3% per rail in the limits, and every project check that the
-target runs passes, the clock-layer check and the equivalence of the final
-netlist included. The release run signoff-18 (``make signoff`` with
-``--release``) rebuilt the block from a clean checkout of commit 778da3b,
-and ``runs/signoff-18.rst`` records its outcome. Release 1.5 (commit 71bca04)
-carried the layout of route-14, signed off by signoff-13 and signoff-14, and
-its notes and those of releases 1.0 to 1.4 are kept in ``doc/``.
+Release 1.7 is the layout of release 1.6, route-15, with 110 islands of spare
+cells in its fill and the fix of design review finding R7-1 made on two of
+them in metal and vias alone. The frozen RTL, testbench and scripts of
+release 1.6 rebuild route-15 unchanged, and the ECO steps, their patches and
+their sign-off configurations are described in ``doc/eco.rst``. The spare
+base, which is what would tape out without the fix, is signed off by
+signoff-19 (``make signoff-spares``), and the fix by signoff-20 (``make
+signoff`` from a clean checkout, with ``--record``). Sign-off's frozen check
+holds the spare base to route-15 (no cell moved or removed, pins, pin order
+and outline unchanged) and the fix to the spare base (base layers unchanged).
+Release 1.6 (commit 778da3b) is kept in ``doc/release-1.6.rst`` with the
+notes of earlier releases.
 
 Every figure below names the run that made it, each recorded in ``runs/``. A
 figure of an older run stands only where route-15 and signoff-17 give none.
@@ -28,14 +29,19 @@ figure of an older run stands only where route-15 and signoff-17 give none.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout (``make views``). The
-LEF and the two Liberty models of release 1.6 are kept in ``views/``, with
-the checksums of the GDS, netlist and SPEF of route-15's build in
-``views/manifest.sha256``. The rebuilt check of signoff-17 found the kept LEF
-and models equal to those of the layout that it signed off, and the GDS that
-signoff-17 read has the checksum of the manifest. The GDS records the time of
-its merge, so its checksum holds for route-15's build only, and a rebuild of
-the same DEF writes a GDS with another one.
+The Makefile builds the views of the release with ``make fix`` into
+``build/channelizer/r7_1/views``. The LEF and the two Liberty models of
+release 1.7 are kept in ``views/r7_1/``, with the checksums of the GDS,
+netlist and SPEF of its build in ``views/r7_1/manifest.sha256``; those of the
+spare base are in ``views/spares/``, and those of route-15 (``make views``)
+in ``views/``. The rebuilt check of each sign-off run compares the kept LEF
+and models with those of the layout that it signs off. The LEF pins of all
+three layouts have the same shapes, layers and edges. The LEFs differ in
+their obstructions, which follow the ECO wiring, and in the place of the two
+supply pins, which come first in the ECO layouts because their databases are
+read from the spliced DEF. The GDS records the time of its merge, so its
+checksum holds for one build only, and a rebuild of the same DEF writes a GDS
+with another one.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +635,9 @@ to the sampling edge of the source or the sink. The source and the sink should
 therefore be reset with the block, or treat the handshake in the cycle of the
 assertion as void. The false paths rest on the minimum low time of 16
 ``core_clk`` cycles, and a shorter reset is outside the specification.
+Since release 1.7 a control register write that meets a core reset pulse
+shorter than the minimum still gets either ERROR with no effect or OKAY with
+the write done (``doc/interface.rst``).
 
 Test
 ----
@@ -699,6 +708,23 @@ They are the only flops that are not scan flops.
      - Stages of the reset synchronizer that gates ``out_valid``, kept for the
        same reason.
 
+Spare cells and later changes
+-----------------------------
+
+Release 1.7's layout holds 110 islands of spare cells, 1,870 cells and 1.76%
+of the standard-cell area. Each island holds two sizes of inverter and
+buffer, a NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, OAI21 and AOI21, a scan
+flop (SDFHx2), a flop with asynchronous set and reset (DFFASRHQNx1), and a
+tie-high and tie-low cell. Their inputs are tied, their outputs open, and they
+are named ``spare_<island>_<kind>``. ``spares.tsv`` in the build lists them.
+No standard cell lies farther than 20 um from a spare, except 609 cells in
+the full pin channel between ``u_buffer_s3`` and ``u_buffer_a3`` below
+y = 25 um, up to 27.57 um (``runs/eco-1.rst``). The fix of R7-1 uses
+``spare_i97_nor2`` and ``spare_i97_or2``. The 220 unused spare flops are on no
+scan chain, and the scan shift check holds each to having its clock, data,
+scan input and scan enable tied. A later functional change is taken as
+``doc/eco.rst`` describes.
+
 Throughput and registers
 ------------------------
 
@@ -731,8 +757,9 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-Release 1.6 leaves these open. Each stands in ``signoff/pending`` with its
-figure and cause.
+Release 1.7 leaves these open. Each stands in ``signoff/pending`` with its
+figure and cause. The first three are route-15's and are unchanged by the
+ECO, which moved no cell and added only spares.
 
 .. list-table::
    :header-rows: 1
@@ -753,6 +780,14 @@ figure and cause.
      - 25 tracks after the first route and 53 handed to detailed routing,
        one track each, with no router violation (35 and 61 on route-14)
      - route-15
+   * - reach of the spares
+     - 609 standard cells farther than 20 um from every spare, at most
+       27.57 um, all in one full pin channel
+     - eco-1
+   * - surviving mutants
+     - the same eight as in release 1.6; none changes a port in the twelve
+       runs, and the counters' carries need 65,536 events
+     - function-3
 
 The sign-off's own RTL check still rests 100 of its 42,024 compare points on
 20,000 random cycles without a proof, but the equivalence step of ``make
