@@ -41,3 +41,24 @@ channelizer-spares,setup_slack_ns,0.002364
 channelizer-spares,synth_cells,59612
 channelizer-spares,timed_endpoints,57847
 channelizer-spares,wire_length_um,926811
+channelizer-r7-1,bench_butterfly_units,1
+channelizer-r7-1,bench_idle_end_ns,104809
+channelizer-r7-1,bench_idle_start_ns,102709
+channelizer-r7-1,bench_input_msps,525
+channelizer-r7-1,bench_load_end_ns,94455
+channelizer-r7-1,bench_load_start_ns,74022
+channelizer-r7-1,bench_segment_cycles,9871
+channelizer-r7-1,cell_area_um2,14080.2
+channelizer-r7-1,core_area_um2,53867.2
+channelizer-r7-1,die_area_um2,55931.2
+channelizer-r7-1,excepted_endpoints,2174
+channelizer-r7-1,exceptions,21
+channelizer-r7-1,hold_slack_ns,0.011844
+channelizer-r7-1,max_delays_ns,0.69
+channelizer-r7-1,period_ns,0.69
+channelizer-r7-1,power_mw,182.48
+channelizer-r7-1,segment_unit_cycles,9871
+channelizer-r7-1,setup_slack_ns,0.002364
+channelizer-r7-1,synth_cells,59715
+channelizer-r7-1,timed_endpoints,57847
+channelizer-r7-1,wire_length_um,926828
