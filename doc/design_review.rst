@@ -480,6 +480,9 @@ covers a case.
      - None. It is listed as a survivor.
      - gating-1: sign-off's mutant draw set it aside by its rules and drew
        another in its place, so the mutant score does not count it. Open.
+       Release 1.7's draws on the patched RTL (``runs/function-3.rst``,
+       signoff-20) keep the same eight survivors, each with its reason; none
+       changes a port in the twelve runs.
    * - R7-1
      - A core reset pulse shorter than the minimum of 16 cycles during a
        control register write. With a pulse of 0.1 ns in the cycle in which
