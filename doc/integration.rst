@@ -620,7 +620,9 @@ neither has to be released first. A start from power-up runs as follows:
 #. Release ``hresetn`` on an ``hclk`` edge and ``core_rst_n`` at any time.
 #. Make the first register access at least 5 ``hclk`` cycles after
    ``core_rst_n`` rises. An access in the first 2 cycles gets ERROR, and one in
-   the third or fourth may get either response.
+   the third or fourth may get either response. Cycle k is the one whose
+   address phase is sampled at the k-th rising ``hclk`` edge after
+   ``core_rst_n`` rises.
 #. Load CORRECTION, which is not reset, unless every segment runs with
    CONTROL.bypass. After the reset CONTROL.enable is 0 and STATUS.idle is 1, as
    the loading order asks.

@@ -187,9 +187,12 @@ The slave takes word transfers only. An address phase is taken when ``hsel``,
 alike and every beat of a burst is a single transfer. IDLE and BUSY get OKAY with
 no wait state. HBURST, HPROT and HMASTLOCK are not ports.
 
-An OKAY transfer to a register makes a round trip to ``core_clk`` and holds
-``hreadyout`` low for several ``hclk`` cycles. The count is not fixed. An ERROR
-response takes two cycles, as AHB-Lite requires. In the first ``hreadyout`` is 0
+A transfer to a register makes a round trip to ``core_clk``. With
+``core_clk`` at 690 ps and ``hclk`` at 2.0 ns, an access holds ``hreadyout``
+low for at most 11 ``hclk`` cycles before its OKAY or its two-cycle ERROR
+response (``doc/specification.rst``, Registers and correction store); a
+slower ``core_clk`` adds cycles. An ERROR response takes two cycles, as
+AHB-Lite requires. In the first ``hreadyout`` is 0
 and ``hresp`` is 1, in the second both are 1. A transfer that gets ERROR has no
 effect.
 
@@ -260,12 +263,26 @@ PARAMETERS is shown for the committed one butterfly unit. The counters are
 (2304 + 256j + (n XOR 128)) mod 4096 of sub-band j, and CONTROL.bypass = 1
 replaces every coefficient by 1.0.
 
+INPUT_BEATS and OUTPUT_BEATS count a beat, and SEGMENTS a segment, at most 2
+``core_clk`` cycles after the beat (for SEGMENTS, the segment's last output
+beat) moves. SATURATIONS counts a segment's saturations during its transform.
+DISCARDED counts a discard when the framer takes the ``in_sob`` beat from its
+input queue. That can be long after the beat moved, since the queue waits
+while the framer has no fill buffer, writes a zero overlap or waits for the
+drain.
+
 CONTROL.enable lets the framer accept beats and lets a complete segment start
 its transform. A transform or a drain that has started runs to its end when
-enable falls. CONTROL.bypass is sampled when a transform starts. STATUS.idle is
-1 when no segment is in transform or drain and no complete segment waits for
-its transform. A partial segment does not clear it. STATUS.reset_seen is set by
-a core reset and cleared by writing 1 to bit 1.
+enable falls. CONTROL.bypass is sampled when a transform starts. A transform
+starts, and samples CONTROL.bypass, at most 4 ``core_clk`` cycles after the
+last of its three conditions holds (a complete fill, the previous transform
+done and CONTROL.enable at 1). STATUS.idle is 1 when no segment is in
+transform or drain and no complete segment waits for its transform. A partial
+segment does not clear it. STATUS.idle reads 0 from at most 16 ``core_clk``
+cycles after the last beat of a segment moves. A segment is in drain until its
+last output beat has moved, and idle reads 1 at most 4 cycles after that if
+nothing else is pending. STATUS.reset_seen is set by a core reset and cleared
+by writing 1 to bit 1.
 
 Responses
 ~~~~~~~~~
@@ -366,7 +383,8 @@ Colliding requests
    * - An AHB access in the first ``hclk`` cycles after the core reset.
      - ERROR when the address phase is in the first 2 cycles after
        ``core_rst_n`` rises, OKAY from the fifth cycle on, either one in the
-       third and fourth.
+       third and fourth. Cycle k is the one whose address phase is sampled at
+       the k-th rising ``hclk`` edge after ``core_rst_n`` rises.
    * - An AHB access in the first ``hclk`` cycle after the fabric reset.
      - Served normally with OKAY.
    * - A beat in the first ``core_clk`` cycles after the core reset.

@@ -124,7 +124,8 @@ given, with the same tag.
 A beat with ``in_sob`` starts a block. Its ``in_tag`` becomes the block's tag,
 and the segment being filled restarts at new sample 0 with a zero overlap. If
 the interrupted segment had at least one accepted new beat, it is discarded and
-the DISCARDED counter increments by one. A segment that had no new beat yet, as
+the DISCARDED counter increments by one when the framer takes the beat from
+its input queue. A segment that had no new beat yet, as
 at the first beat after a segment boundary, is not counted.
 
 After a core reset the framer is in the state WAIT_SOB. In this state it accepts
@@ -133,8 +134,10 @@ makes no segment and is not counted as discarded, but it counts in INPUT_BEATS.
 This prevents a stream cut by a core reset from joining a zero or stale overlap
 to data from the middle of a block.
 
-With CONTROL.enable at 0 the framer accepts no beats. The framer also holds
-``in_ready`` low when it has no fill buffer or its write port is refused.
+With CONTROL.enable at 0 the framer accepts no beats. The framer holds
+``in_ready`` low while its input queue (the port register and two skid
+entries) is full. When the counters count is given in the register map of
+``doc/interface.rst``.
 
 The segment maximum for pass 1 is the OR of ``mag`` (see below) over every
 component of the 4,096 samples. It is formed as the OR over the new samples and
@@ -498,6 +501,19 @@ and a write to CONTROL or STATUS takes effect one cycle later, in the response
 cycle, at the edge at which the bridge takes its answer (see Clocks and
 resets).
 
+Each access makes one round trip. The request crosses to ``core_clk`` through
+two stages, the core half raises its acknowledge 3 ``core_clk`` cycles after
+it sees the request for a control register and 6 for a CORRECTION access, the
+acknowledge crosses back through two stages, and the slave answers 2 ``hclk``
+cycles later. A request waits until the acknowledge of the one before has
+fallen. With ``core_clk`` at 690 ps and ``hclk`` at 2.0 ns a CORRECTION access
+therefore holds ``hreadyout`` low for at most 7 ``hclk`` cycles, or 8 right
+behind another access, and a control register access one cycle less. A
+crossing whose first stage resolves late adds one cycle each to the rise of
+the request, the rise of the acknowledge and the fall of the one before, so
+no access waits more than 11 cycles before its OKAY or its two-cycle ERROR
+response.
+
 The correction store serves a register access in three steps after the
 request: a read of the macro word (lookup), the capture of the read, and the
 done step, in which a write presents the merged word at the macro pins. A write
@@ -607,36 +623,33 @@ stay within 14 cycles at every unit count (U = ``BUTTERFLY_UNITS``).
 The stages sum to 11 cycles before the wait, which gives 14 cycles at U = 1 and
 12 at U = 2 and U = 3. A design assertion checks the bound on every group.
 
-A pass issues its butterflies at U a cycle, then waits for its last write
-(the latency above) and spends two cycles choosing the next shift. A forward
-pass has 1,024 butterflies and an inverse pass 896, so a segment takes
-6 (ceil(1024 / U) + L + 2) + 4 (ceil(896 / U) + L + 2) cycles:
+A pass takes the cycles that issue its butterflies at U a cycle and 14 more,
+for its last write and the choice of the next shift, at every unit count, and
+3 cycles lie between transforms. A forward pass has 1,024 butterflies and an
+inverse pass 896, so a segment takes 6 (ceil(1024 / U) + 14) + 4 (ceil(896 /
+U) + 14) + 3 cycles:
 
 .. list-table:: Segment time
    :header-rows: 1
 
    * - U
-     - latency L
      - cycles per segment
      - cycles x U
      - input rate at 1.45 GHz
    * - 1
-     - 14
-     - 6 x 1,040 + 4 x 912 = 9,888
-     - 9,888
+     - 6 x 1,038 + 4 x 910 + 3 = 9,871
+     - 9,871
      - 0.53 GS/s
    * - 2
-     - 12
-     - 6 x 526 + 4 x 462 = 5,004
-     - 10,008
+     - 6 x 526 + 4 x 462 + 3 = 5,007
+     - 10,014
      - 1.04 GS/s
    * - 3
-     - 12
-     - 6 x 356 + 4 x 313 = 3,388
-     - 10,164
+     - 6 x 356 + 4 x 313 + 3 = 3,391
+     - 10,173
      - 1.53 GS/s
 
-These are the counts of the schedule. ``channelizer_pkg`` sets one unit, the
+These are the counts that the design takes. ``channelizer_pkg`` sets one unit, the
 count whose synthesis lies nearest the planned size.
 The requirement is at most 10,400 cycles x units, which is 5,200 cycles at 2
 units. The bench run ``test=workload`` measures the figure (``FIGURE
@@ -784,7 +797,8 @@ after ``core_rst_n`` and reaches the fabric 2 to 3 ``hclk`` edges later, with
 one more for a synchronizer stage that resolves late. An access whose address
 phase is in the first 2 ``hclk`` cycles after ``core_rst_n`` rises therefore
 gets ERROR, one from the fifth cycle on is served, and one in the third or
-fourth may get either.
+fourth may get either. Cycle k is the one whose address phase is sampled at
+the k-th rising ``hclk`` edge after ``core_rst_n`` rises.
 
 *Fabric reset.* The fabric half is cleared at the first ``hclk`` edge of the
 reset, which also samples ``hresetn`` for the core half. The core half sees the
