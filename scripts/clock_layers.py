@@ -63,7 +63,11 @@ def main():
             if net in visited:
                 continue
             visited.add(net)
-            sinks = 0
+            # A net is a trunk net when any of its sinks is a buffer, an
+            # inverter or a clock gate's clock pin, as flow/clock_trunk_nets.tcl
+            # classes it for the router; a leaf net drives registers and other
+            # sinks alone.
+            is_trunk = False
             for instance, pin in layout.nets[net]["connections"]:
                 if instance == "PIN":
                     continue
@@ -73,12 +77,12 @@ def main():
                 if driver_pin(master, pin):
                     continue
                 output = tree_node(master, pin)
-                if output is not None and (instance, output) in pin_nets:
+                if output is None:
+                    continue
+                is_trunk = True
+                if (instance, output) in pin_nets:
                     pending.append(pin_nets[(instance, output)])
-                # a clock gate ends the tree above it, as a register does, and starts its own
-                if output is None or CLOCK_GATE_CELL.match(master):
-                    sinks += 1
-            (leaf if sinks else trunk).append(net)
+            (trunk if is_trunk else leaf).append(net)
     if not trunk:
         raise CheckError(f"no clock net above the leaf buffers in {arguments.def_file}")
 

@@ -5,10 +5,10 @@ TEST_OUT ?= build/test
 TEST_LAST_STAGE ?= 5_3_fillcell
 TEST_METRICS = $(BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
-.PHONY: test test-model test-function test-eco-function test-layout test-early test-floorplan test-gate test-equivalence test-checks
+.PHONY: test test-model test-function test-eco-function test-clock-layers-case test-layout test-early test-floorplan test-gate test-equivalence test-checks
 
-test: test-model test-function test-eco-function test-views-cases test-layout
-	@echo "test: 10 passed, 0 failed"
+test: test-model test-function test-eco-function test-views-cases test-clock-layers-case test-layout
+	@echo "test: 11 passed, 0 failed"
 
 # reference model against floating point, and the bank mapping
 test-model:
@@ -20,7 +20,7 @@ test-function:
 
 # the ECO's patched testbench on its patched RTL
 test-eco-function: eco-source
-	$(SIGNOFF) run signoff/$(DESIGN)_r7_1.toml --only design,bench --out $(TEST_OUT)/eco-function
+	$(SIGNOFF) run signoff/$(DESIGN)_trunk.toml --only design,bench --out $(TEST_OUT)/eco-function
 
 # the flow at full size through detailed routing, then the checks on it
 test-layout: route
@@ -55,3 +55,7 @@ test-equivalence:
 # the project's own checks, each on its bad inputs
 test-checks:
 	$(PYTHON) tests/checks/run_bad_inputs.py --only floorplan
+
+# the clock-layer check on its written bad input, a clock gate fed on M3
+test-clock-layers-case:
+	$(PYTHON) tests/checks/run_bad_inputs.py --only clock_gate_feed_on_low_layer --work $(TEST_OUT)/bad_inputs

@@ -314,6 +314,14 @@ def clock_trunk_on_low_layer(arguments, work):
     return expect_failure([SCRIPTS / "clock_layers.py", bad], work, [r"clknet_0_core_clk M3", r"clock_layers: FAIL"])
 
 
+def clock_gate_feed_on_low_layer(arguments, work):
+    # a buffer drives only a clock gate's clock pin over 140 um of M3: the net
+    # lies above the leaf buffers, so it is a trunk net
+    layout = need(CASES / "clock_gate_feed" / "clock_gate_feed.def")
+    return expect_failure([SCRIPTS / "clock_layers.py", layout, "--clocks", "core_clk"], work,
+                          [r"clk_root M3 140\.000 um", r"clock_layers: FAIL"])
+
+
 def clock_layers_unrouted(arguments, work):
     layout = need(arguments.placed_def)
     return expect_failure([SCRIPTS / "clock_layers.py", layout], work, [r"clock nets have no wires|no clock net above", r"clock_layers: FAIL"])
@@ -461,7 +469,7 @@ TESTS = [
     spare_list_unparsed,
     four_state_unreset_flop, four_state_gate_without_reset,
     slvt_share_over_limit, slvt_share_missing,
-    clock_trunk_on_low_layer, clock_layers_unrouted,
+    clock_trunk_on_low_layer, clock_gate_feed_on_low_layer, clock_layers_unrouted,
     idle_ratio_over_limit, idle_ratio_table_over_limit, idle_ratio_unparsed,
     floorplan_macro_turned, floorplan_cell_in_macro, floorplan_row_halo, floorplan_pin_moved, floorplan_signal_layer,
     floorplan_chain_ends_on_synchronizer,
