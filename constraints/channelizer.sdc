@@ -1,5 +1,7 @@
 # The mode files set sdc_mode: func and shift are signed off, and flow is func
 # with scan_en left free, so that synthesis and layout also repair the shift paths.
+# shift is the scan test at the shift period: scan_en is free there too, so it
+# times the shift and capture cycles of a pattern and scan_en's own paths.
 if {![info exists sdc_mode] || $sdc_mode ni {func shift flow}} {
   error "constraints: set sdc_mode to func, shift or flow"
 }
@@ -21,8 +23,8 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk hclk}]
 
 # test control
 if {$sdc_mode eq "shift"} {
-  # Shift holds every flop on its scan input and both resets inactive.
-  set_case_analysis 1 [get_ports scan_en]
+  # Scan test holds the reset bypass on and both resets inactive; scan_en
+  # changes between the shift and capture cycles and is left free.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports core_rst_n]
   set_case_analysis 1 [get_ports hresetn]

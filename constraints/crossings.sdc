@@ -16,10 +16,9 @@ proc register_inputs {patterns} {
   return [get_pins -of_objects [get_cells -hierarchical $patterns] -filter "name == D"]
 }
 
-# The crossings keep their bounds in shift as well: there every register takes
-# its scan input and no chain runs between the clocks, so the functional
-# inputs of the synchronizers carry no shift path. The bound is the
-# functional core period in both modes.
+# The crossings keep their bounds in shift as well, where the capture cycles
+# of a pattern take the synchronizers' functional inputs; no chain runs
+# between the clocks. The bound is the functional core period in both modes.
 set crossing_bound 690
 # Request and acknowledge of the register bridge are four-phase handshakes
 # behind two-flop synchronizers, so only their transport is bounded.

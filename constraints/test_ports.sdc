@@ -27,13 +27,25 @@ foreach port [get_ports scan_out[*]] {
   set_output_delay {*}$outside -min 0 $port
 }
 
-set test_controls [get_ports {scan_en test_mode}]
+# scan_en changes twice in each scan pattern. Its budget counts against both
+# clocks, since a chain runs on each, and the shift mode times it at the shift
+# period to every scan enable and clock gate test enable. test_mode is held by
+# case analysis in every signed-off mode: it is static and has no budget. The
+# layout's ECO lifts its case analysis to repair the slew of the nets below
+# it, and gives it scan_en's delay on core_clk for that.
+if {$sdc_mode eq "flow"} {
+  set test_controls [get_ports {scan_en test_mode}]
+} else {
+  set test_controls [get_ports scan_en]
+}
 set_input_delay {*}$core_outside -max $default_input $test_controls
 set_input_delay {*}$core_outside -min 0 $test_controls
-if {$sdc_mode eq "flow"} {
+if {$sdc_mode ne "func"} {
   set_input_delay {*}$hclk_outside -max $default_input -add_delay [get_ports scan_en]
   set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
-  # Layout only: scan_en settles over a whole shift period, which the shift
-  # mode times at 5 ns, so the 690 ps setup to the scan enables is not repaired.
+}
+if {$sdc_mode eq "flow"} {
+  # Layout only: the shift mode times scan_en's setup at the shift period, so
+  # the 690 ps setup to the scan enables is not repaired.
   set_false_path -setup -from [get_ports scan_en]
 }
