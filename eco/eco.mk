@@ -1,8 +1,9 @@
 # ECOs on the released layout (route-15): spare cells, then the fix of
-# design review R7-1 as a metal-only change on them. The base layout is
+# design review R7-1 as a metal-only change on them, then the clock trunk
+# nets that the clock-layer check lists, routed again. The base layout is
 # rebuilt by the stages above and is never changed here.
 
-.PHONY: eco-source eco-synth spares fix eco-paths eco-picture signoff-spares
+.PHONY: eco-source eco-synth spares fix trunk eco-paths eco-picture signoff-spares signoff-r7-1
 
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
@@ -57,7 +58,8 @@ define eco_route
 endef
 
 # the routed DEF as the flow's last database, then the flow's final report,
-# GDS and views on it. Arguments: variant, folder of the final files.
+# GDS and views on it. Arguments: variant, folder of the final files, further
+# settings of the views.
 define eco_finish
 	$(ROUTE_SETTINGS) LAYOUT_DEF=$(ECO_RESULTS)/$(1)/5_5_routed.def LAYOUT_DB=$(ECO_RESULTS)/$(1)/6_1_fill.odb \
 		$(LAYOUT_SCRIPT) eco/read_layout.tcl > $(ECO_RESULTS)/$(1)/read_layout.log 2>&1 \
@@ -70,7 +72,7 @@ define eco_finish
 	mkdir -p $(2)/views
 	for kind in odb def v sdc gds spef; do cp $(ECO_RESULTS)/$(1)/6_final.$$kind $(2)/$(DESIGN).$$kind || exit 1; done
 	for corner in $(VIEW_CORNERS); do \
-		$(ECO_FLOW) FLOW_VARIANT=$(1) $(VIEW_TOOL_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+		$(ECO_FLOW) FLOW_VARIANT=$(1) $(VIEW_TOOL_SETTINGS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			VIEW_CORNER=$$corner 'VIEW_CORNERS=$(VIEW_CORNERS)' VIEWS_DIR=$(CURDIR)/$(2)/views || exit 1; \
 	done
 	cp $(2)/$(DESIGN).gds $(2)/views/$(DESIGN).gds
@@ -117,6 +119,37 @@ $(ECO_KEYS)/fix.done: $(ECO_KEYS)/fix.key
 
 fix: $(ECO_KEYS)/fix.done eco-synth
 
+# The clock trunk nets that the clock-layer check lists on the fix of R7-1,
+# routed again with every other wire held, on the trunk's layers and length
+# bounds. The views also carry the setup arcs of scan_en, which the shift mode
+# times.
+TRUNK_DIR = $(BUILD)/trunk
+TRUNK_RESULTS = $(ECO_RESULTS)/trunk
+TRUNK_ROUTE_SETTINGS = ROUTE_CLOCK_TRUNK=1 NET_SPAN_TCL=$(CURDIR)/flow/net_span.tcl $(STAGE_TOOL_SETTINGS)
+
+$(ECO_KEYS)/trunk.key: $(ECO_KEYS)/fix.done FORCE
+	$(call write_key,$(ECO_KEYS)/fix.done $(ECO_STEP_INPUTS) eco/trunk_nets.py scripts/clock_layers.py scripts/def_layout.py scripts/gate_netlist.py flow/net_span.tcl,$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS) $(VIEW_TOOL_SETTINGS))
+
+$(ECO_KEYS)/trunk.done: $(ECO_KEYS)/trunk.key
+	rm -rf $(TRUNK_RESULTS) $(TRUNK_DIR)
+	mkdir -p $(TRUNK_RESULTS) $(TRUNK_DIR)
+	$(PYTHON) eco/trunk_nets.py $(FIX_DIR)/$(DESIGN).def --out $(TRUNK_RESULTS)/changed_nets.txt \
+		--report $(TRUNK_RESULTS)/clock_layers_before.txt
+	cp $(FIX_DIR)/$(DESIGN).def $(TRUNK_RESULTS)/5_4_patched.def
+	if [ -s $(TRUNK_RESULTS)/changed_nets.txt ]; then \
+		$(TRUNK_ROUTE_SETTINGS) $(call eco_route,trunk); \
+	else \
+		cp $(TRUNK_RESULTS)/5_4_patched.def $(TRUNK_RESULTS)/5_5_routed.def; \
+	fi
+	$(call eco_finish,trunk,$(TRUNK_DIR),VIEW_SETUP_PORTS=scan_en)
+	$(PYTHON) scripts/clock_layers.py $(TRUNK_DIR)/$(DESIGN).def > $(TRUNK_RESULTS)/clock_layers_after.txt \
+		|| { cat $(TRUNK_RESULTS)/clock_layers_after.txt; exit 1; }
+	cp $(SPARE_LIST) $(TRUNK_DIR)/spares.tsv
+	cp $(SPARES_USED) $(TRUNK_DIR)/spares_used.tsv
+	sha256sum $(TRUNK_DIR)/$(DESIGN).* $(TRUNK_RESULTS)/changed_nets.txt > $@
+
+trunk: $(ECO_KEYS)/trunk.done eco-synth
+
 # Sign-off of an ECO layout, then the project's own checks and the
 # equivalence of its netlist with the RTL that it implements. Arguments:
 # configuration, name, folder of the final files, spare lists for the scan
@@ -140,9 +173,13 @@ endef
 signoff-spares: $(ECO_KEYS)/spares.done
 	$(call eco_signoff,channelizer_spares,channelizer-spares,$(SPARES_DIR),--spares $(SPARE_LIST),$(RTL_SOURCES))
 
-# the release: the fix of R7-1 on the spare base
-signoff: $(ECO_KEYS)/fix.done eco-synth
+# the fix of R7-1 on the spare base, before the clock trunk nets were routed again
+signoff-r7-1: $(ECO_KEYS)/fix.done eco-synth
 	$(call eco_signoff,channelizer_r7_1,channelizer-r7-1,$(FIX_DIR),--spares $(SPARE_LIST) --spares-used $(SPARES_USED),$(ECO_RTL_SOURCES))
+
+# the release: the fix of R7-1 with the clock trunk nets routed again
+signoff: $(ECO_KEYS)/trunk.done eco-synth
+	$(call eco_signoff,channelizer_trunk,channelizer-trunk,$(TRUNK_DIR),--spares $(SPARE_LIST) --spares-used $(SPARES_USED),$(ECO_RTL_SOURCES))
 
 # slack through the pins that the fix of R7-1 moves or loads, before and after
 ECO_PATCH_PINS = _100822_/D _100849_/D u_control_registers.response*/QN rebuffer288882/Y u_register_bridge.reg_request*/QN
@@ -154,8 +191,8 @@ eco-paths: $(ECO_KEYS)/fix.done
 		cat $(ECO_RESULTS)/$$variant/patch_paths.txt; \
 	done
 
-# layout picture of the release, the fix of R7-1
-eco-picture: $(ECO_KEYS)/fix.done flow/views_picture.tcl
+# layout picture of the release
+eco-picture: $(ECO_KEYS)/trunk.done flow/views_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
-		PICTURE_DEF=$(FIX_DIR)/$(DESIGN).def PICTURE_FILE=$(PICTURE) \
+		PICTURE_DEF=$(TRUNK_DIR)/$(DESIGN).def PICTURE_FILE=$(PICTURE) \
 		$(PICTURE_EXE) -exit -no_splash flow/views_picture.tcl

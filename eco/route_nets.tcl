@@ -90,8 +90,24 @@ set held_before [held_signature $held_nets]
 puts "route nets: [llength $names] nets to route, [llength $held_nets] nets held with $shape_count shapes"
 step_done "holding"
 
-# routing
+# routing; clock trunk nets keep the trunk's layers and length bounds
+# (flow/clock_trunk_nets.tcl), through the layout tool's commands in
+# CLOCK_TRUNK_TCL
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(ROUTE_CLOCK_TRUNK)] && $::env(ROUTE_CLOCK_TRUNK)} {
+  foreach name {NET_SPAN_TCL CLOCK_TRUNK_TCL} {
+    if {![info exists ::env($name)]} {
+      error "route nets: $name is not set for the clock trunk"
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M5-$::env(MAX_ROUTING_LAYER)
+  source $::env(NET_SPAN_TCL)
+  set ::clock_trunk $routed_nets
+  set ::clock_trunk_bounds [::net_length_bounds $::clock_trunk]
+  source $::env(CLOCK_TRUNK_TCL)
+  puts "route nets: [llength $::clock_trunk] nets on the clock trunk's layers, M5 to $::env(MAX_ROUTING_LAYER)"
+}
 global_route -allow_congestion -verbose
 set drc_report $work.drc.rpt
 file delete -force $drc_report

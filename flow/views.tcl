@@ -47,6 +47,11 @@ puts $channel [join $kept "\n"]
 close $channel
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+# VIEW_SETUP_PORTS names inputs whose setup the layout leaves to another mode
+# (scan_en, constraints/test_ports.sdc): the models carry their setup arcs.
+if {[info exists ::env(VIEW_SETUP_PORTS)]} {
+  unset_path_exceptions -setup -from [get_ports $::env(VIEW_SETUP_PORTS)]
+}
 if {[info exists ::env(VIEW_TOOL_TCL)]} {
   source $::env(VIEW_TOOL_TCL)
 }
