@@ -5,11 +5,12 @@ A late functional change to the channelizer is taken as an engineering change
 order (ECO) on the routed database of the released layout, route-15, and never
 by running the flow again. Before tape-out an ECO may add cells in free sites.
 After tape-out it may only rewire the spare cells that the base layers already
-hold, so that the change costs new metal and via masks alone. Release 1.7
-adds such spares to route-15 without moving any of its cells, and takes the
-fix of design review finding R7-1 as a metal-only change on them. This page
-describes the steps, the spares, and how a later change is made in the same
-way.
+hold, so that the change costs new metal and via masks alone. The released
+layout adds such spares to route-15 without moving any of its cells, takes
+the fix of design review finding R7-1 as a metal-only change on them, and
+then routes again, with every other wire held, each clock trunk net that the
+clock-layer check lists. This page describes the steps, the spares, and how
+a later change is made in the same way.
 
 Steps
 -----
@@ -47,21 +48,34 @@ Makefile applies to a copy.
      - Runs ``eco/r7_1.tcl`` on the spare base, routes the nets that it
        changed with every other wire held, and writes the final files and
        views.
+   * - ``make trunk``
+     - ``build/channelizer/trunk/``
+     - Runs the clock-layer check on the fix, routes again each trunk net
+       that it lists with every other wire held, and writes the final files
+       and views, whose models carry the setup arcs of ``scan_en``. This is
+       the released layout.
    * - ``make signoff-spares``
      - ``build/signoff/channelizer-spares/``
      - Signs off the spare base (``signoff/channelizer_spares.toml``) and
        runs the project's own checks on it.
-   * - ``make signoff``
+   * - ``make signoff-r7-1``
      - ``build/signoff/channelizer-r7-1/``
-     - Signs off the fix (``signoff/channelizer_r7_1.toml``) and runs the
-       project's own checks and the equivalence of its netlist with the
-       patched RTL.
+     - Signs off the fix before the trunk step
+       (``signoff/channelizer_r7_1.toml``).
+   * - ``make signoff``
+     - ``build/signoff/channelizer-trunk/``
+     - Signs off the released layout (``signoff/channelizer_trunk.toml``) and
+       runs the project's own checks and the equivalence of its netlist with
+       the patched RTL.
 
-Both ECO configurations include the locked limits of the block. Each has a
+The ECO configurations include the locked limits of the block. Each has a
 ``[frozen]`` table. The spare base is held to route-15 with placement,
 ports, pins, pin order and outline kept, so no cell of route-15 may move or
-disappear. The fix is held to the spare base with its base layers kept, so
-only metal and vias may differ.
+disappear. The fix, and the released layout after the trunk step, are held
+to the spare base with their base layers kept, so only metal and vias may
+differ. Sign-off does not compare a layout with itself, so where the trunk
+step routes no net the released layout's table also starts from the spare
+base.
 
 Routing of a step
 -----------------
@@ -83,6 +97,26 @@ run record.
 Held wires are special shapes in the routing session, so the clock trunks'
 non-default spacing is not applied to new wires there. The rule check of the
 second session reads the trunks with their rules again.
+
+Clock trunk step
+----------------
+
+A clock net is a trunk net when any of its sinks is a buffer, an inverter or
+a clock gate's clock pin; the others are leaf nets. ``scripts/clock_layers.py``
+holds every trunk wire to M5 to M7 beyond 0.2 um of its net's cells, the
+layer range that the flow gives every trunk net
+(``flow/clock_trunk_nets.tcl``). The flow's ECO stage repairs the trunk with
+the same check.
+
+``make trunk`` runs the check with the full rule on the fix's layout
+(``eco/trunk_nets.py``), and routes again each net that it lists with
+``eco/route_nets.tcl``, every other wire held, on the trunk's layer range and
+length bound (``ROUTE_CLOCK_TRUNK``). The step then checks the result again
+and fails if any trunk wire is left off M5 to M7. Its views are written with
+the setup arcs of ``scan_en``, which the layout's constraints leave to the
+shift mode (``VIEW_SETUP_PORTS``).
+
+The figures of the step are in ``runs/trunk-1.rst``.
 
 Spare cells
 -----------

@@ -8,18 +8,21 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-Release 1.7 is the layout of release 1.6, route-15, with 110 islands of spare
+Release 1.8 is the layout of release 1.7: route-15 with 110 islands of spare
 cells in its fill and the fix of design review finding R7-1 made on two of
-them in metal and vias alone. The frozen RTL, testbench and scripts of
+them in metal and vias alone, after a clock trunk step that routes again
+every clock trunk net that the clock-layer check lists below M5 and found
+none. Its constraints time ``scan_en`` in the shift mode, and its models
+carry ``scan_en``'s setup arcs. The frozen RTL, testbench and scripts of
 release 1.6 rebuild route-15 unchanged, and the ECO steps, their patches and
-their sign-off configurations are described in ``doc/eco.rst``. The spare
-base, which is what would tape out without the fix, is signed off by
-signoff-19 (``make signoff-spares``), and the fix by signoff-20 (``make
-signoff`` from a clean checkout, with ``--record``). Sign-off's frozen check
-holds the spare base to route-15 (no cell moved or removed, pins, pin order
-and outline unchanged) and the fix to the spare base (base layers unchanged).
-Release 1.6 (commit 778da3b) is kept in ``doc/release-1.6.rst`` with the
-notes of earlier releases.
+their sign-off configurations are described in ``doc/eco.rst``. The released
+layout is signed off by signoff-22 (``make signoff`` from a clean checkout,
+with ``--record``); the spare base, which is what would tape out without the
+fix, by signoff-19 (``make signoff-spares``, release 1.7). Sign-off's frozen
+check holds the spare base to route-15 (no cell moved or removed, pins, pin
+order and outline unchanged) and the released layout to the spare base (base
+layers unchanged). Release 1.7 (commit 1d75adb) is kept in
+``doc/release-1.7.rst`` with the notes of earlier releases.
 
 Every figure below names the run that made it, each recorded in ``runs/``. A
 figure of an older run stands only where route-15 and signoff-17 give none.
@@ -29,12 +32,16 @@ figure of an older run stands only where route-15 and signoff-17 give none.
 Hand-off views
 --------------
 
-The Makefile builds the views of the release with ``make fix`` into
-``build/channelizer/r7_1/views``. The LEF and the two Liberty models of
-release 1.7 are kept in ``views/r7_1/``, with the checksums of the GDS,
-netlist and SPEF of its build in ``views/r7_1/manifest.sha256``; those of the
-spare base are in ``views/spares/``, and those of route-15 (``make views``)
-in ``views/``. The rebuilt check of each sign-off run compares the kept LEF
+The Makefile builds the views of the release with ``make trunk`` into
+``build/channelizer/trunk/views``. The LEF and the two Liberty models of
+release 1.8 are kept in ``views/trunk/``, with the checksums of the GDS,
+netlist and SPEF of its build in ``views/trunk/manifest.sha256``; those of
+release 1.7's fix are in ``views/r7_1/``, those of the spare base in
+``views/spares/``, and those of route-15 (``make views``) in ``views/``. The
+fix's and the spare base's were written on the host of release 1.7: a
+rebuild on another host gave the same netlists but M3 wiring that differs in
+a few shapes near the test pin row, and so other LEF obstructions, SPEF and
+Liberty figures in their fifth digit (``runs/trunk-1.rst``). The rebuilt check of each sign-off run compares the kept LEF
 and models with those of the layout that it signs off. The LEF pins of all
 three layouts have the same shapes, layers and edges. The LEFs differ in
 their obstructions, which follow the ECO wiring, and in the place of the two
@@ -299,9 +306,14 @@ own hold requirement and skew. Every input is modelled as driven by a
      -
      - 800 ps, 0 ps
      - constraints
-   * - ``scan_en``, ``test_mode``
-     - ``core_clk``
-     - 345 ps, 0 ps
+   * - ``scan_en``
+     - held at 0
+     -
+     -
+     - constraints
+   * - ``test_mode``
+     - held at 0, static
+     -
      -
      - constraints
    * - ``scan_in``, ``scan_out``
@@ -315,7 +327,9 @@ own hold requirement and skew. Every input is modelled as driven by a
      -
      - constraints
 
-In ``shift`` every port has 1,500 ps outside each way. The inside budget of a
+In ``shift`` every port has 1,500 ps outside each way. ``scan_en`` is timed
+only there, with 1,500 ps against each clock, and ``test_mode`` is held at 1
+there and at 0 in ``func``: it is static and has no budget (see Test). The inside budget of a
 sample input is 690 - 20 - 345 = 325 ps, of a sample output 360 ps, and of an
 AHB-Lite path 1,140 ps. Every port path meets these budgets in signoff-17.
 At every corner an input path sets the worst setup slack of the whole block,
@@ -651,9 +665,10 @@ the synchronized resets, which is harmless only with the bypass off. That
 path is listed in ``signoff/channelizer.toml`` with the crossing scheme
 ``other``, which the sign-off does not verify.
 
-In ``shift`` both clocks run at 5.0 ns with ``scan_en`` and ``test_mode`` at 1
-and both resets held inactive. Each chain runs on one clock, takes its input
-at ``scan_in`` and gives its output at ``scan_out`` of the same index.
+In ``shift`` both clocks run at 5.0 ns with ``test_mode`` at 1 and both resets
+held inactive, and ``scan_en`` changes between the shift and capture cycles of
+each pattern. Each chain runs on one clock, takes its input at ``scan_in`` and
+gives its output at ``scan_out`` of the same index.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -1073,15 +1073,19 @@ the engine band, 37 um wide, held 5,009 um2 and all the global-route overflow
 The clock enters at the middle of the north edge. Its trunk runs south along
 the engine's centre line on M7, and branches run east and west on M6 in the
 corridor between the two macro rows. Clock wires above the leaf buffers stay on
-M5 to M7: global routing keeps them there by its clock layer range, and
-detailed routing by a layer range given to each trunk net. Each trunk net also
+M5 to M7. A trunk net is a clock net with a buffer, an inverter or a clock
+gate's clock pin among its sinks. Global routing keeps the trunk on M5 to M7
+by its clock layer range, and detailed routing by a layer range given to each
+trunk net. Each trunk net also
 has a length bound of 1.5 times the span of its pins and 10 um, so that the
 routers take the trunk first and lead it by the way that the tree was balanced
 on. The nets that the ECO routes again get the same bound. Before timing
 repair, every tree cell whose trunk pin lies under an M5 strap, or within
 0.05 um of one, is moved off it by whole sites, since such a pin has no way
-straight up to M5. After its repair the ECO checks the trunk's layers with
-``scripts/clock_layers.py`` and routes again each trunk net that it lists. The
+straight up to M5. After its repair the flow's ECO stage checks the trunk's
+layers with ``scripts/clock_layers.py`` and routes again each trunk net that it
+lists. The release's trunk step checks the released layout in the same way
+(``doc/eco.rst``). The
 tree is built of
 SLVT buffers, since with LVT ones it took 12 to 13 levels and about 400 ps on
 core_clk (runs/route-6.rst). Each memory is clocked through a buffer of its own
@@ -1130,8 +1134,11 @@ would pull the end flops toward their stripes, so the stitch holds these flops
 in place and the resize step after that placement releases them
 (``flow/scan_stitch.tcl``, ``flow/place_resize.tcl``).
 
-The mode ``shift`` runs both clocks at 5.0 ns (200 MHz) with ``scan_en`` = 1
-and ``test_mode`` = 1, and holds both resets inactive by case analysis.
+The mode ``shift`` times the scan test. It runs both clocks at 5.0 ns
+(200 MHz) and holds ``test_mode`` at 1 and both resets inactive by case
+analysis. ``scan_en`` is free, so the mode times the shift cycles, the capture
+cycles and the paths from ``scan_en`` to every scan enable and clock-gate
+test enable.
 ``test_mode`` bypasses the reset synchronizers but not ``u_access_reset``,
 whose two flops are scan flops, so in capture the correction store and the
 bridge's core half take their reset from the chain.
@@ -1183,7 +1190,11 @@ kept 71.6 ps of setup slack (``runs/readback-1.rst``).
 
 The inside budget is the period less the uncertainty and the outside delay
 (2,000 - 60 - 800 = 1,140 ps for AHB-Lite). In ``shift`` every port has 1,500 ps
-outside each way. Each sample port has a flop within a few microns of its pin.
+outside each way. ``scan_en`` is held at 0 in ``func`` and timed only in
+``shift``, with 1,500 ps outside against each clock, so its inside budget to a
+scan enable is 5,000 - 20 - 1,500 = 3,480 ps on ``core_clk`` and 3,440 ps on
+``hclk``. ``test_mode`` is held by case analysis in every mode, so it is
+static and has no budget. Each sample port has a flop within a few microns of its pin.
 
 Port budgets count from the mean arrival of the clock at the block's registers,
 as the sign-off defines them, and not from the clock pin. The block's clock
@@ -1244,7 +1255,7 @@ the targets that it does not measure:
    * - ``scripts/idle_ratio.py``
      - idle power of the standard cells at most 15% of full load
    * - ``scripts/clock_layers.py``
-     - no clock trunk wire below M5
+     - no wire of a clock trunk net below M5 beyond 0.2 um of its net's cells
    * - ``scripts/spare_map.py``
      - every spare island holds the whole mix, spares take 1 to 2% of the
        standard-cell area, and no standard cell lies more than 20 um from a
