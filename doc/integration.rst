@@ -43,7 +43,7 @@ rebuild on another host gave the same netlists but M3 wiring that differs in
 a few shapes near the test pin row, and so other LEF obstructions, SPEF and
 Liberty figures in their fifth digit (``runs/trunk-1.rst``). The rebuilt check of each sign-off run compares the kept LEF
 and models with those of the layout that it signs off. The LEF pins of all
-three layouts have the same shapes, layers and edges. The LEFs differ in
+four layouts have the same shapes, layers and edges. The LEFs differ in
 their obstructions, which follow the ECO wiring, and in the place of the two
 supply pins, which come first in the ECO layouts because their databases are
 read from the spliced DEF. The GDS records the time of its merge, so its
@@ -687,6 +687,17 @@ gives its output at ``scan_out`` of the same index.
      - 89
      - route-15
 
+``scan_en`` reaches the scan enables of 13,132 flops and the test enables of
+79 clock gates through a tree of 602 buffers. ``shift`` times it at 5.0 ns
+with 1,500 ps outside against each clock, and its worst path, into a scan
+enable of the crossbar, meets that with +1,229.9 ps at SS (signoff-22). The
+models give its setup arcs: at the slow corner the block needs ``scan_en``
+up to 1,932 ps before the ``core_clk`` edge and 1,355 ps before the ``hclk``
+edge at its pins, and 888 ps and 645 ps at the fast corner (``runs/trunk-1.rst``).
+The top's scan controller must settle it within the shift period less these
+times and its own skew. ``test_mode`` is static in each mode and has no
+budget.
+
 The ten chains (``SCAN_CHAINS`` in ``channelizer_pkg``) hold 13,132 flops,
 13,043 on ``core_clk`` and 89 on ``hclk``, within the stitch's bound of 1,500
 a chain. The lengths are counted from the stitch's chain list of route-15's
@@ -774,9 +785,9 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-Release 1.7 leaves these open. Each stands in ``signoff/pending`` with its
+Release 1.8 leaves these open. Each stands in ``signoff/pending`` with its
 figure and cause. The first three are route-15's and are unchanged by the
-ECO, which moved no cell and added only spares.
+ECOs, which moved no cell and added only spares.
 
 .. list-table::
    :header-rows: 1
@@ -809,9 +820,11 @@ ECO, which moved no cell and added only spares.
 The sign-off's own RTL check still rests 100 of its 42,024 compare points on
 20,000 random cycles without a proof, but the equivalence step of ``make
 signoff`` proves the whole final netlist, after the ECO, equal to the RTL with
-``scan_en`` at 0 (signoff-17). The clock trunk wires above the leaf buffers
-stay on M5 to M7 beyond their pin access (clock-layer check passed in
-signoff-17).
+``scan_en`` at 0 (signoff-22). The wires of every clock trunk net, a net with
+a buffer, an inverter or a clock gate's clock pin among its sinks, stay on M5
+to M7 beyond 0.2 um of their cells: 619 trunk nets (clock-layer check of
+signoff-22). Up to release 1.7 the check left the 70 nets that feed clock
+gates, or drive a register beside tree cells, out of the trunk.
 
 The design rules at an abutted edge and the dynamic drop were not measured.
 The DRC deck of signoff-17 ran on 116 of the die's 580 windows of route-15,

@@ -38,7 +38,8 @@ the old rule for comparison, gave the same rounds, and ``make trunk`` rebuilt
 route-15 from synthesis in 13 minutes with the netlist and SPEF checksums of
 ``views/manifest.sha256`` and the final DEF of release 1.7's record
 (f11f67eb...); ``views/`` rebuilt equal. The release's flow runs the full
-rule, and its clean-checkout run (signoff-22) rebuilt route-15 with it.
+rule, and its clean-checkout run (signoff-22) rebuilt route-15 with it: the
+same five rounds and the same final DEF, f11f67eb.
 
 The spare base and the fix rebuilt on this host with the netlist checksums of
 ``views/spares/`` and ``views/r7_1/``, but not with their SPEF checksums: the
@@ -46,7 +47,10 @@ rebuilt LEFs differ from the kept ones in M3 obstruction shapes at x = 149.9
 to 196.8 um, y = 186.3 to 187.3 um, near the test pin row, and the Liberty
 values in their fifth digit. The spare plan was the same (13 spares without
 pin access in the first round, 21 fillers blocked, then every tie net
-routed). The release's views come from this host's build.
+routed). The clean-checkout build of signoff-22 on this host repeated this
+build: the DEFs of the spare base (383cd131...), the fix and the trunk step
+(b1b29afc...), and the release's netlist and SPEF have the same checksums.
+The release's views come from this host's build.
 
 The trunk step
 --------------
