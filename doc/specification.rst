@@ -1266,9 +1266,11 @@ applies.
 
 The released layout takes late changes as engineering change orders on its
 routed database (``doc/eco.rst``). ``make signoff`` signs off the last of
-them, the fix of R7-1 (``signoff/channelizer_r7_1.toml``), and ``make
-signoff-spares`` the spare base (``signoff/channelizer_spares.toml``). Both
-include the locked limits. The base layout keeps its own configuration and
+them, the clock trunk step after the fix of R7-1
+(``signoff/channelizer_trunk.toml``), ``make signoff-r7-1`` the fix before
+that step (``signoff/channelizer_r7_1.toml``), and ``make signoff-spares`` the
+spare base (``signoff/channelizer_spares.toml``). Each includes the locked
+limits. The base layout keeps its own configuration and
 target (``make signoff-base``). On a layout with spares, the scan shift check
 holds each unused spare flop to having its clock, data, scan input and scan
 enable tied, and every other scan flop to its chain.
