@@ -97,3 +97,6 @@ signoff-18,sign-off,1.7,,11.8,25,0,13836,94409,signoff-18.rst
 eco-1,ECO,4.4,,12.1,,0,14080,96279,eco-1.rst
 signoff-19,sign-off,2.4,,11.8,25,0,14080,96279,signoff-19.rst
 signoff-20,sign-off,2.4,,11.8,25,0,14080,96279,signoff-20.rst
+trunk-1,ECO,,,,,0,14080,96279,trunk-1.rst
+signoff-21,sign-off,2.4,,11.8,25,0,14080,96279,signoff-21.rst
+signoff-22,sign-off,2.4,,11.8,25,0,14080,96279,signoff-22.rst
