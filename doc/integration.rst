@@ -823,8 +823,7 @@ signoff`` proves the whole final netlist, after the ECO, equal to the RTL with
 ``scan_en`` at 0 (signoff-22). The wires of every clock trunk net, a net with
 a buffer, an inverter or a clock gate's clock pin among its sinks, stay on M5
 to M7 beyond 0.2 um of their cells: 619 trunk nets (clock-layer check of
-signoff-22). Up to release 1.7 the check left the 70 nets that feed clock
-gates, or drive a register beside tree cells, out of the trunk.
+signoff-22, whose report is in ``runs/signoff-22.rst``).
 
 The design rules at an abutted edge and the dynamic drop were not measured.
 The DRC deck of signoff-17 ran on 116 of the die's 580 windows of route-15,
