@@ -10,7 +10,7 @@ BENCH_LOGS = $(BENCH_DIR)/logs
 VERILATOR ?= verilator
 POPPY ?= poppy
 
-.PHONY: bench bench-build bench-sim
+.PHONY: bench bench-build bench-sim bench-sim-fails
 
 # bench in Verilator
 $(BENCH_BINARY): $(BENCH_SOURCES)
@@ -61,3 +61,23 @@ bench-sim:
 		> $(BENCH_DIR)/poppy/run.log 2>&1; status=$$?; \
 	tail -n 5 $(BENCH_DIR)/poppy/run.log; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(BENCH_DIR)/poppy/run.log)" = "BENCH PASS"
+
+# one run that must fail, with BENCH_FAILURE among its lines: a run on a
+# mutant of the RTL, e.g. make bench-sim-fails BENCH_RUN="+test=short"
+# BENCH_FAILURE="SATURATIONS: register 0020 reads"
+BENCH_FAILURE ?=
+
+bench-sim-fails:
+	@test -n '$(BENCH_FAILURE)' || { echo "bench-sim-fails: no BENCH_FAILURE given"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/poppy
+	@printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
+	$(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --timescale 1ns/1ps --top $(BENCH_TOP) \
+		--seed $(BENCH_SEED) $(BENCH_RUN) +period_ns=$(BENCH_PERIOD_NS) \
+		> $(BENCH_DIR)/poppy/run.log 2>&1; status=$$?; \
+	tail -n 5 $(BENCH_DIR)/poppy/run.log; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/poppy/run.log)" = "BENCH PASS" ]; then \
+	  echo "bench-sim-fails: the run passed"; exit 1; \
+	fi; \
+	grep -q -F -e '$(BENCH_FAILURE)' $(BENCH_DIR)/poppy/run.log || \
+	  { echo "bench-sim-fails: the run failed (exit $$status) without '$(BENCH_FAILURE)'"; exit 1; }; \
+	echo "bench-sim-fails: the run failed as it must (exit $$status)"
