@@ -329,6 +329,17 @@ def main():
         case_segments[name] = (case, segments)
         if not passed:
             failures.append(f"framer {name}")
+    # the saturating cases: framing as above, and the number of saturations they are
+    # written for; the float check below holds only without saturation
+    for name, (builder, saturations) in make_cases.SATURATING_CASES.items():
+        case = builder()
+        passed, _ = check_framer(name, case)
+        counted = make_cases.simulate(case).saturations
+        print(f"  {name:<10} saturations {counted}/{saturations}  {'ok' if counted == saturations else 'FAIL'}")
+        if not passed:
+            failures.append(f"framer {name}")
+        if counted != saturations:
+            failures.append(f"saturations {name}")
 
     print("float:")
     delta = TWIDDLE_PART_LIMIT * np.sqrt(2)

@@ -170,6 +170,22 @@ def case_leading():
     return Case(beats, None, None, True)
 
 
+def case_saturate():
+    rng = np.random.default_rng(71)
+    # a constant input at the corner of the range, -32768 - 32768j, puts the whole of every
+    # segment but the first (which starts with a zero overlap) on bin 0; the block shifts
+    # leave that bin at an exact power of two, and its coefficient of -2 - 2j takes the
+    # product past the range in pass 6, once a segment
+    length = 3 * model.NEW_SAMPLES
+    re = np.full(length, -32768, dtype=np.int64)
+    im = np.full(length, -32768, dtype=np.int64)
+    correction_re, correction_im = ripple_correction(rng, 0.2, 0.6)
+    position = int(model.bin_position(np.array([0]))[0])
+    correction_re[position] = -32768
+    correction_im[position] = -32768
+    return Case(block_beats(rng, re, im, 0x0C3), correction_re, correction_im, False)
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -178,6 +194,12 @@ CASES = {
     "tones": case_tones,
     "short": case_short,
     "leading": case_leading,
+}
+
+# cases that must saturate, with the number of saturations the model must give; they
+# stay out of CASES, whose float and margin checks hold only without saturation
+SATURATING_CASES = {
+    "saturate": (case_saturate, 2),
 }
 
 
@@ -207,20 +229,24 @@ def write_case(folder, case, result):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", default="tests/cases")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(SATURATING_CASES))
     arguments = parser.parse_args()
 
-    saturated = []
+    wrong = []
     print(f"{'case':<10} {'input':>7} {'output':>7} {'segments':>8} {'discarded':>9} {'saturations':>11} bypass")
     for name in arguments.cases:
-        case = CASES[name]()
+        if name in SATURATING_CASES:
+            builder, saturations = SATURATING_CASES[name]
+        else:
+            builder, saturations = CASES[name], 0
+        case = builder()
         result = simulate(case)
         counts = write_case(pathlib.Path(arguments.output) / name, case, result)
         print(f"{name:<10} {counts[0]:>7} {counts[1]:>7} {counts[2]:>8} {counts[3]:>9} {counts[4]:>11} {counts[5]}")
-        if result.saturations:
-            saturated.append(name)
-    if saturated:
-        sys.exit(f"error: saturations in {', '.join(saturated)}")
+        if result.saturations != saturations:
+            wrong.append(f"{name} ({result.saturations}, expected {saturations})")
+    if wrong:
+        sys.exit(f"error: saturations in {', '.join(wrong)}")
 
 
 if __name__ == "__main__":

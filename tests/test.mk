@@ -5,10 +5,10 @@ TEST_OUT ?= build/test
 TEST_LAST_STAGE ?= 5_3_fillcell
 TEST_METRICS = $(BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
-.PHONY: test test-model test-function test-eco-function test-clock-layers-case test-layout test-early test-floorplan test-gate test-equivalence test-checks
+.PHONY: test test-model test-function test-eco-function test-saturation test-clock-layers-case test-layout test-early test-floorplan test-gate test-equivalence test-checks
 
-test: test-model test-function test-eco-function test-views-cases test-clock-layers-case test-layout
-	@echo "test: 11 passed, 0 failed"
+test: test-model test-function test-eco-function test-saturation test-views-cases test-clock-layers-case test-layout
+	@echo "test: 12 passed, 0 failed"
 
 # reference model against floating point, and the bank mapping
 test-model:
@@ -21,6 +21,31 @@ test-function:
 # the ECO's patched testbench on its patched RTL
 test-eco-function: eco-source
 	$(SIGNOFF) run signoff/$(DESIGN)_trunk.toml --only design,bench --out $(TEST_OUT)/eco-function
+
+# The saturating case (tests/cases/saturate) on the RTL and on the ECO's
+# patched RTL, with the bench's own run of a case: it checks every output beat
+# and the counters, SATURATIONS = 2 among them. The locked run list holds no
+# saturating case, so this run is the project's own. It must then fail on the
+# RTL with the mutant in tests/cases/mutants, which clears saturation_events
+# outside reset, so that SATURATIONS reads 0.
+SATURATION_RUN = +test=short +case=saturate
+SATURATION_OUT = $(TEST_OUT)/saturation
+SATURATION_MUTANT = tests/cases/mutants/saturation_events_reset.patch
+SATURATION_MUTANT_RTL = $(SATURATION_OUT)/mutant/rtl
+
+test-saturation: eco-source
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-sim BENCH_DIR=$(SATURATION_OUT)/rtl \
+		BENCH_RUN='$(SATURATION_RUN)'
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-sim BENCH_DIR=$(SATURATION_OUT)/patched \
+		BENCH_RUN='$(SATURATION_RUN)' \
+		BENCH_SOURCES='$(ECO_RTL_SOURCES) $(sort $(wildcard $(ECO_SOURCE)/tb/models/*.sv)) $(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))'
+	rm -rf $(SATURATION_OUT)/mutant
+	mkdir -p $(SATURATION_MUTANT_RTL)
+	cp rtl/*.sv $(SATURATION_MUTANT_RTL)/
+	patch -s -d $(SATURATION_OUT)/mutant -p1 < $(SATURATION_MUTANT)
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-sim-fails BENCH_DIR=$(SATURATION_OUT)/mutant \
+		BENCH_RUN='$(SATURATION_RUN)' BENCH_FAILURE='SATURATIONS: register 0020 reads 00000000, expected 00000002' \
+		BENCH_RTL='$(SATURATION_MUTANT_RTL)/$(DESIGN)_pkg.sv $(filter-out $(SATURATION_MUTANT_RTL)/$(DESIGN)_pkg.sv,$(addprefix $(SATURATION_MUTANT_RTL)/,$(notdir $(filter rtl/%.sv,$(RTL_SOURCES)))))'
 
 # the flow at full size through detailed routing, then the checks on it
 test-layout: route
