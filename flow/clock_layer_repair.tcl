@@ -11,11 +11,13 @@ proc ::low_trunk_nets {round} {
     error "clock layers: no verdict from $::env(CLOCK_LAYERS_SCRIPT): $output"
   }
   set nets {}
-  foreach {line net layer length} [regexp -all -inline -line {^clock_layers:   (\S+) (M\d) ([0-9.]+) um from} $output] {
+  set ::low_trunk_segments [dict create]
+  foreach {line net layer length x0 y0 x1 y1} [regexp -all -inline -line {^clock_layers:   (\S+) (M\d) ([0-9.]+) um from \(([-0-9.]+), ([-0-9.]+)\) to \(([-0-9.]+), ([-0-9.]+)\)} $output] {
     puts "clock layers: $net has $length um on $layer"
     if {$net ni $nets} {
       lappend nets $net
     }
+    dict lappend ::low_trunk_segments $net [list $x0 $y0 $x1 $y1]
   }
   if {$verdict eq "FAIL" && [llength $nets] == 0} {
     error "clock layers: the check failed without naming a net: $output"
@@ -105,8 +107,111 @@ proc ::abut_trunk_load {block name} {
   return $nets
 }
 
+# A net listed again whose load can't abut its driver is routed again with
+# the small nets (up to six pins) of the cells within 0.5 um of its low wire,
+# so that the router finds the place in another state (route-16: a two-pin
+# net between buffers two rows apart kept the same 0.21 um hop on M2 in four
+# rounds). They get the length bounds of the ECO's other nets where the layout
+# tool takes them: with 1 um and no bound, 117 to 140 nets were routed again
+# and some of them detoured to 107 ps of slew.
+proc ::trunk_neighbour_nets {block name} {
+  set units [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach segment [dict get $::low_trunk_segments $name] {
+    lassign $segment x0 y0 x1 y1
+    set left [expr {round((min($x0, $x1) - 0.5) * $units)}]
+    set right [expr {round((max($x0, $x1) + 0.5) * $units)}]
+    set bottom [expr {round((min($y0, $y1) - 0.5) * $units)}]
+    set top [expr {round((max($y0, $y1) + 0.5) * $units)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getName] ni $nets && [$net getName] ne $name
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 6} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  if {[llength $nets] > 0} {
+    set bounded 0
+    if {[info exists ::env(NET_LENGTH_TCL)]} {
+      set bounded [::apply_net_length_bounds [::net_length_bounds [lmap other $nets {$block findNet $other}]]]
+    }
+    puts "clock layers: $name routed again with [llength $nets] nets of the cells beside its low wire, $bounded of them bounded in length"
+  }
+  return $nets
+}
+
+# A net listed a third time has its cell nearest to the low wire moved by one
+# to four sites along its row, into free sites, so that its pins meet the
+# tracks anew (route-16: a resized tree buffer kept 0.29 um of M4 at its
+# output through neighbours routed again).
+proc ::nudge_trunk_cell {block name} {
+  set net [$block findNet $name]
+  lassign [lindex [dict get $::low_trunk_segments $name] 0] x0 y0 x1 y1
+  set units [$block getDbUnitsPerMicron]
+  set px [expr {round(($x0 + $x1) / 2.0 * $units)}]
+  set py [expr {round(($y0 + $y1) / 2.0 * $units)}]
+  set nearest ""
+  set best 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {max([$box xMin] - $px, 0, $px - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $py, 0, $py - [$box yMax])}]
+    if {$nearest eq "" || $dx + $dy < $best} {
+      set nearest $inst
+      set best [expr {$dx + $dy}]
+    }
+  }
+  if {$nearest eq ""} {
+    return {}
+  }
+  # each offset from where the cell first stood is tried once
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set cell [$nearest getName]
+  if {![info exists ::nudge_origin($cell)]} {
+    set ::nudge_origin($cell) [$nearest getLocation]
+    set ::nudge_tried($cell) {0}
+  }
+  lassign [$nearest getLocation] x y
+  lassign $::nudge_origin($cell) x0 y0
+  foreach step {1 -1 2 -2 3 -3 4 -4} {
+    if {$step in $::nudge_tried($cell)} {
+      continue
+    }
+    lappend ::nudge_tried($cell) $step
+    $nearest setLocation [expr {$x0 + $step * $site}] $y0
+    if {![catch {check_placement}]} {
+      puts "clock layers: $cell moved by $step sites from where it stood, beside the low wire of $name"
+      set nets {}
+      foreach iterm [$nearest getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && [$other getSigType] in {SIGNAL CLOCK}} {
+          lappend nets [$other getName]
+        }
+      }
+      return $nets
+    }
+  }
+  $nearest setLocation $x $y
+  return {}
+}
+
 proc ::repair_clock_layers {block} {
   set previous {}
+  set listed [dict create]
   for {set round 1} {$round <= 6} {incr round} {
     set nets [::low_trunk_nets $round]
     puts "clock layers: [llength $nets] trunk nets with wire below M5, round $round"
@@ -116,8 +221,16 @@ proc ::repair_clock_layers {block} {
     global_route -start_incremental
     set rerouted $nets
     foreach name $nets {
+      dict incr listed $name
       if {$name in $previous} {
-        foreach other [::abut_trunk_load $block $name] {
+        set others [::abut_trunk_load $block $name]
+        if {[llength $others] == 0 && [dict get $listed $name] >= 3} {
+          set others [::nudge_trunk_cell $block $name]
+        }
+        if {[llength $others] == 0} {
+          set others [::trunk_neighbour_nets $block $name]
+        }
+        foreach other $others {
           if {$other ni $rerouted} {
             lappend rerouted $other
           }

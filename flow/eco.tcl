@@ -156,6 +156,11 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
     source $::env(ECO_REPAIR_TCL)
   }
 
+  # clock pins over the clock-path transition limit, which the slew repair
+  # above leaves alone
+  source [file join [file dirname $::env(CLOCK_LAYER_REPAIR_TCL)] clock_slew_repair.tcl]
+  ::repair_clock_slew $block
+
   # clock trunk wire below M5
   source $::env(CLOCK_LAYER_REPAIR_TCL)
   ::repair_clock_layers $block

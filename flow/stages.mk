@@ -55,7 +55,7 @@ $(KEYS)/route.done: $(KEYS)/route.key
 route: $(KEYS)/route.done
 
 # ECO on the routed layout, which copies it unchanged when nothing misses
-ECO_INPUTS = flow/eco.tcl flow/clock_layer_repair.tcl scripts/clock_layers.py scripts/def_layout.py scripts/gate_netlist.py flow/route_constraints.tcl flow/clock_trunk_nets.tcl flow/net_span.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
+ECO_INPUTS = flow/eco.tcl flow/clock_slew_repair.tcl flow/clock_layer_repair.tcl scripts/clock_layers.py scripts/def_layout.py scripts/gate_netlist.py flow/route_constraints.tcl flow/clock_trunk_nets.tcl flow/net_span.tcl $(CONSTRAINTS) $(STAGE_TOOL_INPUTS)
 
 $(KEYS)/eco.key: $(KEYS)/route.done FORCE
 	$(call write_key,$(KEYS)/route.done $(ECO_INPUTS),$(FLOW_SETTINGS) $(STAGE_TOOL_SETTINGS))
