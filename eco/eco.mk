@@ -3,7 +3,7 @@
 # nets that the clock-layer check lists, routed again. The base layout is
 # rebuilt by the stages above and is never changed here.
 
-.PHONY: eco-source eco-synth spares fix trunk eco-paths eco-picture signoff-spares signoff-r7-1
+.PHONY: eco-source eco-synth spares fix trunk eco-paths eco-picture signoff-spares signoff-r7-1 clock-slew-check
 
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
@@ -150,6 +150,25 @@ $(ECO_KEYS)/trunk.done: $(ECO_KEYS)/trunk.key
 
 trunk: $(ECO_KEYS)/trunk.done eco-synth
 
+# Clock-path slew against the constraints' limit on sign-off's own extraction
+# of a corner, in both modes, since sign-off 1.6d's electrical check reads
+# only the data-path and design limits. Arguments: sign-off run name, folder
+# of the final files, sign-off corner, the flow's Liberty set of that corner.
+CLOCK_SLEW_SDC = constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+define clock_slew_check
+$(PYTHON) scripts/clock_slew_check.py --netlist $(2)/$(DESIGN).v --top $(DESIGN) \
+		--spef build/signoff/$(1)/parasitics/$(3).spef --libs $(call view_libraries,$(4)) \
+		--sdc $(CLOCK_SLEW_SDC) --corner $(3) --work build/checks/$(1)/clock_slew_$(3)
+endef
+
+# the same on a sign-off run of the base layout: make clock-slew-check CLOCK_SLEW_RUN=NAME
+CLOCK_SLEW_RUN ?= $(DESIGN)
+clock-slew-check:
+	status=0; \
+	$(call clock_slew_check,$(CLOCK_SLEW_RUN),$(FINAL_DIR),SS,SLOW) || status=1; \
+	$(call clock_slew_check,$(CLOCK_SLEW_RUN),$(FINAL_DIR),FF,FAST) || status=1; \
+	exit $$status
+
 # Sign-off of an ECO layout, then the project's own checks and the
 # equivalence of its netlist with the RTL that it implements. Arguments:
 # configuration, name, folder of the final files, spare lists for the scan
@@ -163,6 +182,8 @@ define eco_signoff
 	$(PYTHON) scripts/slvt_share.py --limit 32 $(3)/$(DESIGN).def || status=1; \
 	$(PYTHON) scripts/idle_ratio.py --limit 15 build/signoff/$(2)/report.json build/signoff/$(2)-idle/report.json || status=1; \
 	$(PYTHON) scripts/clock_layers.py $(3)/$(DESIGN).def || status=1; \
+	$(call clock_slew_check,$(2),$(3),SS,SLOW) || status=1; \
+	$(call clock_slew_check,$(2),$(3),FF,FAST) || status=1; \
 	$(PYTHON) scripts/spare_map.py $(3)/$(DESIGN).def $(SPARE_LIST) --pending signoff/pending --json build/checks/$(2)/spare_map.json || status=1; \
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-final NETLIST=$(abspath $(3)/$(DESIGN).v) \
 		EQUIV_ROOT=$(shell readlink -f build)/equiv-$(2) PACKAGE=$(firstword $(5)) 'RTL_SOURCES=$(5)' || status=1; \

@@ -5,10 +5,10 @@ TEST_OUT ?= build/test
 TEST_LAST_STAGE ?= 5_3_fillcell
 TEST_METRICS = $(BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
-.PHONY: test test-model test-function test-eco-function test-saturation test-clock-layers-case test-layout test-early test-floorplan test-gate test-equivalence test-checks
+.PHONY: test test-model test-function test-eco-function test-saturation test-clock-layers-case test-clock-slew-cases test-layout test-early test-floorplan test-gate test-equivalence test-checks
 
-test: test-model test-function test-eco-function test-saturation test-views-cases test-clock-layers-case test-layout
-	@echo "test: 12 passed, 0 failed"
+test: test-model test-function test-eco-function test-saturation test-views-cases test-clock-layers-case test-clock-slew-cases test-layout
+	@echo "test: 13 passed, 0 failed"
 
 # reference model against floating point, and the bank mapping
 test-model:
@@ -84,3 +84,8 @@ test-checks:
 # the clock-layer check on its written bad input, a clock gate fed on M3
 test-clock-layers-case:
 	$(PYTHON) tests/checks/run_bad_inputs.py --only clock_gate_feed_on_low_layer --work $(TEST_OUT)/bad_inputs
+
+# the clock-path slew check on its written bad input, a register clocked
+# through 60 fF, and on the same constraints without the limit
+test-clock-slew-cases:
+	$(PYTHON) tests/checks/run_bad_inputs.py --only clock_slew --work $(TEST_OUT)/bad_inputs

@@ -12,7 +12,7 @@ SCRIPTS = REPOSITORY / "scripts"
 CASES = REPOSITORY / "tests" / "cases" / "checks"
 sys.path.insert(0, str(SCRIPTS))
 from def_layout import Lef, kit_lef_paths
-from gate_netlist import SCAN_FLOP_CELL, CheckError, Graph, Netlist, cell_models
+from gate_netlist import SCAN_FLOP_CELL, CheckError, Graph, Netlist, cell_models, platform_directory
 from spare_map import read_spares
 
 RESULTS = REPOSITORY / "build" / "channelizer" / "results" / "asap7" / "channelizer" / "base"
@@ -327,6 +327,31 @@ def clock_layers_unrouted(arguments, work):
     return expect_failure([SCRIPTS / "clock_layers.py", layout], work, [r"clock nets have no wires|no clock net above", r"clock_layers: FAIL"])
 
 
+# clock-path slew
+def clock_slew_command(work, sdc):
+    folder = CASES / "clock_slew_over"
+    libraries = platform_directory() / "lib" / "NLDM"
+    return [SCRIPTS / "clock_slew_check.py", "--netlist", need(folder / "clock_slew_over.v"), "--top", "clock_slew_over",
+            "--spef", need(folder / "clock_slew_over.spef"), "--corner", "SS", "--ports", "clk", "--work", work / "sta",
+            "--sdc", need(sdc), "--libs", need(libraries / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"),
+            need(libraries / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")]
+
+
+def clock_slew_over_limit(arguments, work):
+    # a buffer drives a register's clock pin through 60 fF of wire
+    sdc = CASES / "clock_slew_over" / "clock_slew_over.sdc"
+    return expect_failure(clock_slew_command(work, sdc), work,
+                          [r"1 over 40 ps", r"u_flop/CLK DFFHQNx2_ASAP7_75t_R \d+\.\d\d ps", r"clock_slew: FAIL"])
+
+
+def clock_slew_no_limit(arguments, work):
+    # the same constraints without the clock-path limit
+    text = need(CASES / "clock_slew_over" / "clock_slew_over.sdc").read_text()
+    sdc = work / "no_limit.sdc"
+    sdc.write_text("\n".join(line for line in text.splitlines() if "-clock_path" not in line) + "\n")
+    return expect_failure(clock_slew_command(work, sdc), work, [r"sets no clock-path transition limit", r"clock_slew: FAIL"])
+
+
 # idle ratio
 def idle_ratio_over_limit(arguments, work):
     folder = CASES / "idle_ratio_over_limit"
@@ -470,6 +495,7 @@ TESTS = [
     four_state_unreset_flop, four_state_gate_without_reset,
     slvt_share_over_limit, slvt_share_missing,
     clock_trunk_on_low_layer, clock_gate_feed_on_low_layer, clock_layers_unrouted,
+    clock_slew_over_limit, clock_slew_no_limit,
     idle_ratio_over_limit, idle_ratio_table_over_limit, idle_ratio_unparsed,
     floorplan_macro_turned, floorplan_cell_in_macro, floorplan_row_halo, floorplan_pin_moved, floorplan_signal_layer,
     floorplan_chain_ends_on_synchronizer,
