@@ -100,3 +100,5 @@ signoff-20,sign-off,2.4,,11.8,25,0,14080,96279,signoff-20.rst
 trunk-1,ECO,,,,,0,14080,96279,trunk-1.rst
 signoff-21,sign-off,2.4,,11.8,25,0,14080,96279,signoff-21.rst
 signoff-22,sign-off,2.4,,11.8,25,0,14080,96279,signoff-22.rst
+route-16,GDS,3.8,,10.3,25,0,,94409,route-16.rst
+signoff-23,sign-off,1.2,,10.2,25,0,14080,96279,signoff-23.rst

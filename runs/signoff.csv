@@ -69,17 +69,17 @@ channelizer-trunk,bench_input_msps,525
 channelizer-trunk,bench_load_end_ns,94455
 channelizer-trunk,bench_load_start_ns,74022
 channelizer-trunk,bench_segment_cycles,9871
-channelizer-trunk,cell_area_um2,14080.2
+channelizer-trunk,cell_area_um2,14080.1
 channelizer-trunk,core_area_um2,53867.2
 channelizer-trunk,die_area_um2,55931.2
 channelizer-trunk,excepted_endpoints,2174
 channelizer-trunk,exceptions,20
-channelizer-trunk,hold_slack_ns,0.011844
+channelizer-trunk,hold_slack_ns,0.010155
 channelizer-trunk,max_delays_ns,0.69
 channelizer-trunk,period_ns,0.69
-channelizer-trunk,power_mw,182.48
+channelizer-trunk,power_mw,182.501
 channelizer-trunk,segment_unit_cycles,9871
-channelizer-trunk,setup_slack_ns,0.002364
+channelizer-trunk,setup_slack_ns,0.001164
 channelizer-trunk,synth_cells,59715
 channelizer-trunk,timed_endpoints,71058
-channelizer-trunk,wire_length_um,926824
+channelizer-trunk,wire_length_um,927110
