@@ -2,21 +2,30 @@ Engineering changes
 ===================
 
 A late functional change to the channelizer is taken as an engineering change
-order (ECO) on the routed database of the released layout, route-15, and never
+order (ECO) on the routed database of the released layout, route-16, and never
 by running the flow again. Before tape-out an ECO may add cells in free sites.
 After tape-out it may only rewire the spare cells that the base layers already
 hold, so that the change costs new metal and via masks alone. The released
-layout adds such spares to route-15 without moving any of its cells, takes
+layout adds such spares to route-16 without moving any of its cells, takes
 the fix of design review finding R7-1 as a metal-only change on them, and
 then routes again, with every other wire held, each clock trunk net that the
 clock-layer check lists. This page describes the steps, the spares, and how
 a later change is made in the same way.
 
+Release 1.9 changed the base before any tape-out: the flow's own ECO stage
+(``flow/eco.tcl``) now also sizes the clock tree's buffers so that every
+clock pin meets the constraints' clock-path limit, which route-15 missed at
+13 pins. Its layout, route-16, is route-15 up to that stage
+(``runs/route-16.rst``), and the spare base, the fix of R7-1 and the trunk
+step below were made again on it by the same scripts, with the same frozen
+tables. Once the base layers are taped out, such a change is no longer open,
+and a clock fix would have to use the spares as below.
+
 Steps
 -----
 
-The frozen design's RTL, testbench and scripts stay as they are, so ``make``
-rebuilds route-15 bit for bit. Each ECO step is a script on the last step's
+The frozen design's RTL and testbench stay as they are, and the scripts of
+release 1.9, so ``make`` rebuilds route-16 bit for bit (signoff-23). Each ECO step is a script on the last step's
 database, and every RTL or testbench change is a patch in ``eco/`` that the
 Makefile applies to a copy.
 
@@ -29,10 +38,10 @@ Makefile applies to a copy.
      - what it does
    * - ``make views``
      - ``build/channelizer/final/``
-     - Rebuilds route-15 and its views from the frozen RTL and scripts.
+     - Rebuilds route-16 and its views from the frozen RTL and scripts.
    * - ``make spares``
      - ``build/channelizer/spares/``
-     - Places the spare islands in filler sites of route-15, ties their
+     - Places the spare islands in filler sites of route-16, ties their
        inputs, routes the tie nets with every other wire held, and writes the
        final report, GDS and views of the spare base.
    * - ``make eco-source``
@@ -69,8 +78,8 @@ Makefile applies to a copy.
        the patched RTL.
 
 The ECO configurations include the locked limits of the block. Each has a
-``[frozen]`` table. The spare base is held to route-15 with placement,
-ports, pins, pin order and outline kept, so no cell of route-15 may move or
+``[frozen]`` table. The spare base is held to route-16 with placement,
+ports, pins, pin order and outline kept, so no cell of route-16 may move or
 disappear. The fix, and the released layout after the trunk step, are held
 to the spare base with their base layers kept, so only metal and vias may
 differ. Sign-off does not compare a layout with itself, so where the trunk
@@ -158,7 +167,7 @@ islands among the registers of the units where late fixes are likely: two
 each in the control registers, the register bridge, the pass sequencer and
 the buffer control, three in the output drain and four in the framer. Each
 cell takes a run of filler sites nearest its island's centre. The flops and
-the XOR2 carry M2 of their own, so they only go where no signal M2 of route-15
+the XOR2 carry M2 of their own, so they only go where no signal M2 of route-16
 runs over the sites, and the other cells prefer such runs. A spare whose pin
 the router cannot reach under the held wires gives up its sites, and the
 islands are planned again without them (``eco/spare_step.py``).

@@ -8,24 +8,36 @@ resets and AHB-Lite slave. Signals inside the block use M1 to M7, and M8 and M9
 carry its power mesh. Its ports and registers are specified in
 ``doc/interface.rst`` and its timing budgets in ``doc/specification.rst``.
 
-Release 1.8 is the layout of release 1.7: route-15 with 110 islands of spare
-cells in its fill and the fix of design review finding R7-1 made on two of
-them in metal and vias alone, after a clock trunk step that routes again
-every clock trunk net that the clock-layer check lists below M5 and found
-none. Its constraints time ``scan_en`` in the shift mode, and its models
-carry ``scan_en``'s setup arcs. The frozen RTL, testbench and scripts of
-release 1.6 rebuild route-15 unchanged, and the ECO steps, their patches and
-their sign-off configurations are described in ``doc/eco.rst``. The released
-layout is signed off by signoff-22 (``make signoff`` from a clean checkout,
-with ``--record``); the spare base, which is what would tape out without the
-fix, by signoff-19 (``make signoff-spares``, release 1.7). Sign-off's frozen
-check holds the spare base to route-15 (no cell moved or removed, pins, pin
-order and outline unchanged) and the released layout to the spare base (base
-layers unchanged). Release 1.7 (commit 1d75adb) is kept in
-``doc/release-1.7.rst`` with the notes of earlier releases.
+Release 1.9 is route-16 with release 1.8's ECO steps made again on it.
+Route-16 is route-15 up to the flow's ECO stage, whose new clock-path slew
+repair resized 22 times the clock tree's own buffers, so that every clock pin,
+not only the registers', meets the 40 ps clock-path limit of the constraints
+(``runs/route-16.rst``); its instances, pins, scan chains, placement before
+the ECO, clock tree and global routes are route-15's. On route-16 the
+release has 110 islands of spare cells in its fill, the fix of design review
+finding R7-1 made on two of them in metal and vias alone, and the clock
+trunk step, which found no trunk net below M5. The ECO steps, their patches
+and their sign-off configurations are described in ``doc/eco.rst``. The
+released layout is signed off by signoff-23 (``make signoff`` from a clean
+checkout, with ``--record``). Sign-off's frozen check holds the released
+layout to its spare base (base layers, ports, pins, pin order and outline
+unchanged). Release 1.8 (commit 90749a0, on route-15) is kept in
+``doc/release-1.8.rst`` with the notes of earlier releases; release 1.7's
+spare base and fix configurations stay in the tree for reference and ran on
+route-15 (signoff-19, signoff-20).
 
-Every figure below names the run that made it, each recorded in ``runs/``. A
-figure of an older run stands only where route-15 and signoff-17 give none.
+Every figure below names the run that made it, each recorded in ``runs/``.
+Most tables below were measured on route-15 (signoff-17, signoff-22) and were
+not measured again on route-16. Figures of the stages before the ECO (pins,
+scan chains, floorplan, buffers, overflow) hold for route-16 as they stand.
+Signoff-23 measured the release's timing again, and moved these figures:
+setup at SS +2.4 to +1.2 ps (the same sample input path), hold at FF +11.8 to
++10.2 ps, worst port skew 28.8 to 25.7 ps, setup at TT and FF +99.5 and
++151.2 to +103.3 and +155.4 ps, ``scan_en`` at SS +1,229.9 to +1,228.5 ps,
+mean core_clk arrival at SS 338.2 to 338.9 ps, power 182.48 to 182.50 mW and
+the idle share 13.87 to 13.88%; drop, signal slew and the register clock pin
+slew at TT are unchanged within 0.1 (``runs/signoff-23.rst``). A port slack
+or model figure below that signoff-23 did not give is route-15's.
 "Not measured" marks a figure that no run gives, and "constraints" or
 "specification" marks a value that the design sets rather than measures.
 
@@ -34,10 +46,11 @@ Hand-off views
 
 The Makefile builds the views of the release with ``make trunk`` into
 ``build/channelizer/trunk/views``. The LEF and the two Liberty models of
-release 1.8 are kept in ``views/trunk/``, with the checksums of the GDS,
+release 1.9 are kept in ``views/trunk/``, with the checksums of the GDS,
 netlist and SPEF of its build in ``views/trunk/manifest.sha256``; those of
-release 1.7's fix are in ``views/r7_1/``, those of the spare base in
-``views/spares/``, and those of route-15 (``make views``) in ``views/``. The
+route-16 (``make views``) are in ``views/``, and those of release 1.7's fix
+and spare base, both on route-15, in ``views/r7_1/`` and ``views/spares/``.
+The LEF pins of release 1.9 equal release 1.8's, pin for pin. The
 fix's and the spare base's were written on the host of release 1.7: a
 rebuild on another host gave the same netlists but M3 wiring that differs in
 a few shapes near the test pin row, and so other LEF obstructions, SPEF and
@@ -785,9 +798,10 @@ The register map and the responses are given in ``doc/interface.rst``
 Open items
 ----------
 
-Release 1.8 leaves these open. Each stands in ``signoff/pending`` with its
-figure and cause. The first three are route-15's and are unchanged by the
-ECOs, which moved no cell and added only spares.
+Release 1.9 leaves these open. Each stands in ``signoff/pending`` with its
+figure and cause. The first three come from route-15's stages before the ECO,
+which route-16 keeps; the ECO's clock repair resized and moved cells but
+added none, and the ECO steps added only spares.
 
 .. list-table::
    :header-rows: 1
@@ -820,10 +834,14 @@ ECOs, which moved no cell and added only spares.
 The sign-off's own RTL check still rests 100 of its 42,024 compare points on
 20,000 random cycles without a proof, but the equivalence step of ``make
 signoff`` proves the whole final netlist, after the ECO, equal to the RTL with
-``scan_en`` at 0 (signoff-22). The wires of every clock trunk net, a net with
+``scan_en`` at 0 (signoff-23). The wires of every clock trunk net, a net with
 a buffer, an inverter or a clock gate's clock pin among its sinks, stay on M5
 to M7 beyond 0.2 um of their cells: 619 trunk nets (clock-layer check of
-signoff-22, whose report is in ``runs/signoff-22.rst``).
+signoff-23, ``runs/signoff-23.rst``). Every one of the 14,871 clock pins lies
+under the constraints' 40 ps clock-path limit on sign-off's extraction, worst
+38.26 ps at SS and 32.50 ps at FF in both modes (clock-slew check of
+signoff-23); sign-off 1.6d itself does not judge that limit, and the check
+was not run at TT.
 
 The design rules at an abutted edge and the dynamic drop were not measured.
 The DRC deck of signoff-17 ran on 116 of the die's 580 windows of route-15,
