@@ -10,7 +10,8 @@ review finding R7-1 and clock trunk step made again on it. Every clock pin,
 not only the registers', now lies under the constraints' 40 ps clock-path
 limit. Its scripts, patches and configurations are those of commit e3097be,
 which signoff-23 signed off from a clean checkout; the commits after it add
-documents and run records only. It supersedes release 1.8 (commit 90749a0,
+documents, run records and the reworded head comment of
+``flow/clock_slew_repair.tcl`` only. It supersedes release 1.8 (commit 90749a0,
 ``doc/release-1.8.rst``).
 
 Release

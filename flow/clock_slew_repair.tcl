@@ -1,20 +1,19 @@
 # Clock pins over the constraints' clock-path transition limit.
 #
 # The tree builder bounds the slew at the registers' clock pins (-max_sink_slew
-# in flow/cts.mk), and the ECO's slew repair leaves clock nets alone, so the
-# inputs of the tree's own buffers, of the memory clock buffers and of the
-# clock gates can end over the clock-path limit: route-15's ECO left 10 such
-# pins at 40.4 to 42.3 ps on its own extraction, and sign-off's extraction
-# read 13 at the slow corner, up to 42.5 ps. Each clock net with a pin over the
-# aim, 10% under the limit as for the data slews (flow/eco.tcl), first gets a
-# larger tree buffer as its driver, kept only where the driver's own input
-# stays under the aim and its row has room; where that fails, a load buffer
-# is sized down by one step, kept only where that buffer's own loads stay
-# under the aim. The cells keep their threshold voltage. A larger cell gets
-# its room by pushing the cells of its row, else by moving to free sites
-# nearby (::make_room); the placement is checked after every move, and the
-# nets on the cells that changed or moved are routed again with length bounds.
-# Pins that no such step brings under the aim are named and left.
+# in flow/cts.mk), and the ECO's slew repair leaves clock nets alone, so
+# without this step the inputs of the tree's own buffers, of the memory clock
+# buffers and of the clock gates can lie over the clock-path limit
+# (runs/route-16.rst). Each clock net with a pin over the aim, 10% under the
+# limit as for the data slews (flow/eco.tcl), first gets a larger tree buffer
+# as its driver, kept only where the driver's own input stays under the aim
+# and its row has room; where that fails, a load buffer is sized down by one
+# step, kept only where that buffer's own loads stay under the aim. The cells
+# keep their threshold voltage. A larger cell gets its room by pushing the
+# cells of its row, else by moving to free sites nearby (::make_room); the
+# placement is checked after every move, and the nets on the cells that
+# changed or moved are routed again with length bounds. Pins that no such
+# step brings under the aim are named and left.
 
 # the clock-path limit of the constraints, in the timer's unit (ps)
 proc ::clock_path_slew_limit {} {
