@@ -91,3 +91,8 @@ Sign-off's own DRC draw on the release held 116 clips, in 98 windows by
 ``scripts/drc_windows.py``. The clock-slew check ran at SS and FF, not at TT.
 ``make views-check`` was not run on the ECO layouts, and no run was made with
 the release bars.
+
+Commit 9f96bc6 rewords the head comment of ``flow/clock_slew_repair.tcl``.
+``make trunk`` on the working build then ran the ECO stage again and wrote
+the same DEFs of route-16 (7348a094), the spare base (0dccb9ca) and the trunk
+step (57590dd0), and the same netlist (a6dd60df) and SPEF (d9bfbfec).
