@@ -58,8 +58,9 @@ and of two fanout buffers (reported by a newer sign-off as
 ``channelizer-trunk:electrical:slew/func/SS`` and ``.../shift/SS``). Sign-off 1.6d's
 electrical check reads only the design and data-path limits and passed them.
 The flow's ECO stage now sizes the drivers of such nets up, or a load buffer
-one size down, until every clock pin lies under 36 ps on its own extraction
-where that can be done (``flow/clock_slew_repair.tcl``), and the clock-layer
+one size down, aiming every clock pin at 36 ps on its own extraction and
+naming those where no larger driver or smaller load buffer fits
+(``flow/clock_slew_repair.tcl``), and the clock-layer
 repair that follows moves a stuck net's cell by a few sites. A new project
 check, ``scripts/clock_slew_check.py``, times every one of the 14,871 clock
 pins in OpenSTA on sign-off's own extraction at SS and FF in both modes

@@ -1091,9 +1091,10 @@ SLVT buffers, since with LVT ones it took 12 to 13 levels and about 400 ps on
 core_clk (runs/route-6.rst). Each memory is clocked through a buffer of its own
 from a tree net that leads its registers. Max transition is 40 ps on clock nets
 and 70 ps on data nets. The tree builder aims only at the registers' clock
-pins, so the flow's ECO stage sizes the tree's own buffers until every clock
-pin, the inputs of tree buffers, memory clock buffers and clock gates among
-them, lies under 36 ps on its own extraction (``flow/clock_slew_repair.tcl``);
+pins, so the flow's ECO stage sizes the tree's own buffers, aiming every
+clock pin (the inputs of tree buffers, memory clock buffers and clock gates
+among them) at 36 ps on its own extraction and naming those where no larger
+driver or smaller load buffer fits (``flow/clock_slew_repair.tcl``);
 ``scripts/clock_slew_check.py`` holds every clock pin to the 40 ps on
 sign-off's extraction at SS and FF. A planned buffer tree of boxes of at most 40 scan
 enables carries scan_en.
